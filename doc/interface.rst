@@ -64,7 +64,11 @@ is given; there is no response back-pressure.
 Timing of a hit. A load or store offered and accepted in cycle 0 that hits a
 line with clean check bits gets its final response in cycle 4. Back-to-back
 hits are accepted one per cycle, so ``ls_req_ready`` stays high through a
-stream of hits, including stores to words of one bank (see "Store buffer").
+stream of loads and full-word stores, including stores to words of one bank
+(see "Store buffer"). Two cases cost extra cycles. The first store to an E line
+takes one lookup cycle to write the tag to M. Partial stores to words of one
+bank need a read and a write of that single-port bank each, so a long stream
+of them runs at about one access every two cycles once the buffer is full.
 
 Stores. A store hit needs the line in state E or M. It writes only the bytes
 whose enables are set, the line becomes M, and its final response comes in
@@ -145,8 +149,17 @@ bus_ack_dirty        out   1      1: the line was M and its data was sent on the
 A miss sends one request and waits for exactly two fill beats of that line.
 The fill is written into the chosen way two words a beat, so a line takes two
 cycles of the arrays. The directory may hold the fill as long as it likes, and
-may send snoops meanwhile. The cache accepts fill beats as they come once the
-request has been sent, apart from single cycles where its arrays are busy.
+may send snoops for other lines meanwhile. The cache accepts fill beats as they
+come once the request has been sent, apart from single cycles where its arrays
+are busy.
+
+The cache requires two things of the directory, because snoops and fills travel
+on separate channels. A snoop for the line of an outstanding miss is sent only
+before the directory has answered that request, or after the cache has taken
+the fill's first beat; otherwise a snoop could overtake the fill, be answered
+as a miss, and leave two owners. A write-back (``bus_vic_snoop`` low) that
+crosses a snoop of the same line is taken by the directory as the snoop's data,
+and the acknowledge that follows it says dirty 0.
 
 The victim of a miss is chosen among the ways that are not locked out: an
 invalid way first, else in round-robin order. A clean victim is dropped
@@ -205,23 +218,23 @@ stable while ``rp_req`` is high and starts no new request before ``rp_ack``
 has fallen. A transfer takes about four ``clk`` cycles and four ``reg_clk``
 cycles of synchronization.
 
-=========  ==============  ====  ======================================================
-number     name            kind  fields (reset value)
-=========  ==============  ====  ======================================================
-0          CTRL            rw    bit 0 enable (1); bits 7:4 way lockout, bit n for way n (0)
-1          STATUS          ro    bit 0 ready, bit 1 busy (initialisation or write-back),
-                                 bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed,
-                                 bit 5 last BIST start refused
-2          ERR_DATA_CORR   rc    corrected data words, 16 bits, saturating
-3          ERR_DATA_UNCORR rc    uncorrectable data words
-4          ERR_TAG_CORR    rc    corrected tags
-5          ERR_TAG_UNCORR  rc    uncorrectable tags
-6          INJECT          rw    bit 0 arm data, bit 1 arm tag, bits 3:2 flips (1 to 3),
-                                 bits 10:4 position 0, bits 17:11 position 1,
-                                 bits 24:18 position 2
-7          BIST_CTRL       wo    bit 0 start
-8          BIST_FAIL       ro    one bit per SRAM, see below
-=========  ==============  ====  ======================================================
+=========  ================  ====  ======================================================
+number     name              kind  fields (reset value)
+=========  ================  ====  ======================================================
+0          CTRL              rw    bit 0 enable (1); bits 7:4 way lockout, bit n for way n (0)
+1          STATUS            ro    bit 0 ready, bit 1 busy (initialisation or write-back),
+                                   bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed,
+                                   bit 5 last BIST start refused
+2          ERR_DATA_CORR     rc    corrected data words, 16 bits, saturating
+3          ERR_DATA_UNCORR   rc    uncorrectable data words
+4          ERR_TAG_CORR      rc    corrected tags
+5          ERR_TAG_UNCORR    rc    uncorrectable tags
+6          INJECT            rw    bit 0 arm data, bit 1 arm tag, bits 3:2 flips (1 to 3),
+                                   bits 10:4 position 0, bits 17:11 position 1,
+                                   bits 24:18 position 2
+7          BIST_CTRL         wo    bit 0 start
+8          BIST_FAIL         ro    one bit per SRAM, see below
+=========  ================  ====  ======================================================
 
 "rc" registers read their count, and a write of any value clears them.
 Unused bits read 0, and reads of unused numbers return 0.
