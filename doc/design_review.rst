@@ -1,0 +1,232 @@
+Shuozhou-L1D design review
+==========================
+
+The plan of Shuozhou-L1D was reviewed before design work by reviewers who had
+no part in it, working concrete cases through it. Rows R1 to R14 are their
+findings, and rows S1 to S5 are cases found later by reading the plan again
+against the pipeline. Every fix is now part of *Shuozhou-L1D specification*.
+The last column names the testbench run (``test=NAME``), model or script that
+is to show the case, and says whether it has run. None has run yet, because
+the top-level RTL is not complete.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - With a register on every partition input, a load offered in cycle 0
+       reaches the spine at edge 1, the partition at edge 2, the SRAM at
+       edge 3 and the pin register at edge 4, so a clean hit takes 5 cycles
+       and a corrected one 8. The ``rp_`` feedthroughs could not be
+       registered at all, since a partition has no ``reg_clk``.
+     - The spine's request register drives the data SRAMs' address and
+       enables through ``acc_`` without a partition register. ``ft_`` are
+       buffered wires. Both paths have port budgets of their own.
+     - ``test=workload`` (``FIGURE hit_latency_cycles``), ``test=ecc``
+       (``FIGURE corrected_latency_cycles``), flat timing of the ``acc_``
+       and ``ft_`` paths. Not yet run.
+   * - R2
+     - serious
+     - With every ``rd_`` output registered, the syndrome flag of a word
+       registered at edge 3 leaves the partition at edge 4, after the spine's
+       edge-4 response. A word with one flipped bit is then returned in
+       cycle 4 without ``replay``.
+     - The nonzero and uncorrectable flags leave the partition straight from
+       the syndrome logic behind its pin register, on a budgeted path.
+     - ``test=ecc`` (one flipped bit, ``replay`` on the cycle-4 response),
+       flat timing of the flag path. Not yet run.
+   * - R3
+     - serious
+     - A store's merged word reached the store buffer only at edge 4. A load
+       of the same word in the next two cycles returned the old word, and of
+       two partial stores to one word in consecutive cycles the first one's
+       bytes were lost.
+     - Entries are allocated at edge 1 with their byte enables. The old word
+       fills the unwritten bytes, and loads take buffered bytes over the
+       array's.
+     - ``make model`` (pipeline model), ``test=order`` (back-to-back
+       same-word stores and loads with random byte enables),
+       ``test=random``. Not yet run.
+   * - R4
+     - serious
+     - A store waits in the buffer while loads keep its bank busy. A snoop to
+       its M line, or an eviction, reads the line without the store and
+       invalidates it. The late drain then writes the store, with fresh check
+       bits, into whatever line a fill has put there.
+     - Entries carry set and way. A snoop or victim read drains the line's
+       entries first, and a fill never targets a set and way with entries
+       pending.
+     - ``make model`` (message and pipeline models), ``test=coherence``
+       (snoop after store, eviction after store). Not yet run.
+   * - R5
+     - serious
+     - A replay is known at edge 4, when the accesses offered in cycles 1 to
+       3 are already accepted. They return before the corrected value, and
+       the third needs the edge-7 response register together with it.
+     - Accesses behind a replay are cancelled without leaving state and run
+       again after the write-back, so responses stay in order.
+     - ``test=order`` (clean hits queued behind an injected error, order and
+       data). Not yet run.
+   * - R6
+     - serious
+     - A load takes bytes from a buffered store over a word with one flipped
+       bit. During the stall the store drains, then the corrected old word is
+       returned and written back over it, so the load's value and the store
+       are both lost.
+     - Buffered bytes are merged over the corrected word at edge 7, and no
+       store to that word drains before the write-back.
+     - ``test=order`` (store, injected error on the same word, load). Not yet
+       run.
+   * - R7
+     - serious
+     - BIST started from the register port during traffic breaks the SRAM
+       rule of no access one cycle either side of an ``A_BIST_EN`` change,
+       overwrites M lines that the directory still counts here, and leaves
+       March patterns in the tags. In scan, ``A_BIST_EN`` can flip on the last
+       shift edge.
+     - BIST starts only with the cache disabled, which writes back and
+       invalidates every line. Enables are held low a cycle either side of
+       the change, ``A_BIST_EN`` is forced low in test mode, and the tags are
+       cleared after BIST.
+     - ``test=bist`` (traffic before and after, a refused start while
+       enabled), the same run on the final netlist in sign-off. Not yet run.
+   * - R8
+     - serious
+     - The first outline of 2.86 mm by 1.90 mm gives 50.8% utilization, not
+       54%, with the partitions at 58% and the spine at 35%.
+     - 54% is the block's figure over all cells and SRAMs, which gives about
+       2.77 mm by 1.85 mm, the partitions denser and the spine sparser. The
+       outline is fixed from the first placed area. The proposal to lower the
+       cell ceilings to 1.15 times the estimate is not taken, because the
+       ceiling bounds the synthesized count, which synthesis settings move by
+       half, while the outline is held by its own limit from RTL freeze.
+     - utilization and channel script at the first placement, outline limit
+       from RTL freeze. Not yet run, and RTL freeze is not declared.
+   * - R9
+     - serious
+     - Twelve delay cells give 3.0 ns at the fast corner with a realistic
+       load and 2.85 ns with 5% OCV, below the 3 ns stagger.
+     - The step is sized from the Liberty at both corners with OCV and the
+       skew between group trees, 14 cells.
+     - stagger script on the final layout at both corners. Not yet run.
+   * - R10
+     - minor
+     - The SRAM read margin of 1.4 ns left out the capturing register's
+       setup, and the instruction cache bus's 4.2 ns a side left out the
+       uncertainty.
+     - The net figures are about 1.1 ns and 3.98 ns.
+     - placed timing at the slow corner, flat timing. Not yet run.
+   * - R11
+     - minor
+     - Over the tag SRAMs only TopMetal1 is free for vertical wires. The
+       144-bit bus would take 328 um of the 417 um there at a 2.28 um pitch,
+       leaving little for the grid, and at the kit's TopMetal1 pitch of
+       3.28 um it would need 472 um and not fit at all.
+     - The bus runs on Metal2 and Metal4 in a strip beside the tag SRAMs.
+     - global route of the top (congestion), placed timing of the bus. Not
+       yet run.
+   * - R12
+     - minor
+     - A fill beat, a victim read or a tag write takes the lookup of its
+       cycle, so the power workload with a fill every fourth access cannot
+       run at one access per cycle.
+     - The throughput goal is on back-to-back hits, and the rate with fills
+       is measured and reported. IR is handled under S5.
+     - ``test=workload`` (``FIGURE hit_accesses_per_kcycle`` and
+       ``FIGURE fill_accesses_per_kcycle``). Not yet run.
+   * - R13
+     - minor
+     - At the slow corner the rising edge of G3 comes 1.6 ns after the falling
+       edge of G0.
+     - The shift edges are the rising edges. The separation of falling edges
+       is reported only.
+     - stagger script. Not yet run.
+   * - R14
+     - minor
+     - In capture the SRAM pin registers load whatever the disabled SRAMs
+       drive, which is unknown in simulation and to a pattern generator.
+     - The pin registers load 0 in test mode. The SRAM read path is tested by
+       memory BIST instead of scan.
+     - a capture cycle in the project's scan shift simulation of the final
+       netlist, ``test=bist`` for the read path. The capture cycle is not yet
+       written, and neither has run.
+
+Further cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - serious
+     - A store is buffered, and a load of its word finds one flipped bit.
+       The store drains while the load is corrected, and the corrected old
+       word is then written back over it, so the store is lost.
+     - No entry drains to a word from the read of that word until its
+       syndrome is found clean or, if not, until the corrected word has been
+       written back.
+     - ``test=order`` (case A), ``make model`` (pipeline model). Not yet run.
+   * - S2
+     - serious
+     - A store merged into an existing entry of its word sits behind a load
+       that is replayed. The store must be cancelled with the load, but its
+       bytes are already mixed into the older store's entry and cannot be
+       taken out.
+     - Every store keeps its own entry, so it can be cancelled until the
+       older accesses have passed the syndrome check. A load takes bytes only
+       from stores older than itself.
+     - ``test=order`` (case B, with the second store to the same and to
+       another byte), ``make model`` (pipeline model). Not yet run.
+   * - S3
+     - serious
+     - Snoop and victim reads had no correction. One flipped tag bit on an M
+       line makes a snoop miss it, so the dirty line is lost, and a flipped
+       data bit goes out on the victim channel, which carries no check bits.
+     - Snoop and victim reads check the tags and words, correct them, write
+       them back and read again before acknowledging or sending. An
+       uncorrectable word is sent with ``bus_vic_poison`` set on its beat.
+     - ``test=coherence`` (case C, a flipped tag bit on a snooped M line, a
+       corrected word on a snoop and an eviction, and three flips giving
+       poison). Not yet run.
+   * - S4
+     - serious
+     - Stores to words of one bank run at half rate, because each store reads
+       the bank that the drain of the store before it needs.
+     - A full-word store reads no data word, so a stream of them runs at one
+       per cycle. Partial stores to one bank still need a read and a write of
+       one single-port bank each, about half rate (estimate). This stays an
+       open limitation of the design.
+     - ``test=stream`` measures full-word streams to each bank and mixed with
+       loads of the other bank. The rate of partial stores to one bank is to
+       be added to it. Not yet run.
+   * - S5
+     - serious
+     - With one miss outstanding and a fill taking the lookup, the power
+       workload cannot reach a fill every fourth cycle at one access per
+       cycle, so IR would be signed off at too low a current.
+     - The energy of hits, fills and bus transfers is measured separately,
+       scaled to the required rates, and used for IR at both levels.
+     - ``test=workload`` (its hit and fill windows), the scaled IR analysis
+       of both levels. The scaling script is not yet written, and neither has
+       run.
+
+Model findings
+--------------
+
+The findings of the Murphi models (``make model``) are added here once the
+models have run.
