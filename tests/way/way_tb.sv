@@ -1,0 +1,456 @@
+// Unit bench of l1d_way: writes with injected flips, reads, flags, corrected words, BIST collars and test modes
+module way_tb;
+
+  localparam int RANDOM_CYCLES = 6000;
+
+  logic        clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [1:0]  scan_in;
+  logic [1:0]  scan_out;
+  logic        acc_even_men;
+  logic        acc_even_wen;
+  logic [8:0]  acc_even_addr;
+  logic [63:0] acc_even_wdata;
+  logic        acc_odd_men;
+  logic        acc_odd_wen;
+  logic [8:0]  acc_odd_addr;
+  logic [63:0] acc_odd_wdata;
+  logic [2:0]  acc_inj_en;
+  logic [6:0]  acc_inj_pos0;
+  logic [6:0]  acc_inj_pos1;
+  logic [6:0]  acc_inj_pos2;
+  logic [63:0] rd_even_data;
+  logic [63:0] rd_odd_data;
+  logic        rd_even_nz;
+  logic        rd_even_ue;
+  logic        rd_odd_nz;
+  logic        rd_odd_ue;
+  logic [63:0] rd_corr_data;
+  logic        rd_corr_ue;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic        bist_data;
+  logic        bist_compare;
+  logic        bist_expect;
+  logic        bist_clear;
+  logic [3:0]  bist_fail;
+  logic [55:0] ft_o2s_in;
+  logic [55:0] ft_o2s_out;
+  logic [35:0] ft_s2o_in;
+  logic [35:0] ft_s2o_out;
+
+  l1d_way dut (.*);
+
+  initial begin
+    clk = 1'b0;
+    forever #4.235 clk = ~clk;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Array model: data and the positions flipped when the word was written
+  logic [63:0] even_memory [0:511];
+  logic [78:0] even_flips [0:511];
+  logic [63:0] odd_memory [0:511];
+  logic [78:0] odd_flips [0:511];
+
+  // Reads in flight, by the cycle they were issued
+  typedef struct packed {
+    bit          read;
+    logic [63:0] data;
+    logic [78:0] flips;
+  } read_t;
+
+  read_t even_history [0:7];
+  read_t odd_history [0:7];
+
+  int cycle;
+  int errors;
+  int reads_checked;
+  int corrections_checked;
+  int weight_seen [0:3];
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  function automatic logic [78:0] injection_mask();
+    logic [78:0] mask;
+    mask = '0;
+    if (acc_inj_en[0] && acc_inj_pos0 < 79) begin
+      mask[acc_inj_pos0] = 1'b1;
+    end
+    if (acc_inj_en[1] && acc_inj_pos1 < 79) begin
+      mask[acc_inj_pos1] = 1'b1;
+    end
+    if (acc_inj_en[2] && acc_inj_pos2 < 79) begin
+      mask[acc_inj_pos2] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic idle_inputs();
+    acc_even_men = 1'b0;
+    acc_even_wen = 1'b0;
+    acc_odd_men = 1'b0;
+    acc_odd_wen = 1'b0;
+    acc_inj_en = 3'b000;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_compare = 1'b0;
+    bist_clear = 1'b0;
+  endtask
+
+  // Checks of the cycle just begun, from reads issued two and five cycles ago
+  task automatic check_outputs();
+    read_t even_read;
+    read_t odd_read;
+    read_t chosen;
+    int weight;
+    even_read = even_history[(cycle - 2) % 8];
+    odd_read = odd_history[(cycle - 2) % 8];
+    weight = $countones(even_read.flips);
+    if (rd_even_nz !== (even_read.read && weight != 0) || rd_even_ue !== (even_read.read && weight == 3)) begin
+      fail($sformatf("even flags nz %b ue %b, read %b weight %0d", rd_even_nz, rd_even_ue, even_read.read, weight));
+    end
+    if (even_read.read && rd_even_data !== (even_read.data ^ even_read.flips[63:0])) begin
+      fail($sformatf("even data %h, expected %h", rd_even_data, even_read.data ^ even_read.flips[63:0]));
+    end
+    if (even_read.read) begin
+      reads_checked++;
+      weight_seen[weight]++;
+    end
+    weight = $countones(odd_read.flips);
+    if (rd_odd_nz !== (odd_read.read && weight != 0) || rd_odd_ue !== (odd_read.read && weight == 3)) begin
+      fail($sformatf("odd flags nz %b ue %b, read %b weight %0d", rd_odd_nz, rd_odd_ue, odd_read.read, weight));
+    end
+    if (odd_read.read && rd_odd_data !== (odd_read.data ^ odd_read.flips[63:0])) begin
+      fail($sformatf("odd data %h, expected %h", rd_odd_data, odd_read.data ^ odd_read.flips[63:0]));
+    end
+    if (odd_read.read) begin
+      reads_checked++;
+      weight_seen[weight]++;
+    end
+
+    // Corrected word of the bank selected three edges ago
+    even_read = even_history[(cycle - 5) % 8];
+    odd_read = odd_history[(cycle - 5) % 8];
+    chosen.read = 1'b0;
+    if (even_read.read && even_read.flips != '0) begin
+      chosen = even_read;
+    end else if (odd_read.read) begin
+      chosen = odd_read;
+    end
+    if (chosen.read) begin
+      corrections_checked++;
+      weight = $countones(chosen.flips);
+      if (weight == 3 && rd_corr_ue !== 1'b1) begin
+        fail("triple error not flagged on the corrected word");
+      end
+      if (weight < 3 && (rd_corr_ue !== 1'b0 || rd_corr_data !== chosen.data)) begin
+        fail($sformatf("corrected %h ue %b, expected %h, weight %0d", rd_corr_data, rd_corr_ue, chosen.data, weight));
+      end
+    end
+  endtask
+
+  // One cycle: wait for the edge, check, then let the caller drive
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+    cycle++;
+    even_history[cycle % 8].read = 1'b0;
+    odd_history[cycle % 8].read = 1'b0;
+    check_outputs();
+    if (scan_out !== 2'b00) begin
+      fail("scan_out not tied low");
+    end
+    if (ft_o2s_out !== ft_o2s_in || ft_s2o_out !== ft_s2o_in) begin
+      fail("feedthrough differs from its input");
+    end
+    ft_o2s_in = {$urandom, $urandom};
+    ft_s2o_in = {$urandom, $urandom};
+  endtask
+
+  task automatic random_injection();
+    acc_inj_en = 3'($urandom);
+    acc_inj_pos0 = ($urandom_range(9) == 0) ? 7'($urandom_range(127, 79)) : 7'($urandom_range(78));
+    acc_inj_pos1 = 7'($urandom_range(78));
+    acc_inj_pos2 = 7'($urandom_range(78));
+  endtask
+
+  // Random traffic on both banks, scored against the model
+  task automatic random_access(input bit even_bank, input int choice);
+    logic [8:0]  address;
+    logic [63:0] value;
+    address = 9'($urandom);
+    value = {$urandom, $urandom};
+    if (even_bank) begin
+      acc_even_addr = address;
+      acc_even_wdata = value;
+      acc_even_men = (choice != 0);
+      acc_even_wen = (choice == 1);
+      if (choice == 1) begin
+        even_memory[address] = value;
+        even_flips[address] = injection_mask();
+      end
+      if (choice == 2) begin
+        even_history[cycle % 8].read = 1'b1;
+        even_history[cycle % 8].data = even_memory[address];
+        even_history[cycle % 8].flips = even_flips[address];
+      end
+    end else begin
+      acc_odd_addr = address;
+      acc_odd_wdata = value;
+      acc_odd_men = (choice != 0);
+      acc_odd_wen = (choice == 1);
+      if (choice == 1) begin
+        odd_memory[address] = value;
+        odd_flips[address] = injection_mask();
+      end
+      if (choice == 2) begin
+        odd_history[cycle % 8].read = 1'b1;
+        odd_history[cycle % 8].data = odd_memory[address];
+        odd_history[cycle % 8].flips = odd_flips[address];
+      end
+    end
+  endtask
+
+  // Functional write or read of one bank, without the model
+  task automatic write_even(input logic [8:0] address, input logic [63:0] value);
+    idle_inputs();
+    acc_even_men = 1'b1;
+    acc_even_wen = 1'b1;
+    acc_even_addr = address;
+    acc_even_wdata = value;
+    even_memory[address] = value;
+    even_flips[address] = '0;
+    next_cycle();
+    idle_inputs();
+  endtask
+
+  task automatic read_even(input logic [8:0] address);
+    idle_inputs();
+    acc_even_men = 1'b1;
+    acc_even_addr = address;
+    even_history[cycle % 8].read = 1'b1;
+    even_history[cycle % 8].data = even_memory[address];
+    even_history[cycle % 8].flips = even_flips[address];
+    next_cycle();
+    idle_inputs();
+  endtask
+
+  // BIST port access, one cycle
+  task automatic bist_access(input bit write, input logic [8:0] address, input logic background);
+    idle_inputs();
+    bist_men = 1'b1;
+    bist_wen = write;
+    bist_ren = ~write;
+    bist_addr = address;
+    bist_data = background;
+    next_cycle();
+    idle_inputs();
+  endtask
+
+  // Read through the BIST port and compare two cycles later
+  task automatic bist_read_compare(input logic [8:0] address, input logic expected);
+    bist_access(1'b0, address, 1'b0);
+    next_cycle();
+    bist_compare = 1'b1;
+    bist_expect = expected;
+    next_cycle();
+    bist_compare = 1'b0;
+  endtask
+
+  task automatic bist_mode(input bit enable);
+    idle_inputs();
+    next_cycle();
+    bist_en = enable;
+    next_cycle();
+    next_cycle();
+  endtask
+
+  initial begin
+    cycle = 8;
+    errors = 0;
+    reads_checked = 0;
+    corrections_checked = 0;
+    for (int i = 0; i < 4; i++) begin
+      weight_seen[i] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      even_history[i].read = 1'b0;
+      odd_history[i].read = 1'b0;
+    end
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 2'b00;
+    bist_en = 1'b0;
+    bist_addr = '0;
+    bist_data = 1'b0;
+    bist_expect = 1'b0;
+    acc_even_addr = '0;
+    acc_odd_addr = '0;
+    acc_even_wdata = '0;
+    acc_odd_wdata = '0;
+    acc_inj_pos0 = '0;
+    acc_inj_pos1 = '0;
+    acc_inj_pos2 = '0;
+    ft_o2s_in = '0;
+    ft_s2o_in = '0;
+    idle_inputs();
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    next_cycle();
+
+    // Fill both banks with clean words
+    for (int address = 0; address < 512; address++) begin
+      acc_even_men = 1'b1;
+      acc_even_wen = 1'b1;
+      acc_even_addr = 9'(address);
+      acc_even_wdata = {$urandom, $urandom};
+      acc_odd_men = 1'b1;
+      acc_odd_wen = 1'b1;
+      acc_odd_addr = 9'(address);
+      acc_odd_wdata = {$urandom, $urandom};
+      even_memory[address] = acc_even_wdata;
+      even_flips[address] = '0;
+      odd_memory[address] = acc_odd_wdata;
+      odd_flips[address] = '0;
+      next_cycle();
+    end
+    idle_inputs();
+
+    // Random traffic with injection
+    for (int i = 0; i < RANDOM_CYCLES; i++) begin
+      idle_inputs();
+      if ($urandom_range(1) == 0) begin
+        random_injection();
+      end
+      random_access(1'b1, $urandom_range(9) < 2 ? 0 : ($urandom_range(9) < 4 ? 1 : 2));
+      random_access(1'b0, $urandom_range(9) < 2 ? 0 : ($urandom_range(9) < 4 ? 1 : 2));
+      next_cycle();
+    end
+    idle_inputs();
+    repeat (6) next_cycle();
+    $display("random traffic: %0d reads, %0d corrected words, weights 0..3 seen %0d %0d %0d %0d, %0d errors",
+             reads_checked, corrections_checked, weight_seen[0], weight_seen[1], weight_seen[2], weight_seen[3], errors);
+
+    // A write while scan_en is high must not reach the SRAM
+    write_even(9'd8, 64'h0123_4567_89ab_cdef);
+    scan_en = 1'b1;
+    acc_even_men = 1'b1;
+    acc_even_wen = 1'b1;
+    acc_even_addr = 9'd8;
+    acc_even_wdata = 64'hdead_beef_dead_beef;
+    next_cycle();
+    idle_inputs();
+    scan_en = 1'b0;
+    read_even(9'd8);
+    repeat (6) next_cycle();
+
+    // Pin registers load zero in test mode
+    test_mode = 1'b1;
+    next_cycle();
+    next_cycle();
+    if (rd_even_data !== '0 || rd_odd_data !== '0) begin
+      fail("pin registers not zero in test mode");
+    end
+
+    // In capture the BIST enable is forced low, so the functional port writes
+    bist_en = 1'b1;
+    next_cycle();
+    acc_even_men = 1'b1;
+    acc_even_wen = 1'b1;
+    acc_even_addr = 9'd9;
+    acc_even_wdata = 64'h5555_aaaa_0f0f_f0f0;
+    next_cycle();
+    idle_inputs();
+    bist_en = 1'b0;
+    next_cycle();
+    test_mode = 1'b0;
+    next_cycle();
+    even_memory[9] = 64'h5555_aaaa_0f0f_f0f0;
+    even_flips[9] = '0;
+    read_even(9'd9);
+    repeat (6) next_cycle();
+    $display("scan and test mode: %0d errors", errors);
+
+    // BIST collars: a clean background, a clear, then one failing check SRAM
+    write_even(9'd5, 64'hffff_ffff_ffff_ffff);
+    bist_mode(1'b1);
+    bist_clear = 1'b1;
+    next_cycle();
+    bist_clear = 1'b0;
+    bist_access(1'b1, 9'd3, 1'b1);
+    bist_read_compare(9'd3, 1'b1);
+    if (bist_fail !== 4'b0000) begin
+      fail($sformatf("BIST fail %b on a matching background", bist_fail));
+    end
+    bist_access(1'b1, 9'd3, 1'b0);
+    bist_read_compare(9'd3, 1'b1);
+    if (bist_fail !== 4'b1111) begin
+      fail($sformatf("BIST fail %b on a wrong background, expected 1111", bist_fail));
+    end
+    bist_compare = 1'b0;
+    repeat (2) next_cycle();
+    if (bist_fail !== 4'b1111) begin
+      fail("BIST fail is not sticky");
+    end
+    bist_clear = 1'b1;
+    next_cycle();
+    bist_clear = 1'b0;
+    if (bist_fail !== 4'b0000) begin
+      fail("BIST fail not cleared");
+    end
+
+    // The zero word has all-zero check bits, bit 15 included
+    bist_access(1'b1, 9'd5, 1'b0);
+    bist_mode(1'b0);
+    write_even(9'd5, 64'h0);
+    bist_mode(1'b1);
+    bist_read_compare(9'd5, 1'b0);
+    if (bist_fail !== 4'b0000) begin
+      fail($sformatf("BIST fail %b on the zero codeword", bist_fail));
+    end
+
+    // Address 5 of the even bank holds all-ones data and its check bits with bit 15 low
+    bist_access(1'b1, 9'd6, 1'b1);
+    bist_access(1'b1, 9'd5, 1'b1);
+    bist_mode(1'b0);
+    write_even(9'd5, 64'hffff_ffff_ffff_ffff);
+    bist_mode(1'b1);
+    bist_read_compare(9'd5, 1'b1);
+    if (bist_fail !== 4'b0100) begin
+      fail($sformatf("BIST fail %b, expected only the even check SRAM", bist_fail));
+    end
+    bist_mode(1'b0);
+    $display("BIST collars: %0d errors", errors);
+
+    if (reads_checked < 1000 || corrections_checked < 1000 || weight_seen[3] == 0 || weight_seen[2] == 0) begin
+      fail("too few checked reads");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
