@@ -1,0 +1,177 @@
+// Store buffer. Entries form a circular queue in issue order. An entry is allocated when its store is issued
+// and holds the store's own bytes. When the lookup of the store completes, the other bytes are filled from the
+// word as read (with older buffered stores applied) and the entry takes the hit way, after which it can drain as
+// a whole 64-bit word. Only the oldest entry drains. Cancelled stores are always the youngest entries, so they
+// are removed by clearing their valid bits and moving the tail back.
+module l1d_store_buffer #(
+  parameter int DEPTH = 8,
+  localparam int INDEX_WIDTH = $clog2(DEPTH)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    alloc,
+  input  logic [31:3]             alloc_addr,
+  input  logic [7:0]              alloc_be,
+  input  logic [63:0]             alloc_data,
+  output logic [INDEX_WIDTH-1:0]  tail,
+  output logic [INDEX_WIDTH:0]    count,
+  output logic                    empty,
+
+  input  logic [31:3]             match_addr,
+  input  logic [INDEX_WIDTH-1:0]  match_position,
+  input  logic                    match_own,
+  output logic [DEPTH-1:0]        match_select,
+
+  input  logic [DEPTH-1:0]        read_select,
+  output logic [63:0]             read_data,
+
+  input  logic                    complete,
+  input  logic [INDEX_WIDTH-1:0]  complete_index,
+  input  logic [1:0]              complete_way,
+  input  logic [63:0]             complete_base,
+
+  input  logic [DEPTH-1:0]        kill,
+  input  logic                    rollback,
+  input  logic [INDEX_WIDTH-1:0]  rollback_tail,
+
+  output logic                    head_ready,
+  output logic [31:3]             head_addr,
+  output logic [1:0]              head_way,
+  output logic [63:0]             head_data,
+  input  logic                    drain
+);
+
+  logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0]       done;
+  logic [31:3]            addr [DEPTH];
+  logic [1:0]             way [DEPTH];
+  logic [7:0]             be [DEPTH];
+  logic [63:0]            data [DEPTH];
+  logic [INDEX_WIDTH-1:0] head;
+
+  // pointer arithmetic
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    if (index == INDEX_WIDTH'(DEPTH - 1)) begin
+      next_index = '0;
+    end else begin
+      next_index = index + 1'b1;
+    end
+  endfunction
+
+  // queue state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      done <= '0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc && tail == INDEX_WIDTH'(i)) begin
+          valid[i] <= 1'b1;
+          done[i] <= 1'b0;
+        end else if (kill[i]) begin
+          valid[i] <= 1'b0;
+        end else if (drain && head == INDEX_WIDTH'(i)) begin
+          valid[i] <= 1'b0;
+        end else if (complete && complete_index == INDEX_WIDTH'(i)) begin
+          done[i] <= 1'b1;
+        end
+      end
+
+      if (drain) begin
+        head <= next_index(head);
+      end
+
+      if (rollback) begin
+        tail <= rollback_tail;
+      end else if (alloc) begin
+        tail <= next_index(tail);
+      end
+    end
+  end
+
+  // entry payload
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc && tail == INDEX_WIDTH'(i)) begin
+        addr[i] <= alloc_addr;
+        be[i] <= alloc_be;
+        data[i] <= alloc_data;
+      end else if (complete && complete_index == INDEX_WIDTH'(i)) begin
+        way[i] <= complete_way;
+        for (int b = 0; b < 8; b++) begin
+          if (!be[i][b]) begin
+            data[i][8*b +: 8] <= complete_base[8*b +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // occupancy
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = count + (INDEX_WIDTH+1)'(valid[i]);
+    end
+  end
+
+  assign empty = ~|valid;
+
+  // Youngest older entry holding the same word. Entries older than the access lie before match_position in
+  // queue order. The entry at match_position is the access's own store when match_own is set, and otherwise
+  // the oldest entry of a full queue. No entry of that word drains while the access is in flight.
+  logic [DEPTH-1:0] before_position;
+  logic [DEPTH-1:0] same_word;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      before_position[k] = INDEX_WIDTH'(k) < match_position;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      same_word[i] = valid[i] && addr[i] == match_addr;
+      if (match_own && match_position == INDEX_WIDTH'(i)) begin
+        same_word[i] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic younger_match;
+      younger_match = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i) begin
+          logic younger;
+          if (i < j) begin
+            younger = before_position[j] || !before_position[i];
+          end else begin
+            younger = !before_position[i] && before_position[j];
+          end
+          younger_match = younger_match || (same_word[j] && younger);
+        end
+      end
+      match_select[i] = same_word[i] && !younger_match;
+    end
+  end
+
+  // merge source
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_data = read_data | ({64{read_select[i]}} & data[i]);
+    end
+  end
+
+  // oldest entry
+  assign head_ready = valid[head] && done[head];
+  assign head_addr = addr[head];
+  assign head_way = way[head];
+  assign head_data = data[head];
+
+endmodule
