@@ -1,0 +1,122 @@
+# Shuozhou-L1D build
+
+ROOT      := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(ROOT)/build
+NUM_CORES := 4
+PLATFORM  := ihp-sg13g2
+
+WAY_WORK := $(BUILD)/l1d_way
+TOP_WORK := $(BUILD)/l1d_top
+WAY_RESULTS := $(WAY_WORK)/results/$(PLATFORM)/l1d_way/base
+TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/base
+
+# Flow SDC per level; a clock-only one stands in until the real one exists
+WAY_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_way.sdc) $(WAY_WORK)/clock_only.sdc)
+TOP_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_top.sdc) $(TOP_WORK)/clock_only.sdc)
+
+ORFS_WAY = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/l1d_way/config.mk WORK_HOME=$(WAY_WORK) \
+  SDC_FILE=$(WAY_SDC) NUM_CORES=$(NUM_CORES)
+ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/l1d_top/config.mk WORK_HOME=$(TOP_WORK) \
+  SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) WAY_VIEWS=$(WAY_WORK)/views
+
+CORNERS_VIEWS := slow typ fast
+
+.PHONY: all way top synth-way floorplan-way place-way views-way \
+        synth-top floorplan-top place-top check-way check-top \
+        way-step top-step clean-way clean-top
+.PHONY: way-synth way-floorplan way-place way-views top-synth top-floorplan top-place
+
+all: way top
+way: place-way views-way check-way
+top: place-top check-top
+
+# Partition
+
+$(WAY_WORK)/clock_only.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk -period 8.47 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 0.25 [all_clocks]' \
+	  'set_clock_uncertainty -hold 0.05 [all_clocks]' \
+	  'set_timing_derate -early 0.95' \
+	  'set_timing_derate -late 1.05' > $@
+
+synth-way: $(WAY_SDC)
+	$(ORFS_WAY) synth
+	cp -p $(WAY_RESULTS)/1_2_yosys.v $(WAY_WORK)/synth.v
+
+floorplan-way: synth-way
+	$(ORFS_WAY) floorplan
+
+place-way: floorplan-way
+	$(ORFS_WAY) place
+	cp -p $(WAY_RESULTS)/3_place.odb $(WAY_WORK)/placed.odb
+	cp -p $(WAY_RESULTS)/3_place.sdc $(WAY_WORK)/placed.sdc
+
+# Timing views are written one corner a session: with several corners
+# loaded, the fast view takes the slow corner's clock-to-output.
+views-way: place-way
+	mkdir -p $(WAY_WORK)/views
+	for corner in $(CORNERS_VIEWS); do \
+	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  cp $(WAY_RESULTS)/l1d_way_$$corner.lib $(WAY_WORK)/views/l1d_way_$$corner.lib || exit 1; \
+	done
+	cp $(WAY_RESULTS)/l1d_way.lef $(WAY_WORK)/views/l1d_way.lef
+
+check-way: place-way
+	CHECK_ODB=$(WAY_WORK)/placed.odb CHECK_DESIGN=l1d_way openroad -no_init -exit -threads $(NUM_CORES) \
+	  -log $(WAY_WORK)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
+
+# Any single ORFS step again, e.g. make way-step STEP=3_3_place_gp
+way-step:
+	$(ORFS_WAY) do-$(STEP)
+
+clean-way:
+	rm -rf $(WAY_WORK)
+
+# Top
+
+$(TOP_WORK)/clock_only.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk -period 8.47 [get_ports clk]' \
+	  'create_clock -name reg_clk -period 40.0 [get_ports reg_clk]' \
+	  'set_clock_groups -asynchronous -group clk -group reg_clk' \
+	  'set_clock_uncertainty -setup 0.25 [all_clocks]' \
+	  'set_clock_uncertainty -hold 0.05 [all_clocks]' \
+	  'set_timing_derate -early 0.95' \
+	  'set_timing_derate -late 1.05' > $@
+
+synth-top: $(TOP_SDC) views-way
+	$(ORFS_TOP) synth
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+
+floorplan-top: synth-top
+	$(ORFS_TOP) floorplan
+
+place-top: floorplan-top
+	$(ORFS_TOP) place
+	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	cp -p $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
+
+check-top: place-top
+	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top openroad -no_init -exit -threads $(NUM_CORES) \
+	  -log $(TOP_WORK)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
+
+top-step:
+	$(ORFS_TOP) do-$(STEP)
+
+clean-top:
+	rm -rf $(TOP_WORK)
+
+# Aliases
+way-synth: synth-way
+way-floorplan: floorplan-way
+way-place: place-way
+way-views: views-way
+top-synth: synth-top
+top-floorplan: floorplan-top
+top-place: place-top

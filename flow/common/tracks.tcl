@@ -1,0 +1,10 @@
+# Routing tracks on the cells' pitch
+
+# The platform's tracks put Metal1 to Metal5 on a 0.48 um pitch both ways,
+# which misses the 0.42 um pitch of the horizontal layers, so the router
+# loses access points. These follow the technology LEF.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

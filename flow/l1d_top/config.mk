@@ -1,0 +1,73 @@
+# Top l1d_top
+
+export DESIGN_NAME = l1d_top
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW     = $(PROJECT_ROOT)/flow/l1d_top
+COMMON_FLOW  = $(PROJECT_ROOT)/flow/common
+SRAM_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Sources
+# The partition is a hardened block here, known only by its LEF and timing
+# views, so its own sources stay out.
+export SYNTH_HDL_FRONTEND = slang
+WAY_ONLY_SOURCES = l1d_ecc_pkg.sv l1d_way.sv l1d_sram_512x64.sv l1d_sram_512x16.sv
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/l1d_ecc_pkg.sv \
+  $(filter-out $(addprefix %/,$(WAY_ONLY_SOURCES)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# Set by the project Makefile: the flow SDC, or a clock-only one until it exists
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/l1d_top.sdc
+
+# Tag SRAM and partition views
+WAY_VIEWS ?= $(PROJECT_ROOT)/build/l1d_way/views
+TAG_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(SRAM_REF)/lef/$(TAG_SRAM).lef $(WAY_VIEWS)/l1d_way.lef
+export ADDITIONAL_GDS       = $(SRAM_REF)/gds/$(TAG_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_REF)/lib/$(TAG_SRAM)_slow_1p08V_125C.lib $(WAY_VIEWS)/l1d_way_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_REF)/lib/$(TAG_SRAM)_fast_1p32V_m55C.lib $(WAY_VIEWS)/l1d_way_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_REF)/lib/$(TAG_SRAM)_typ_1p20V_25C.lib $(WAY_VIEWS)/l1d_way_typ.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Synthesis maps against the slow corner, where the clock is signed off
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8470
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/setup.tcl
+export MAKE_TRACKS       = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL     = $(COMMON_FLOW)/routing.tcl
+export FOOTPRINT_TCL     = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
+
+# Macros are placed by floorplan.tcl; this halo only sizes the macro step's check
+export MACRO_PLACE_HALO = 5 5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+
+# Placement
+# Scan chains across the levels are stitched by the scan flow, not here
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree (the IHP fanout limit of 8 binds the tree too)
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(TOP_FLOW)/clock.tcl
+export FLOW_SDC          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+export NUM_CORES = 4
