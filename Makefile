@@ -120,3 +120,40 @@ way-views: views-way
 top-synth: synth-top
 top-floorplan: floorplan-top
 top-place: place-top
+
+# Placed-database gate: constraints that match nothing, unconstrained
+# endpoints, illegal macros and open supply pins
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+WAY_CHECK_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+
+check-placed-way: $(WAY_WORK)/placed.odb
+	CHECK_ODB=$(WAY_WORK)/placed.odb CHECK_SDC=$(ROOT)/flow/sdc/l1d_way.sdc CHECK_LIBS="$(WAY_CHECK_LIBS)" \
+	  openroad -no_init -exit -threads $(NUM_CORES) -log $(WAY_WORK)/check_placed.log $(ROOT)/scripts/check_placed.tcl
+	$(ROOT)/scripts/check_placed_log.sh $(WAY_WORK)/check_placed.log
+
+# Sign-off runs
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff-function:
+	signoff run signoff/l1d_way.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-way
+	signoff run signoff/l1d_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-top
+
+signoff-early: $(WAY_WORK)/placed.odb $(TOP_WORK)/synth.v
+	signoff run signoff/l1d_way.toml --early $(WAY_WORK)/placed.odb --out $(SIGNOFF_OUT)/early-way
+	signoff run signoff/l1d_top.toml --early $(TOP_WORK)/synth.v --out $(SIGNOFF_OUT)/early-top
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model
+
+# CI: function checks, the partition through global placement with its
+# gates, and the early constraint runs of both levels
+ci: signoff-function
+	$(MAKE) place-way
+	$(MAKE) check-placed-way check-way
+	$(MAKE) synth-top
+	$(MAKE) signoff-early
+
+.PHONY: check-placed-way signoff-function signoff-early model ci
