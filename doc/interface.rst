@@ -66,7 +66,8 @@ line with clean check bits gets its final response in cycle 4. Back-to-back
 hits are accepted one per cycle, so ``ls_req_ready`` stays high through a
 stream of loads and full-word stores, including stores to words of one bank
 (see "Store buffer"). Two cases cost extra cycles. The first store to an E line
-takes one lookup cycle to write the tag to M. Partial stores to words of one
+writes the tag to M, and the accesses behind it are cancelled and run again,
+which costs about five cycles once per line. Partial stores to words of one
 bank need a read and a write of that single-port bank each, so a long stream
 of them runs at about one access every two cycles once the buffer is full.
 
@@ -81,7 +82,8 @@ tag of its set, has a nonzero syndrome, the response in cycle 4 has
 word is affected, the final response comes in cycle 7 with the corrected
 value (a load) or with the store performed on the corrected word (a store).
 When a tag is affected, the tag is corrected and written back and the access
-is looked up again; its final response comes within 12 cycles of acceptance.
+is looked up again; its final response comes within 12 cycles of acceptance
+when one tag of the set is affected, and one cycle later for each further one.
 In both cases the corrected word or tag is written back to the array, and the
 error counters of the register port count it.
 
@@ -150,8 +152,8 @@ A miss sends one request and waits for exactly two fill beats of that line.
 The fill is written into the chosen way two words a beat, so a line takes two
 cycles of the arrays. The directory may hold the fill as long as it likes, and
 may send snoops for other lines meanwhile. The cache accepts fill beats as they
-come once the request has been sent, apart from single cycles where its arrays
-are busy.
+come once the request has been sent, apart from cycles where its arrays are
+busy with another access or with a snoop that arrived first.
 
 The cache requires two things of the directory, because snoops and fills travel
 on separate channels. A snoop for the line of an outstanding miss is sent only
