@@ -1,0 +1,149 @@
+# Top l1d_top, every mode
+
+# SIGNOFF_MODE names the mode (func, shift, capture or mbist). The flow's own runs set none and get the
+# functional clocks with test_mode and scan_en left free, so that repair also sees the scan paths.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift capture mbist}} {
+  error "l1d_top.sdc: unknown mode $mode"
+}
+
+# Core clock
+set period [expr {$mode eq "shift" ? 40.0 : 8.47}]
+create_clock -name clk -period $period [get_ports clk]
+
+# Register port clock
+# reg_clk runs in functional and BIST mode only. In test mode the register port is clocked from the
+# top's group clock instead.
+set register_clock_runs [expr {$mode in {flow func mbist}}]
+if {$register_clock_runs} {
+  create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+}
+
+# Test mode
+# Each mode holds test_mode and scan_en at the values the tester applies in it.
+if {$mode ne "flow"} {
+  set test_mode_value [expr {$mode in {shift capture}}]
+  set scan_en_value [expr {$mode eq "shift"}]
+  set_case_analysis $test_mode_value [get_ports test_mode]
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
+
+# Clock muxes in the flow
+# With scan_en and test_mode free, every group clock would carry both clk and its delay-line tap, and the
+# tree and repair would balance against the stagger. The flow holds the muxes at their functional inputs.
+if {$mode eq "flow"} {
+  set clock_muxes [get_cells {*g_group*.u_mux.u_mux *u_reg_clk_mux.u_mux}]
+  set_case_analysis 0 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == S"]
+}
+
+# Shift group clocks
+# In shift each group takes its clock from a tap of the delay line through its own clock mux. They are
+# created once the tree is built, because the tree builder stops on a mux that carries generated clocks.
+set group_clocks [expr {$mode eq "shift" && [info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$group_clocks} {
+  foreach cell [get_cells *g_group*.u_mux.u_mux] {
+    regexp {g_group\\?\[([0-9])\\?\]} [get_full_name $cell] -> group
+    create_generated_clock -name clk_g$group -source [get_ports clk] -combinational [get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The top's own registers, the register port's among them, sit in group G2 in shift.
+set core_clock [expr {$group_clocks ? "clk_g2" : "clk"}]
+set register_port_clock [expr {$register_clock_runs ? "reg_clk" : $core_clock}]
+set register_port_period [expr {$register_clock_runs ? 40.0 : $period}]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_clock]
+set register_port [at_mean_arrival $register_port_clock]
+
+# Load/store port, west
+set ls_inputs [get_ports ls_* -filter "direction == input"]
+set ls_outputs [get_ports ls_* -filter "direction == output"]
+set_input_delay {*}$core -max [expr {0.45 * $period}] $ls_inputs
+set_input_delay {*}$core -min 0.0 $ls_inputs
+set_output_delay {*}$core -max [expr {0.40 * $period}] $ls_outputs
+set_output_delay {*}$core -min 0.0 $ls_outputs
+
+# Bus interface link, south
+set bus_inputs [get_ports bus_* -filter "direction == input"]
+set bus_outputs [get_ports bus_* -filter "direction == output"]
+set_input_delay {*}$core -max [expr {0.50 * $period}] $bus_inputs
+set_input_delay {*}$core -min 0.0 $bus_inputs
+set_output_delay {*}$core -max [expr {0.50 * $period}] $bus_outputs
+set_output_delay {*}$core -min 0.0 $bus_outputs
+
+# Instruction cache fill bus, south to north
+set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports icf_in_bus*]
+set_input_delay {*}$core -min 0.0 [get_ports icf_in_bus*]
+set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports icf_out_bus*]
+set_output_delay {*}$core -min 0.0 [get_ports icf_out_bus*]
+
+# Register port, east
+set rp_inputs [get_ports rp_* -filter "direction == input"]
+set rp_outputs [get_ports rp_* -filter "direction == output"]
+set_input_delay {*}$register_port -max [expr {0.40 * $register_port_period}] $rp_inputs
+set_input_delay {*}$register_port -min 0.0 $rp_inputs
+set_output_delay {*}$register_port -max [expr {0.40 * $register_port_period}] $rp_outputs
+set_output_delay {*}$register_port -min 0.0 $rp_outputs
+
+# Test and scan
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max [expr {0.50 * $period}] $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# Resets
+# Both resets are asserted at any time and released through synchronizers, or straight from the pins in
+# test mode, so they are bounded to one core period rather than timed against a clock.
+set resets [get_ports {rst_n reg_rst_n}]
+set_max_delay 8.47 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Register port crossings
+# The request and answer levels cross through two-flop synchronizers, and the payload and read data are
+# held while the synchronized level qualifies them. The bound keeps their skew within one core period.
+if {$register_clock_runs} {
+  set_max_delay 8.47 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_max_delay 8.47 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+}
+
+# Functional paths between shift groups
+# A functional path into a later group ends at a flip-flop's D pin, which scan_en deselects, or at a later
+# partition's request and BIST pins, whose SRAMs are disabled, so its hold check is cut. Scan paths between
+# groups end at scan inputs and lockup latches, and keep theirs.
+if {$group_clocks} {
+  set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks {clk_g0 clk_g1}] -to $data_pins
+  set later_requests {}
+  foreach way {u_way2 u_way3} {
+    foreach port {acc_* bist_men bist_wen bist_ren bist_addr* bist_data bist_compare bist_expect bist_clear} {
+      lappend later_requests $way/$port
+    }
+  }
+  set_false_path -hold -from [get_clocks clk_g2] -to [get_pins $later_requests]
+}

@@ -1,0 +1,143 @@
+# Top l1d_top
+# Power and IR drop run once for each workload:
+#   signoff run signoff/l1d_top.toml                                 back-to-back loads and stores
+#   signoff run signoff/l1d_top.toml -D variant=shift -D run=shift   scan shift, half the flops toggling
+include = "signoff/l1d_top.limits.toml"
+design = "design.json"
+name = "l1d_top-$variant"
+
+[vars]
+variant = "func"
+run = "workload"
+
+[files]
+synth = "build/l1d_top/synth.v"
+odb = "build/l1d_top/final.odb"
+gds = "build/l1d_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/l1d_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/l1d_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/l1d_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/l1d_top.sdc"]
+
+# Shift group clocks, one from each clock mux of the stagger
+[[timing.clock]]
+name = ["clk_g*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# In shift the port budgets keep their functional shares of the shift period.
+[[timing.port]]
+name = ["ls_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["bus_*", "icf_*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rp_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "l1d_way"
+lef = "build/l1d_way/views/l1d_way.lef"
+gds = "build/l1d_way/final.gds"
+lib = { slow = "build/l1d_way/views/l1d_way_slow.lib", typical = "build/l1d_way/views/l1d_way_typ.lib", fast = "build/l1d_way/views/l1d_way_fast.lib" }
+report = "build/signoff/l1d_way-$variant/report.json"
+
+# Resets
+# In test mode both synchronizers are bypassed, so those modes have entries of their own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.released"]
+modes = ["func", "mbist"]
+reason = "the core reset also clears the register port's view of the clk domain, through a reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only while the clocks are stopped"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "request level from reg_clk to clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "payload held from the request's rise until its answer, and read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.answer"]
+reason = "answer level from clk to reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data"]
+reason = "read data loaded with the answer's rise and taken into rp_rdata only once the synchronized answer is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after synthesis into ports that the RTL declares and ties low"
+
+# Feed points are the chip's five TopMetal2 taps per rail: two on the north edge, two on the south edge
+# and one central, at a quarter, three quarters and half of the width, each on the nearest strap of
+# its rail. They follow the outline of 2598.24 um by 1740.06 um and its 60 um strap pitch.
+[power]
+mode = "$variant"
+workload = "test=$run"
+from_ns = "${run}_start_ns"
+to_ns = "${run}_end_ns"
+sources.VDD = [["TopMetal2", 649.56, 1671.34], ["TopMetal2", 1948.68, 1671.34], ["TopMetal2", 649.56, 51.34], ["TopMetal2", 1948.68, 51.34], ["TopMetal2", 1299.12, 891.34]]
+sources.VSS = [["TopMetal2", 649.56, 1701.34], ["TopMetal2", 1948.68, 1701.34], ["TopMetal2", 649.56, 21.34], ["TopMetal2", 1948.68, 21.34], ["TopMetal2", 1299.12, 861.34]]
