@@ -1,0 +1,2041 @@
+// Top-level self-checking testbench of the data cache
+`timescale 1ns/1ps
+
+module l1d_tb;
+
+  import l1d_ref_pkg::*;
+
+  localparam int REG_CTRL = 0;
+  localparam int REG_STATUS = 1;
+  localparam int REG_ERR_DATA_CORR = 2;
+  localparam int REG_ERR_DATA_UNCORR = 3;
+  localparam int REG_ERR_TAG_CORR = 4;
+  localparam int REG_ERR_TAG_UNCORR = 5;
+  localparam int REG_INJECT = 6;
+  localparam int REG_BIST_CTRL = 7;
+  localparam int REG_BIST_FAIL = 8;
+
+  // clocks
+  real clk_period = 8.47;
+  real reg_period = 40.0;
+  bit  clk_stopped = 0;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_stopped)
+        clk = 1'b0;
+      else
+        clk = ~clk;
+    end
+  end
+
+  // reg_clk starts at an arbitrary phase, since it is asynchronous to clk
+  initial begin
+    reg_clk = 1'b0;
+    #7.3;
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // design ports
+  logic         ls_req_valid;
+  logic         ls_req_ready;
+  logic         ls_req_write;
+  logic [31:0]  ls_req_addr;
+  logic [7:0]   ls_req_be;
+  logic [63:0]  ls_req_wdata;
+  logic         ls_rsp_valid;
+  logic [63:0]  ls_rsp_rdata;
+  logic         ls_rsp_replay;
+  logic         ls_rsp_error;
+  logic         bus_req_valid;
+  logic         bus_req_ready;
+  logic [26:0]  bus_req_addr;
+  logic         bus_req_excl;
+  logic         bus_fill_valid;
+  logic         bus_fill_ready;
+  logic [127:0] bus_fill_data;
+  logic         bus_fill_excl;
+  logic         bus_vic_valid;
+  logic         bus_vic_ready;
+  logic [26:0]  bus_vic_addr;
+  logic [127:0] bus_vic_data;
+  logic         bus_vic_beat;
+  logic         bus_vic_snoop;
+  logic         bus_vic_poison;
+  logic         bus_snp_valid;
+  logic         bus_snp_ready;
+  logic [26:0]  bus_snp_addr;
+  logic         bus_snp_inv;
+  logic         bus_ack_valid;
+  logic         bus_ack_dirty;
+  logic [143:0] icf_in_bus;
+  logic [143:0] icf_out_bus;
+  logic         rp_req;
+  logic         rp_ack;
+  logic         rp_write;
+  logic [3:0]   rp_addr;
+  logic [31:0]  rp_wdata;
+  logic [31:0]  rp_rdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+
+  l1d_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .ls_req_valid   (ls_req_valid),
+    .ls_req_ready   (ls_req_ready),
+    .ls_req_write   (ls_req_write),
+    .ls_req_addr    (ls_req_addr),
+    .ls_req_be      (ls_req_be),
+    .ls_req_wdata   (ls_req_wdata),
+    .ls_rsp_valid   (ls_rsp_valid),
+    .ls_rsp_rdata   (ls_rsp_rdata),
+    .ls_rsp_replay  (ls_rsp_replay),
+    .ls_rsp_error   (ls_rsp_error),
+    .bus_req_valid  (bus_req_valid),
+    .bus_req_ready  (bus_req_ready),
+    .bus_req_addr   (bus_req_addr),
+    .bus_req_excl   (bus_req_excl),
+    .bus_fill_valid (bus_fill_valid),
+    .bus_fill_ready (bus_fill_ready),
+    .bus_fill_data  (bus_fill_data),
+    .bus_fill_excl  (bus_fill_excl),
+    .bus_vic_valid  (bus_vic_valid),
+    .bus_vic_ready  (bus_vic_ready),
+    .bus_vic_addr   (bus_vic_addr),
+    .bus_vic_data   (bus_vic_data),
+    .bus_vic_beat   (bus_vic_beat),
+    .bus_vic_snoop  (bus_vic_snoop),
+    .bus_vic_poison (bus_vic_poison),
+    .bus_snp_valid  (bus_snp_valid),
+    .bus_snp_ready  (bus_snp_ready),
+    .bus_snp_addr   (bus_snp_addr),
+    .bus_snp_inv    (bus_snp_inv),
+    .bus_ack_valid  (bus_ack_valid),
+    .bus_ack_dirty  (bus_ack_dirty),
+    .icf_in_bus     (icf_in_bus),
+    .icf_out_bus    (icf_out_bus),
+    .rp_req         (rp_req),
+    .rp_ack         (rp_ack),
+    .rp_write       (rp_write),
+    .rp_addr        (rp_addr),
+    .rp_wdata       (rp_wdata),
+    .rp_rdata       (rp_rdata),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  l1d_ref_model model;
+
+  // random numbers
+  bit [63:0] prng_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic bit [31:0] rand32();
+    prng_state ^= prng_state << 13;
+    prng_state ^= prng_state >> 7;
+    prng_state ^= prng_state << 17;
+    return prng_state[31:0];
+  endfunction
+
+  function automatic bit [63:0] rand64();
+    bit [63:0] value;
+    value[31:0] = rand32();
+    value[63:32] = rand32();
+    return value;
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rand32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  function automatic bit [31:0] make_addr(bit [18:0] tag, bit [7:0] set, bit [1:0] word);
+    return {tag, set, word, 3'b000};
+  endfunction
+
+  // run settings
+  string test_name = "random";
+  int    seed = 1;
+  int    fill_latency = 6;
+  int    fill_gap_max = 0;
+  int    grant_excl_pct = 50;
+  int    req_ready_pct = 100;
+  int    vic_ready_pct = 100;
+  int    other_write_pct = 0;
+  longint max_cycles = 400000;
+  int    stall_limit = 4000;
+
+  // load/store driver
+  typedef struct {
+    bit        idle;
+    int        count;
+    bit        write;
+    bit [31:0] addr;
+    bit [7:0]  be;
+    bit [63:0] wdata;
+  } ls_item_t;
+
+  ls_item_t drive_q[$];
+  int       issue_count = 0;
+  bit       offer_in_reset = 0;
+
+  // snoop driver
+  typedef struct {
+    bit [26:0] line;
+    bit        inv;
+  } snoop_item_t;
+
+  snoop_item_t snoop_q[$];
+  int          snoop_issue_count = 0;
+
+  // L2 and directory
+  bit          l2_req_pending = 0;
+  bit [26:0]   l2_line = 0;
+  bit          l2_grant = 0;
+  int          l2_countdown = 0;
+  int          l2_beat = 0;
+  bit          hold_fill = 0;
+  bit          hold_beat1 = 0;
+  int          force_grant = -1;
+  int          fill_wait_low = 0;
+  int          fill_stall_worst = 0;
+
+  // observation
+  longint      cycle = 0;
+  longint      accepted_count = 0;
+  longint      bus_req_count = 0;
+  longint      fill_beat_count = 0;
+  longint      vic_beat_count = 0;
+  longint      snoop_beat_count = 0;
+  longint      ack_count = 0;
+  longint      release_cycle = 0;
+  bit          in_reset = 0;
+  int          reset_epoch = 0;
+  longint      ready_rise_cycle = 0;
+  bit          check_not_ready = 0;
+  bit          icf_check = 1;
+  bit          icf_toggle = 1;
+  bit [143:0]  icf_prev_in = 0;
+  int          icf_valid_history = 0;
+  bit          shift_mode = 0;
+  bit          req_prev_valid = 0;
+  bit [27:0]   req_prev_payload = 0;
+  bit          vic_prev_valid = 0;
+  bit [157:0]  vic_prev_payload = 0;
+
+  // figures printed at the end
+  string       figure_names[$];
+  longint      figure_values[$];
+
+  function void figure(string name, longint value);
+    figure_names.push_back(name);
+    figure_values.push_back(value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // one clocked process samples every port, feeds the model in a fixed order and drives the next cycle
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    model.cycle = cycle;
+
+    if (!rst_n && !shift_mode) begin
+      bit first_edge;
+      first_edge = !in_reset;
+      if (!in_reset)
+        abort_for_reset();
+      in_reset = 1;
+
+      // reset states are judged from the second edge, since rst_n falling in the time step of an edge races with it
+      if (!first_edge && (ls_req_ready || bus_snp_ready || bus_fill_ready))
+        model.fail($sformatf("a ready output is high while rst_n is low (ls_req_ready %0d bus_snp_ready %0d bus_fill_ready %0d)",
+                             ls_req_ready, bus_snp_ready, bus_fill_ready));
+      if (!first_edge && (ls_rsp_valid || bus_req_valid || bus_vic_valid || bus_ack_valid))
+        model.fail($sformatf("a valid output is high while rst_n is low (ls_rsp %0d bus_req %0d bus_vic %0d bus_ack %0d)",
+                             ls_rsp_valid, bus_req_valid, bus_vic_valid, bus_ack_valid));
+      ls_req_valid <= offer_in_reset && drive_q.size() > 0 && !drive_q[0].idle;
+      bus_snp_valid <= 1'b0;
+      bus_fill_valid <= 1'b0;
+      bus_req_ready <= 1'b0;
+      bus_vic_ready <= 1'b0;
+      if (offer_in_reset && drive_q.size() > 0 && !drive_q[0].idle)
+        drive_ls_payload();
+    end else if (!shift_mode) begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_cycle = cycle;
+        ready_rise_cycle = -1;
+      end
+      if (ready_rise_cycle < 0 && ls_req_ready)
+        ready_rise_cycle = cycle;
+      if (ready_rise_cycle < 0 && ls_req_valid && cycle - release_cycle > 275)
+        model.fail($sformatf("ls_req_ready still low %0d cycles after rst_n was released", cycle - release_cycle));
+      if (cycle - release_cycle < 250 && (ls_req_ready || bus_snp_ready || bus_fill_ready))
+        model.fail($sformatf("a ready output is high %0d cycles after rst_n release, before the tags are cleared",
+                             cycle - release_cycle));
+      if (check_not_ready && ls_req_ready)
+        model.fail("ls_req_ready high while the cache is disabled");
+      sample_ls();
+      sample_bus();
+      drive_ls();
+      drive_bus();
+      watchdog();
+    end
+
+    icf_sample_and_drive();
+
+    if (cycle > max_cycles)
+      model.fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+    if (model.failed) begin
+      print_stats();
+      $finish;
+    end
+  end
+
+  function void abort_for_reset();
+    reset_epoch++;
+    model.reset();
+    if (!offer_in_reset)
+      drive_q.delete();
+    snoop_q.delete();
+    issue_count = model.next_id;
+    foreach (drive_q[i])
+      if (!drive_q[i].idle)
+        issue_count++;
+    snoop_issue_count = model.next_snoop_id;
+    l2_req_pending = 0;
+    l2_beat = 0;
+    fill_wait_low = 0;
+    req_prev_valid = 0;
+    vic_prev_valid = 0;
+  endfunction
+
+  // load/store port
+  function void sample_ls();
+    model.response(ls_rsp_valid, ls_rsp_replay, ls_rsp_error, ls_rsp_rdata);
+    if (ls_req_valid && ls_req_ready) begin
+      void'(model.accept(ls_req_write, ls_req_addr, ls_req_be, ls_req_wdata));
+      accepted_count++;
+      if (drive_q.size() == 0 || drive_q[0].idle)
+        model.fail("acceptance with nothing offered");
+      else
+        void'(drive_q.pop_front());
+    end
+  endfunction
+
+  function void drive_ls_payload();
+    ls_req_write <= drive_q[0].write;
+    ls_req_addr <= drive_q[0].addr;
+    ls_req_be <= drive_q[0].be;
+    ls_req_wdata <= drive_q[0].wdata;
+  endfunction
+
+  function void drive_ls();
+    if (drive_q.size() > 0 && drive_q[0].idle) begin
+      if (drive_q[0].count <= 1)
+        void'(drive_q.pop_front());
+      else
+        drive_q[0].count--;
+      ls_req_valid <= 1'b0;
+    end else if (drive_q.size() > 0) begin
+      ls_req_valid <= 1'b1;
+      drive_ls_payload();
+    end else begin
+      ls_req_valid <= 1'b0;
+    end
+  endfunction
+
+  // bus link
+  function void sample_bus();
+    // miss request
+    if (req_prev_valid && !(bus_req_valid && {bus_req_addr, bus_req_excl} == req_prev_payload))
+      model.fail("bus_req_valid dropped or its payload changed before bus_req_ready");
+    if (bus_req_valid && bus_req_ready) begin
+      bus_req_count++;
+      model.bus_request(bus_req_addr, bus_req_excl);
+      if (l2_req_pending)
+        model.fail("miss request while a fill is still owed");
+      l2_req_pending = 1;
+      l2_line = bus_req_addr;
+      l2_grant = bus_req_excl ? 1'b1 : (force_grant >= 0 ? force_grant[0] : chance(grant_excl_pct));
+      l2_countdown = fill_latency;
+      l2_beat = 0;
+      req_prev_valid = 0;
+    end else begin
+      req_prev_valid = bus_req_valid;
+      req_prev_payload = {bus_req_addr, bus_req_excl};
+    end
+
+    // fill beats
+    if (bus_fill_valid && bus_fill_ready) begin
+      fill_beat_count++;
+      model.fill_beat(l2_beat[0], l2_grant);
+      fill_wait_low = 0;
+      if (l2_beat == 1)
+        l2_req_pending = 0;
+      l2_beat++;
+      l2_countdown = fill_gap_max > 0 ? rand_below(fill_gap_max + 1) : 0;
+    end else if (bus_fill_valid) begin
+      fill_wait_low++;
+      if (fill_wait_low > fill_stall_worst)
+        fill_stall_worst = fill_wait_low;
+      if (fill_wait_low > 1 && model.snoops.size() == 0 && snoop_q.size() == 0 && !model.flush_active)
+        model.fail($sformatf("bus_fill_ready low for %0d cycles in a row with a fill beat offered", fill_wait_low));
+      if (fill_wait_low > 24)
+        model.fail($sformatf("bus_fill_ready low for %0d cycles in a row with a fill beat offered", fill_wait_low));
+    end
+
+    // victim channel
+    if (vic_prev_valid && !(bus_vic_valid && {bus_vic_addr, bus_vic_data, bus_vic_beat, bus_vic_snoop,
+                                               bus_vic_poison} == vic_prev_payload))
+      model.fail("bus_vic_valid dropped or its payload changed before bus_vic_ready");
+    if (bus_vic_valid && bus_vic_ready) begin
+      vic_beat_count++;
+      if (bus_vic_snoop)
+        snoop_beat_count++;
+      model.victim_beat(bus_vic_addr, bus_vic_beat, bus_vic_data, bus_vic_snoop, bus_vic_poison);
+      vic_prev_valid = 0;
+    end else begin
+      vic_prev_valid = bus_vic_valid;
+      vic_prev_payload = {bus_vic_addr, bus_vic_data, bus_vic_beat, bus_vic_snoop, bus_vic_poison};
+    end
+
+    // acknowledges, then snoops accepted in this cycle
+    if (bus_ack_valid) begin
+      snoop_t s;
+      ack_count++;
+      if (model.snoops.size() > 0) begin
+        s = model.snoops[0];
+        model.snoop_ack(bus_ack_dirty);
+        if (other_write_pct > 0 && s.inv && chance(other_write_pct) && !model.line_busy(s.line)
+            && !line_queued(s.line) && model.get_state(s.line) == LINE_I && model.certain(s.line))
+          model.other_write(s.line, rand_below(4), rand64());
+      end else begin
+        model.snoop_ack(bus_ack_dirty);
+      end
+    end
+    if (bus_snp_valid && bus_snp_ready) begin
+      if (snoop_q.size() == 0)
+        model.fail("snoop accepted with nothing offered");
+      else begin
+        void'(model.snoop_accept(snoop_q[0].line, snoop_q[0].inv));
+        void'(snoop_q.pop_front());
+      end
+    end
+  endfunction
+
+  function void drive_bus();
+    bus_req_ready <= chance(req_ready_pct);
+    bus_vic_ready <= chance(vic_ready_pct);
+
+    if (snoop_q.size() > 0) begin
+      bus_snp_valid <= 1'b1;
+      bus_snp_addr <= snoop_q[0].line;
+      bus_snp_inv <= snoop_q[0].inv;
+    end else begin
+      bus_snp_valid <= 1'b0;
+    end
+
+    if (l2_req_pending && l2_beat < 2) begin
+      if (l2_countdown > 0)
+        l2_countdown--;
+      if (l2_countdown == 0 && !hold_fill && !(l2_beat == 1 && hold_beat1)) begin
+        bus_fill_valid <= 1'b1;
+        bus_fill_data <= model.mem_beat(l2_line, l2_beat[0]);
+        bus_fill_excl <= l2_grant;
+      end else begin
+        bus_fill_valid <= 1'b0;
+      end
+    end else begin
+      bus_fill_valid <= 1'b0;
+    end
+  endfunction
+
+  function automatic bit line_queued(bit [26:0] line);
+    foreach (drive_q[i])
+      if (!drive_q[i].idle && drive_q[i].addr[31:5] == line)
+        return 1;
+    foreach (snoop_q[i])
+      if (snoop_q[i].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  function void watchdog();
+    if (model.inflight.size() > 0 && cycle - model.inflight[0].accept_cycle > stall_limit)
+      model.fail($sformatf("access %0d (0x%08h) has had no final response for %0d cycles",
+                           model.inflight[0].id, model.inflight[0].addr, stall_limit));
+    if (model.snoops.size() > 0 && cycle - model.snoops[0].accept_cycle > stall_limit)
+      model.fail($sformatf("snoop of line 0x%07h has had no acknowledge for %0d cycles",
+                           model.snoops[0].line, stall_limit));
+  endfunction
+
+  // instruction cache fill bus: registered once, not reset, unchecked in shift
+  function void icf_sample_and_drive();
+    if (icf_check && !shift_mode && icf_valid_history >= 2 && icf_out_bus !== icf_prev_in)
+      model.fail($sformatf("icf_out_bus is %036h, the input one cycle earlier was %036h", icf_out_bus, icf_prev_in));
+    icf_prev_in = icf_in_bus;
+    if (shift_mode)
+      icf_valid_history = 0;
+    else if (icf_valid_history < 2)
+      icf_valid_history++;
+    if (icf_toggle) begin
+      bit [31:0] top;
+      top = rand32();
+      icf_in_bus <= {top[15:0], rand64(), rand64()};
+    end
+  endfunction
+
+  function void print_stats();
+    $display("stats: cycles %0d accepted %0d hits %0d misses %0d fill lines %0d write-backs %0d snoop lines %0d snoops %0d replays %0d corrected %0d errors %0d",
+             cycle, accepted_count, model.stat_hits, model.stat_misses, model.stat_fill_lines,
+             model.stat_victim_lines, model.stat_snoop_lines, model.stat_snoops, model.stat_replays,
+             model.stat_corrected, model.stat_errors);
+  endfunction
+
+  // issue helpers for the tests
+  function int issue(bit write, bit [31:0] addr, bit [7:0] be, bit [63:0] wdata);
+    ls_item_t item;
+    item.idle = 0;
+    item.count = 0;
+    item.write = write;
+    item.addr = {addr[31:3], 3'b000};
+    item.be = write ? be : 8'h00;
+    item.wdata = write ? wdata : 64'd0;
+    drive_q.push_back(item);
+    return issue_count++;
+  endfunction
+
+  function int load(bit [31:0] addr);
+    return issue(1'b0, addr, 8'h00, 64'd0);
+  endfunction
+
+  function int store(bit [31:0] addr, bit [7:0] be, bit [63:0] wdata);
+    return issue(1'b1, addr, be, wdata);
+  endfunction
+
+  function void gap(int count);
+    ls_item_t item;
+    item.idle = 1;
+    item.count = count;
+    item.write = 0;
+    item.addr = 0;
+    item.be = 0;
+    item.wdata = 0;
+    drive_q.push_back(item);
+  endfunction
+
+  function int snoop(bit [26:0] line, bit inv);
+    snoop_item_t item;
+    item.line = line;
+    item.inv = inv;
+    snoop_q.push_back(item);
+    return snoop_issue_count++;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_id(int id);
+    while (!(model.results.exists(id) && model.results[id].done))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_snoop(int id, output bit dirty);
+    while (!(model.snoop_results.exists(id) && model.snoop_results[id].done))
+      @(posedge clk);
+    dirty = model.snoop_results[id].dirty;
+  endtask
+
+  // every queue empty, then a few cycles for the store buffer to drain
+  task automatic wait_quiet(int settle = 24);
+    while (drive_q.size() > 0 || model.inflight.size() > 0 || snoop_q.size() > 0 || model.snoops.size() > 0
+           || l2_req_pending || model.victim_open || bus_vic_valid)
+      @(posedge clk);
+    cycles(settle);
+  endtask
+
+  function automatic result_t result(int id);
+    return model.results[id];
+  endfunction
+
+  function automatic int latency(int id);
+    return int'(model.results[id].final_cycle - model.results[id].accept_cycle);
+  endfunction
+
+  // register port host, four-phase on reg_clk
+  bit reg_aborted = 0;
+
+  task automatic reg_transfer(bit write, bit [3:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    int waited;
+    reg_aborted = 0;
+    rdata = 0;
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    @(posedge reg_clk);
+    rp_write <= write;
+    rp_addr <= addr;
+    rp_wdata <= wdata;
+    rp_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (!reg_rst_n) begin
+        reg_aborted = 1;
+        break;
+      end
+      if (waited > 600) begin
+        model.fail($sformatf("register port: no acknowledge for register %0d", addr));
+        break;
+      end
+    end while (!rp_ack);
+    rdata = rp_rdata;
+    rp_req <= 1'b0;
+    if (reg_aborted) begin
+      while (!reg_rst_n)
+        @(posedge reg_clk);
+      return;
+    end
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (!reg_rst_n) begin
+        reg_aborted = 1;
+        break;
+      end
+      if (waited > 600) begin
+        model.fail($sformatf("register port: rp_ack of register %0d did not fall", addr));
+        break;
+      end
+    end while (rp_ack);
+  endtask
+
+  task automatic reg_write(bit [3:0] addr, bit [31:0] wdata);
+    bit [31:0] unused;
+    reg_transfer(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(bit [3:0] addr, output bit [31:0] rdata);
+    reg_transfer(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_expect(bit [3:0] addr, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      model.fail($sformatf("%s: register %0d reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+  endtask
+
+  function automatic bit [31:0] inject_value(bit arm_data, bit arm_tag, int flips, int pos0, int pos1, int pos2);
+    bit [31:0] value;
+    value = 0;
+    value[0] = arm_data;
+    value[1] = arm_tag;
+    value[3:2] = flips[1:0];
+    value[10:4] = pos0[6:0];
+    value[17:11] = pos1[6:0];
+    value[24:18] = pos2[6:0];
+    return value;
+  endfunction
+
+  // poll STATUS until busy (bit 1) is clear
+  task automatic wait_not_busy(string what);
+    bit [31:0] status;
+    int        polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        model.fail($sformatf("%s: STATUS busy did not clear", what));
+        break;
+      end
+    end while (status[1] && !model.failed);
+  endtask
+
+  // disable, write back and invalidate everything, enable again
+  task automatic flush_all(bit enable_again = 1);
+    wait_quiet();
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h0);
+    check_not_ready = 1;
+    wait_not_busy("flush");
+    wait_quiet();
+    model.flush_active = 0;
+    model.flush_done();
+    if (enable_again) begin
+      check_not_ready = 0;
+      reg_write(REG_CTRL, 32'h1);
+    end
+  endtask
+
+  task automatic final_check();
+    wait_quiet();
+    flush_all(1'b0);
+    model.end_check();
+  endtask
+
+  task automatic pass();
+    wait_quiet(4);
+    if (model.failed)
+      $finish;
+    print_stats();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // resets
+  // an access is offered through the reset, so it must be taken in the first ready cycle
+  task automatic power_on_reset();
+    int id;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    offer_in_reset = 1;
+    #200;
+    id = load(make_addr(19'h7ff00, 8'd255, 2'd3));
+    @(negedge clk);
+    rst_n = 1'b1;
+    #13.1;
+    reg_rst_n = 1'b1;
+    wait_id(id);
+    offer_in_reset = 0;
+    if (result(id).accept_cycle != ready_rise_cycle)
+      model.fail("the access offered through reset was not accepted in the first ready cycle");
+    if (ready_rise_cycle - release_cycle > 270)
+      model.fail($sformatf("ls_req_ready rose %0d cycles after rst_n release", ready_rise_cycle - release_cycle));
+    wait_quiet(4);
+  endtask
+
+  task automatic wait_init();
+    while (in_reset || !rst_n)
+      @(posedge clk);
+    while (ready_rise_cycle < 0 && cycle - release_cycle < 290)
+      @(posedge clk);
+  endtask
+
+  // lines held in state M or E for the hit tests
+  task automatic make_lines(bit [18:0] tag, int first_set, int count, bit dirty);
+    for (int i = 0; i < count; i++) begin
+      if (dirty)
+        void'(store(make_addr(tag, 8'(first_set + i), 2'd0), 8'hff, rand64()));
+      else
+        void'(load(make_addr(tag, 8'(first_set + i), 2'd0)));
+    end
+    wait_quiet(8);
+  endtask
+
+  // constrained-random traffic checked by the model
+  int pool_sets = 4;
+  int pool_tags = 7;
+  int pool_set_base = 16;
+  int snoop_pct = 4;
+  int idle_pct = 10;
+  int store_pct = 50;
+
+  function automatic bit [31:0] random_addr();
+    bit [18:0] tag;
+    bit [7:0]  set;
+    tag = 19'(16 + rand_below(pool_tags));
+    set = 8'(pool_set_base + rand_below(pool_sets));
+    return make_addr(tag, set, 2'(rand_below(4)));
+  endfunction
+
+  function automatic bit [7:0] random_be();
+    int pick;
+    pick = rand_below(100);
+    if (pick < 30)
+      return 8'hff;
+    if (pick < 45)
+      return 8'h01 << rand_below(8);
+    return 8'(rand32()) | 8'h01;
+  endfunction
+
+  task automatic random_traffic(int count);
+    for (int c = 0; c < count && !model.failed; c++) begin
+      @(posedge clk);
+      if (!rst_n || in_reset)
+        continue;
+      while (drive_q.size() < 3) begin
+        if (chance(idle_pct)) begin
+          gap(1 + rand_below(3));
+        end else begin
+          bit [31:0] addr;
+          int        tries;
+          tries = 0;
+          do begin
+            addr = random_addr();
+            tries++;
+          end while ((model.snoop_outstanding(addr[31:5]) || snoop_queued(addr[31:5])) && tries < 20);
+          if (tries >= 20)
+            gap(1);
+          else if (chance(store_pct))
+            void'(store(addr, random_be(), rand64()));
+          else
+            void'(load(addr));
+        end
+      end
+      if (snoop_q.size() == 0 && chance(snoop_pct)) begin
+        bit [31:0] addr;
+        addr = random_addr();
+        if (!model.line_busy(addr[31:5]) && !line_queued(addr[31:5]))
+          void'(snoop(addr[31:5], chance(60)));
+      end
+    end
+  endtask
+
+  function automatic bit snoop_queued(bit [26:0] line);
+    foreach (snoop_q[i])
+      if (snoop_q[i].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  // place an error in one data word: arm, then a full-word store whose drain carries it
+  task automatic inject_data(bit [31:0] addr, bit [63:0] value, int flips, int pos0, int pos1, int pos2);
+    bit [31:0] inject;
+    int        id;
+    id = store(addr, 8'hff, value);
+    wait_quiet(8);
+    reg_write(REG_INJECT, inject_value(1'b1, 1'b0, flips, pos0, pos1, pos2));
+    id = store(addr, 8'hff, value);
+    wait_quiet(16);
+    reg_read(REG_INJECT, inject);
+    if (inject[0])
+      model.fail($sformatf("data injection still armed after the store drain to 0x%08h", addr));
+    model.set_data_error(addr, flips);
+  endtask
+
+  // place an error in a tag: the store that turns an E line into M writes the tag
+  task automatic inject_tag(bit [31:0] addr, bit [63:0] value, int flips, int pos0, int pos1, int pos2);
+    bit [31:0] inject;
+    int        id;
+    wait_quiet(8);
+    force_grant = 1;
+    id = load(addr);
+    wait_quiet(8);
+    force_grant = -1;
+    if (model.get_state(addr[31:5]) != LINE_E)
+      model.fail($sformatf("line of 0x%08h is not in state E before the tag injection", addr));
+    reg_write(REG_INJECT, inject_value(1'b0, 1'b1, flips, pos0, pos1, pos2));
+    id = store(addr, 8'hff, value);
+    wait_quiet(16);
+    reg_read(REG_INJECT, inject);
+    if (inject[1])
+      model.fail($sformatf("tag injection still armed after the store to the E line of 0x%08h", addr));
+    model.set_tag_error(addr, flips);
+  endtask
+
+  // test=workload: sustained hits, then a fill every fourth access with the icache bus toggling
+  task automatic test_workload();
+    longint    start_cycle;
+    longint    start_accepted;
+    longint    start_fills;
+    longint    start_vic;
+    longint    start_hits;
+    realtime   start_time;
+    int        miss_tag;
+    int        miss_set;
+
+    fill_latency = 2;
+    make_lines(19'h100, 0, 128, 1'b1);
+    make_lines(19'h101, 128, 64, 1'b0);
+
+    // back-to-back hits
+    start_cycle = cycle;
+    start_accepted = accepted_count;
+    for (int i = 0; i < 3000; i++) begin
+      bit [31:0] addr;
+      if (chance(67))
+        addr = make_addr(19'h100, 8'(rand_below(128)), 2'(rand_below(4)));
+      else
+        addr = make_addr(19'h101, 8'(128 + rand_below(64)), 2'(rand_below(4)));
+      if (addr[31:13] == 19'h100 && chance(50))
+        void'(store(addr, chance(50) ? 8'hff : random_be(), rand64()));
+      else
+        void'(load(addr));
+      while (drive_q.size() > 4)
+        @(posedge clk);
+    end
+    while (drive_q.size() > 0)
+      @(posedge clk);
+    figure("hit_accesses_per_kcycle", (accepted_count - start_accepted) * 1000 / (cycle - start_cycle));
+    wait_quiet(8);
+
+    // a fill every fourth access
+    start_cycle = cycle;
+    start_time = $realtime;
+    start_accepted = accepted_count;
+    start_fills = fill_beat_count;
+    start_vic = vic_beat_count;
+    start_hits = model.stat_hits;
+    miss_tag = 19'h200;
+    miss_set = 192;
+    for (int i = 0; i < 4000; i++) begin
+      bit [31:0] addr;
+      if (i % 4 == 3) begin
+        addr = make_addr(19'(miss_tag), 8'(miss_set), 2'(rand_below(4)));
+        miss_set++;
+        if (miss_set == 256) begin
+          miss_set = 192;
+          miss_tag++;
+        end
+        if (chance(50))
+          void'(store(addr, 8'hff, rand64()));
+        else
+          void'(load(addr));
+      end else begin
+        addr = make_addr(19'h100, 8'(rand_below(128)), 2'(rand_below(4)));
+        if (chance(50))
+          void'(store(addr, chance(50) ? 8'hff : random_be(), rand64()));
+        else
+          void'(load(addr));
+      end
+      while (drive_q.size() > 4)
+        @(posedge clk);
+    end
+    while (drive_q.size() > 0)
+      @(posedge clk);
+    figure("fill_accesses_per_kcycle", (accepted_count - start_accepted) * 1000 / (cycle - start_cycle));
+    figure("workload_hits_per_kcycle", (model.stat_hits - start_hits) * 1000 / (cycle - start_cycle));
+    figure("workload_fill_lines_per_kcycle", (fill_beat_count - start_fills) * 500 / (cycle - start_cycle));
+    figure("workload_bus_beats_per_kcycle",
+           (fill_beat_count - start_fills + vic_beat_count - start_vic) * 1000 / (cycle - start_cycle));
+    figure("workload_victim_beats_per_kcycle", (vic_beat_count - start_vic) * 1000 / (cycle - start_cycle));
+    figure("workload_start_ns", longint'(start_time));
+    figure("workload_end_ns", longint'($realtime));
+    figure("fill_latency_cycles", fill_latency);
+    wait_quiet(8);
+    figure("hit_latency_cycles", model.worst_exact_latency);
+    if (model.worst_exact_latency == 0)
+      model.fail("no clean hit was measured");
+    final_check();
+    pass();
+  endtask
+
+  // test=stream: full-word stores to words of one bank at one access per cycle
+  task automatic test_stream();
+    longint start_cycle;
+    longint start_accepted;
+    int     rate;
+    int     low_cycles;
+    make_lines(19'h150, 0, 64, 1'b1);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int pass_index = 0; pass_index < 12; pass_index++)
+        for (int i = 0; i < 128; i++)
+          void'(store(make_addr(19'h150, 8'(i / 2), 2'((i % 2) * 2 + bank)), 8'hff, rand64()));
+      cycles(60);
+      start_cycle = cycle;
+      start_accepted = accepted_count;
+      low_cycles = 0;
+      repeat (1000) begin
+        @(posedge clk);
+        if (!ls_req_ready)
+          low_cycles++;
+      end
+      rate = int'((accepted_count - start_accepted) * 1000 / (cycle - start_cycle));
+      figure(bank == 0 ? "stream_even_accesses_per_kcycle" : "stream_odd_accesses_per_kcycle", rate);
+      if (rate < 1000)
+        model.fail($sformatf("full-word stores to the %s bank ran at %0d accesses per 1000 cycles (ready low %0d cycles)",
+                             bank == 0 ? "even" : "odd", rate, low_cycles));
+      wait_quiet(8);
+    end
+
+    // the same stream mixed with loads of the other bank
+    for (int i = 0; i < 1024; i++) begin
+      if (i % 2 == 0)
+        void'(store(make_addr(19'h150, 8'(rand_below(64)), 2'(2 * rand_below(2))), 8'hff, rand64()));
+      else
+        void'(load(make_addr(19'h150, 8'(rand_below(64)), 2'(2 * rand_below(2) + 1))));
+    end
+    start_cycle = cycle + 40;
+    cycles(40);
+    start_accepted = accepted_count;
+    cycles(800);
+    rate = int'((accepted_count - start_accepted) * 1000 / (cycle - start_cycle));
+    figure("stream_mixed_accesses_per_kcycle", rate);
+    if (rate < 1000)
+      model.fail($sformatf("full-word stores with loads of the other bank ran at %0d accesses per 1000 cycles", rate));
+    wait_quiet(8);
+    figure("stream_hit_latency_cycles", model.worst_exact_latency);
+    final_check();
+    pass();
+  endtask
+
+  // test=order: same-word sequences, replays with work queued behind them
+  task automatic test_order();
+    bit [31:0] x;
+    bit [31:0] y;
+    int        id_load;
+    int        id_other[3];
+    int        id;
+    bit [63:0] old_word;
+
+    make_lines(19'h0a0, 32, 16, 1'b1);
+
+    // R3: back-to-back same-word stores and loads with random byte enables
+    for (int round = 0; round < 60; round++) begin
+      x = make_addr(19'h0a0, 8'(32 + rand_below(16)), 2'(rand_below(4)));
+      for (int k = 0; k < 6; k++) begin
+        if (chance(55))
+          void'(store(x, chance(20) ? 8'hff : random_be(), rand64()));
+        else
+          void'(load(x));
+      end
+      if (chance(50))
+        gap(1 + rand_below(3));
+    end
+    wait_quiet();
+
+    // load then store: the load returns the old word
+    x = make_addr(19'h0a0, 8'd33, 2'd1);
+    old_word = model.arch(x[31:3]);
+    id_load = load(x);
+    id = store(x, 8'hff, 64'h1111_2222_3333_4444);
+    wait_quiet();
+    if (result(id_load).rdata !== old_word)
+      model.fail("load followed by a store to the same word did not return the old word");
+
+    // a store with no byte enable changes nothing, and an E line stays clean
+    force_grant = 1;
+    x = make_addr(19'h0a8, 8'd40, 2'd2);
+    id = load(x);
+    wait_quiet(8);
+    force_grant = -1;
+    id = store(x, 8'h00, 64'hdead_beef_dead_beef);
+    id_load = load(x);
+    wait_quiet(8);
+    begin
+      bit dirty;
+      wait_snoop(snoop(x[31:5], 1'b1), dirty);
+      if (dirty)
+        model.fail("a store with no byte enable made an E line dirty");
+    end
+
+    // R5: clean hits queued behind a corrected word keep their order
+    x = make_addr(19'h0a0, 8'd34, 2'd0);
+    inject_data(x, 64'h0123_4567_89ab_cdef, 1, 17, 0, 0);
+    id_load = load(x);
+    id_other[0] = load(make_addr(19'h0a0, 8'd35, 2'd1));
+    id_other[1] = store(make_addr(19'h0a0, 8'd36, 2'd2), 8'h0f, 64'h5555_6666_7777_8888);
+    id_other[2] = load(make_addr(19'h0a0, 8'd36, 2'd2));
+    wait_quiet();
+    check_corrected(id_load, "R5");
+    for (int i = 0; i < 3; i++)
+      if (result(id_other[i]).final_cycle <= result(id_load).final_cycle)
+        model.fail("an access behind a replayed load was answered before it");
+
+    // R6: a partial store reads the word with a flipped bit and is replayed, the load behind sees both
+    x = make_addr(19'h0a0, 8'd37, 2'd1);
+    inject_data(x, 64'hfedc_ba98_7654_3210, 1, 40, 0, 0);
+    id = store(x, 8'h0f, 64'h0000_0000_aaaa_bbbb);
+    id_load = load(x);
+    wait_quiet();
+    if (result(id).replays == 0)
+      model.fail("R6: partial store over a word with a flipped bit was not replayed");
+
+    // R6 and A: a buffered full-word store over a word with a flipped bit, the load of it is replayed,
+    // then an access to the other bank lets the store drain; the load returns the store and the store survives
+    for (int variant = 0; variant < 2; variant++) begin
+      x = make_addr(19'h0a0, 8'(38 + variant), 2'd2);
+      y = make_addr(19'h0a0, 8'd45, 2'd1);
+      inject_data(x, 64'h1357_9bdf_2468_ace0, 1, 3 + variant * 70, 0, 0);
+      id = store(x, 8'hff, 64'h9999_8888_7777_6666 + 64'(variant));
+      id_load = load(x);
+      if (variant == 1) begin
+        id_other[0] = load(y);
+        id_other[1] = load(make_addr(19'h0a0, 8'd46, 2'd3));
+      end
+      wait_quiet();
+      if (result(id_load).replays == 0)
+        model.fail($sformatf("case %s: load of a word with a flipped bit behind a full-word store was not replayed",
+                             variant == 0 ? "R6" : "A"));
+      if (result(id_load).rdata !== 64'h9999_8888_7777_6666 + 64'(variant))
+        model.fail($sformatf("case %s: load returned %016h, not the buffered store", variant == 0 ? "R6" : "A",
+                             result(id_load).rdata));
+      id = load(x);
+      wait_quiet();
+      if (result(id).rdata !== 64'h9999_8888_7777_6666 + 64'(variant))
+        model.fail($sformatf("case %s: the store did not survive the correction write-back", variant == 0 ? "R6" : "A"));
+    end
+
+    // B: a store merged into an entry behind a replay is cancelled with the replay; both variants of where
+    // the flip is found (the first store reads it when partial, the load when the first store is full-word)
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [63:0] first_data;
+      x = make_addr(19'h0a0, 8'(41 + variant), 2'd0);
+      inject_data(x, 64'h0f0f_0f0f_f0f0_f000, 1, 9 + variant, 0, 0);
+      first_data = variant == 0 ? 64'h11 : 64'h0101_0101_0101_0111;
+      id = store(x, variant == 0 ? 8'h01 : 8'hff, first_data);
+      id_load = load(x);
+      id_other[0] = store(x, 8'h01, 64'h22);
+      wait_quiet();
+      if (result(id).replays == 0 && result(id_load).replays == 0)
+        model.fail("case B: neither the first store nor the load was replayed");
+      if (result(id_load).rdata[7:0] !== 8'h11)
+        model.fail($sformatf("case B: load returned byte 0x%02h, expected 0x11", result(id_load).rdata[7:0]));
+      id = load(x);
+      wait_quiet();
+      if (result(id).rdata[7:0] !== 8'h22)
+        model.fail($sformatf("case B: word holds byte 0x%02h after both stores, expected 0x22", result(id).rdata[7:0]));
+    end
+
+    // two partial stores and loads to one word around a double flip
+    x = make_addr(19'h0a0, 8'd43, 2'd3);
+    inject_data(x, 64'h7777_0000_7777_0000, 2, 5, 70, 0);
+    id = store(x, 8'h02, 64'h3300);
+    id_load = load(x);
+    id_other[0] = store(x, 8'h04, 64'h44_0000);
+    id_other[1] = load(x);
+    wait_quiet();
+
+    // the first store to an E line writes the tag, and clean hits behind it still answer in cycle 4
+    for (int round = 0; round < 4; round++) begin
+      force_grant = 1;
+      x = make_addr(19'h0b0 + 19'(round), 8'd50, 2'd0);
+      id = load(x);
+      wait_quiet(8);
+      force_grant = -1;
+      id = store(x, 8'h0f, rand64());
+      for (int k = 0; k < 3; k++)
+        id_other[k] = load(make_addr(19'h0a0, 8'(32 + k + round), 2'(k)));
+      wait_quiet();
+      for (int k = 0; k < 3; k++)
+        if (latency(id_other[k]) != 4)
+          model.fail($sformatf("clean hit %0d behind the first store to an E line answered in cycle %0d, not 4",
+                               k, latency(id_other[k])));
+    end
+
+    final_check();
+    pass();
+  endtask
+
+  task automatic check_corrected(int id, string what);
+    result_t r;
+    r = result(id);
+    if (r.replays == 0)
+      model.fail($sformatf("%s: access of a word with a flipped bit was not replayed", what));
+    else if (r.first_replay_cycle - r.accept_cycle != 4)
+      model.fail($sformatf("%s: replay flag came in cycle %0d, not cycle 4", what, r.first_replay_cycle - r.accept_cycle));
+    if (latency(id) > 7)
+      model.fail($sformatf("%s: corrected value came in cycle %0d, later than cycle 7", what, latency(id)));
+  endtask
+
+  // test=ecc: one, two and three flipped bits in data words and tags
+  task automatic test_ecc();
+    bit [31:0] x;
+    bit [31:0] count;
+    int        id;
+    int        ids[4];
+    int        corrected;
+    int        worst;
+    int        positions[$];
+
+    make_lines(19'h0c0, 64, 32, 1'b1);
+    reg_expect(REG_ERR_DATA_CORR, 0, "counter after reset");
+    worst = 0;
+    corrected = 0;
+
+    // single flips over data, check and parity positions
+    positions = '{0, 1, 13, 31, 32, 50, 63, 64, 65, 70, 77, 78};
+    foreach (positions[i]) begin
+      x = make_addr(19'h0c0, 8'(64 + i), 2'(i % 4));
+      inject_data(x, rand64(), 1, positions[i], 0, 0);
+      id = load(x);
+      wait_quiet();
+      check_corrected(id, $sformatf("single flip at position %0d", positions[i]));
+      if (latency(id) > worst)
+        worst = latency(id);
+      corrected++;
+      id = load(x);
+      wait_quiet();
+      if (result(id).replays != 0 || latency(id) != 4)
+        model.fail($sformatf("word corrected at position %0d was not written back", positions[i]));
+    end
+    reg_expect(REG_ERR_DATA_CORR, corrected, "corrected data words");
+
+    // double flips, data with data, data with check bits, check with parity
+    positions = '{3, 60, 10, 72, 66, 78, 0, 63, 44, 45};
+    for (int i = 0; i < positions.size(); i += 2) begin
+      x = make_addr(19'h0c0, 8'(80 + i), 2'(i % 4));
+      inject_data(x, rand64(), 2, positions[i], positions[i + 1], 0);
+      id = load(x);
+      wait_quiet();
+      check_corrected(id, $sformatf("double flip at %0d and %0d", positions[i], positions[i + 1]));
+      if (latency(id) > worst)
+        worst = latency(id);
+      corrected++;
+    end
+    reg_expect(REG_ERR_DATA_CORR, corrected, "corrected data words after double flips");
+    figure("corrected_latency_cycles", worst);
+
+    // counters clear on a write
+    reg_write(REG_ERR_DATA_CORR, 32'h0);
+    reg_expect(REG_ERR_DATA_CORR, 0, "counter after clear");
+
+    // positions 79 and above are ignored
+    x = make_addr(19'h0c0, 8'd90, 2'd1);
+    reg_write(REG_INJECT, inject_value(1'b1, 1'b0, 1, 100, 0, 0));
+    id = store(x, 8'hff, 64'h4242_4242_4242_4242);
+    wait_quiet();
+    id = load(x);
+    wait_quiet();
+    if (result(id).replays != 0)
+      model.fail("an injection at position 100 flipped a bit");
+
+    // three flips: error response, the word is left as it is, a full-word store repairs it
+    x = make_addr(19'h0c0, 8'd91, 2'd2);
+    inject_data(x, rand64(), 3, 4, 20, 68);
+    id = load(x);
+    wait_quiet();
+    if (!result(id).error)
+      model.fail("load of a word with three flipped bits got no error flag");
+    if (result(id).replays == 0 || result(id).first_replay_cycle - result(id).accept_cycle != 4)
+      model.fail("load of a word with three flipped bits was not flagged replay in cycle 4");
+    id = load(x);
+    wait_quiet();
+    if (!result(id).error)
+      model.fail("an uncorrectable word did not stay uncorrectable");
+    id = store(x, 8'h0f, 64'h1234);
+    wait_quiet();
+    if (!result(id).error)
+      model.fail("partial store to an uncorrectable word got no error flag");
+    reg_read(REG_ERR_DATA_UNCORR, count);
+    if (count == 0)
+      model.fail("uncorrectable data words were not counted");
+    id = store(x, 8'hff, 64'h0bad_c0de_0bad_c0de);
+    wait_quiet();
+    id = load(x);
+    wait_quiet();
+    if (result(id).error || result(id).replays != 0)
+      model.fail("a full-word store did not repair an uncorrectable word");
+
+    // an error placed by a fill word
+    x = make_addr(19'h0c8, 8'd100, 2'd0);
+    wait_quiet(8);
+    reg_write(REG_INJECT, inject_value(1'b1, 1'b0, 1, 12, 0, 0));
+    model.fill_injection = 1;
+    ids[0] = load(x);
+    wait_quiet(16);
+    id = ids[0];
+    begin
+      bit [31:0] inject;
+      reg_read(REG_INJECT, inject);
+      if (inject[0])
+        model.fail("data injection still armed after a fill");
+    end
+    for (int w = 0; w < 4; w++) begin
+      ids[w] = load({x[31:5], w[1:0], 3'b000});
+      gap(10);
+    end
+    wait_quiet();
+    begin
+      int replays;
+      replays = result(id).replays > 0;
+      for (int w = 0; w < 4; w++)
+        replays += result(ids[w]).replays > 0;
+      if (replays == 0)
+        model.fail("no word of a line filled with an armed injection was replayed");
+    end
+
+    // tag errors: one and two flips are corrected, lookup again within 12 cycles
+    reg_read(REG_ERR_TAG_CORR, count);
+    positions = '{5, 19, 25, 31};
+    foreach (positions[i]) begin
+      x = make_addr(19'h0d0 + 19'(i), 8'(110 + i), 2'd1);
+      inject_tag(x, rand64(), 1, positions[i], 0, 0);
+      id = load(x);
+      wait_quiet();
+      if (result(id).replays == 0)
+        model.fail($sformatf("access to a line with a flipped tag bit at %0d was not replayed", positions[i]));
+      if (latency(id) > 12)
+        model.fail($sformatf("access after a tag correction answered in cycle %0d, later than 12", latency(id)));
+    end
+    x = make_addr(19'h0d8, 8'd120, 2'd3);
+    inject_tag(x, rand64(), 2, 2, 27, 0);
+    id = load(make_addr(19'h0d9, 8'd120, 2'd0));
+    gap(1);
+    wait_quiet();
+    id = load(x);
+    wait_quiet();
+    if (result(id).replays != 0)
+      model.fail("tag corrected by an access to its set was not written back");
+    begin
+      bit [31:0] tags;
+      reg_read(REG_ERR_TAG_CORR, tags);
+      if (tags - count != 5)
+        model.fail($sformatf("tag corrections counted %0d, expected 5", tags - count));
+    end
+
+    // three flips in a tag: error response and the line is invalidated
+    x = make_addr(19'h0da, 8'd121, 2'd0);
+    inject_tag(x, 64'h7171_7171_7171_7171, 3, 22, 25, 29);
+    id = load(x);
+    wait_quiet();
+    if (!result(id).error)
+      model.fail("access to a line with three flipped tag bits got no error flag");
+    id = load(x);
+    wait_quiet();
+    if (!result(id).missed)
+      model.fail("line with an uncorrectable tag was not invalidated");
+    reg_read(REG_ERR_TAG_UNCORR, count);
+    if (count == 0)
+      model.fail("uncorrectable tags were not counted");
+
+    final_check();
+    pass();
+  endtask
+
+  // test=coherence: snoops in every state and against misses, stores, victims and errors
+  task automatic snoop_expect(bit [31:0] addr, bit inv, bit expect_dirty, string what);
+    bit dirty;
+    wait_snoop(snoop(addr[31:5], inv), dirty);
+    if (dirty !== expect_dirty)
+      model.fail($sformatf("%s: snoop acknowledged dirty %0d, expected %0d", what, dirty, expect_dirty));
+  endtask
+
+  task automatic test_coherence();
+    bit [31:0] x;
+    int        id;
+    int        id2;
+    longint    requests;
+    bit        dirty;
+
+    other_write_pct = 100;
+
+    // every state, both snoop kinds
+    for (int inv = 0; inv < 2; inv++) begin
+      x = make_addr(19'h0e0, 8'(10 + inv), 2'd0);
+      snoop_expect(x, inv[0], 1'b0, "state I");
+      force_grant = 0;
+      id = load(x);
+      wait_quiet(8);
+      snoop_expect(x, inv[0], 1'b0, "state S");
+      requests = bus_req_count;
+      id = store(x, 8'h0f, rand64());
+      wait_quiet(8);
+      if (bus_req_count == requests)
+        model.fail("store to a line after a snoop did not ask for ownership");
+      snoop_expect(x, inv[0], 1'b1, "state M");
+      force_grant = 1;
+      x = make_addr(19'h0e1, 8'(10 + inv), 2'd1);
+      id = load(x);
+      wait_quiet(8);
+      snoop_expect(x, inv[0], 1'b0, "state E");
+      force_grant = 0;
+      requests = bus_req_count;
+      id = load(x);
+      wait_quiet(8);
+      force_grant = -1;
+      if (inv && bus_req_count == requests)
+        model.fail("load of an invalidated line did not miss");
+      if (!inv && bus_req_count != requests)
+        model.fail("load of a downgraded line missed");
+      requests = bus_req_count;
+      id = store(x, 8'hff, rand64());
+      wait_quiet(8);
+      if (bus_req_count == requests)
+        model.fail("store to an S line did not ask for ownership");
+    end
+
+    // snoop ahead of a pending miss: answered from the state before the fill
+    model.no_exact = 1;
+    x = make_addr(19'h0e2, 8'd20, 2'd2);
+    hold_fill = 1;
+    force_grant = 1;
+    id = load(x);
+    while (!l2_req_pending)
+      @(posedge clk);
+    cycles(3);
+    snoop_expect(x, 1'b1, 1'b0, "snoop ahead of a load miss");
+    hold_fill = 0;
+    wait_id(id);
+    wait_quiet(8);
+    force_grant = -1;
+    requests = bus_req_count;
+    id = store(x, 8'h01, 64'h5a);
+    wait_quiet(8);
+    if (bus_req_count != requests)
+      model.fail("line filled after a snoop did not keep its granted state E");
+    snoop_expect(x, 1'b0, 1'b1, "line made M after the fill");
+
+    // the same with an upgrade: S line, store miss, snoop before the fill
+    x = make_addr(19'h0e3, 8'd21, 2'd0);
+    force_grant = 0;
+    id = load(x);
+    wait_quiet(8);
+    force_grant = -1;
+    hold_fill = 1;
+    id = store(x, 8'hff, 64'h0123_0123_0123_0123);
+    while (!l2_req_pending)
+      @(posedge clk);
+    cycles(2);
+    snoop_expect(x, 1'b1, 1'b0, "snoop ahead of an upgrade");
+    hold_fill = 0;
+    wait_id(id);
+    wait_quiet(8);
+    snoop_expect(x, 1'b1, 1'b1, "line owned after the upgrade fill");
+
+    // snoop while the line is being filled: held, then answered from the new state
+    x = make_addr(19'h0e4, 8'd22, 2'd1);
+    hold_beat1 = 1;
+    id = store(x, 8'hff, 64'h7e7e_7e7e_7e7e_7e7e);
+    while (!(l2_req_pending && l2_beat == 1))
+      @(posedge clk);
+    id2 = snoop(x[31:5], 1'b1);
+    cycles(6);
+    hold_beat1 = 0;
+    wait_snoop(id2, dirty);
+    wait_quiet(8);
+    if (!dirty)
+      model.fail("snoop during a store miss's fill was not answered from the new state M");
+    model.no_exact = 0;
+
+    // snoop and a buffered store: the store is in the snoop's data
+    for (int round = 0; round < 8; round++) begin
+      x = make_addr(19'h0e5, 8'(30 + round), 2'(round % 4));
+      id = store(x, 8'hff, rand64());
+      wait_quiet(8);
+      id = store(x, 8'(8'h01 << round), rand64());
+      // keep the store's bank busy with loads so that the entry stays buffered
+      for (int k = 0; k < 6; k++)
+        id2 = load({x[31:5], x[4:3] ^ 2'd2, 3'b000});
+      wait_id(id);
+      snoop_expect(x, round[0], 1'b1, "snoop behind a buffered store");
+      wait_quiet(8);
+    end
+
+    // snoop and the line in the victim buffer
+    for (int t = 0; t < 4; t++)
+      id = store(make_addr(19'h0f0 + 19'(t), 8'd50, 2'(t)), 8'hff, rand64());
+    wait_quiet(8);
+    vic_ready_pct = 0;
+    id = load(make_addr(19'h0f8, 8'd50, 2'd0));
+    while (!bus_vic_valid)
+      @(posedge clk);
+    for (int t = 0; t < 4; t++)
+      id2 = snoop(make_addr(19'h0f0 + 19'(t), 8'd50, 2'd0) >> 5, 1'b1);
+    cycles(20);
+    vic_ready_pct = 100;
+    wait_quiet(8);
+
+    // snoop during a replay, replayed accesses see what the snoop left
+    model.no_exact = 1;
+    x = make_addr(19'h0e6, 8'd60, 2'd0);
+    id = store(make_addr(19'h0e7, 8'd61, 2'd1), 8'hff, rand64());
+    wait_quiet(8);
+    inject_data(x, rand64(), 1, 33, 0, 0);
+    id = load(x);
+    id2 = load(make_addr(19'h0e7, 8'd61, 2'd1));
+    id2 = store(make_addr(19'h0e7, 8'd61, 2'd0), 8'h80, rand64());
+    cycles(3);
+    id2 = snoop(make_addr(19'h0e7, 8'd61, 2'd0) >> 5, 1'b1);
+    wait_quiet(8);
+    model.no_exact = 0;
+
+    // C: a flipped tag bit on an M line must not hide it from a snoop
+    x = make_addr(19'h0e8, 8'd70, 2'd3);
+    inject_tag(x, 64'hc0c0_c0c0_c0c0_c0c0, 1, 7, 0, 0);
+    snoop_expect(x, 1'b1, 1'b1, "case C: M line with a flipped tag bit");
+    x = make_addr(19'h0e9, 8'd71, 2'd0);
+    inject_tag(x, 64'hc1c1_c1c1_c1c1_c1c1, 1, 20, 0, 0);
+    snoop_expect(x, 1'b0, 1'b1, "case C: M line with a flipped state bit");
+
+    // C: a dirty word with a flipped bit, snooped and evicted
+    x = make_addr(19'h0ea, 8'd72, 2'd1);
+    id = store(x, 8'hff, rand64());
+    inject_data(x, rand64(), 1, 21, 0, 0);
+    snoop_expect(x, 1'b1, 1'b1, "case C: snoop of a word with a flipped bit");
+    x = make_addr(19'h0eb, 8'd73, 2'd2);
+    id = store(x, 8'hff, rand64());
+    inject_data(x, rand64(), 2, 2, 75, 0);
+    for (int t = 0; t < 8; t++)
+      id = load(make_addr(19'h1e0 + 19'(t), 8'd73, 2'd0));
+    wait_quiet(8);
+    if (model.get_state(x[31:5]) != LINE_I)
+      model.fail("case C: the dirty line with a flipped bit was not evicted by eight misses to its set");
+
+    // C: three flips give poison, on a snoop and on an eviction
+    x = make_addr(19'h0ec, 8'd74, 2'd0);
+    id = store(x, 8'hff, rand64());
+    inject_data(x, rand64(), 3, 8, 9, 71);
+    snoop_expect(x, 1'b1, 1'b1, "case C: snoop of an uncorrectable word");
+    x = make_addr(19'h0ed, 8'd75, 2'd3);
+    id = store(x, 8'hff, rand64());
+    inject_data(x, rand64(), 3, 60, 61, 62);
+    for (int t = 0; t < 8; t++)
+      id = load(make_addr(19'h1f0 + 19'(t), 8'd75, 2'd0));
+    wait_quiet(8);
+
+    // random snoops over a busy pool
+    snoop_pct = 25;
+    random_traffic(3000);
+    wait_quiet();
+    final_check();
+    pass();
+  endtask
+
+  // test=random: constrained-random mix against the model
+  task automatic test_random();
+    other_write_pct = 50;
+    fill_gap_max = 3;
+    grant_excl_pct = 50;
+    req_ready_pct = 70;
+    vic_ready_pct = 70;
+    fill_latency = 3 + rand_below(8);
+    random_traffic(20000);
+    pool_sets = 2;
+    pool_tags = 9;
+    snoop_pct = 10;
+    random_traffic(20000);
+    pool_sets = 64;
+    pool_tags = 3;
+    pool_set_base = 0;
+    snoop_pct = 2;
+    idle_pct = 2;
+    req_ready_pct = 100;
+    vic_ready_pct = 100;
+    random_traffic(20000);
+    wait_quiet();
+    figure("random_accesses", accepted_count);
+    final_check();
+    pass();
+  endtask
+
+  // test=regs: register port, enable and lockout write-back
+  task automatic test_regs();
+    bit [31:0] value;
+    longint    lines_before;
+    longint    requests;
+    int        id;
+
+    // reset values
+    reg_expect(REG_CTRL, 32'h1, "CTRL after reset");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1 || value[5:1] !== 5'b0)
+      model.fail($sformatf("STATUS after reset reads 0x%08h", value));
+    for (int r = 2; r <= 6; r++)
+      reg_expect(4'(r), 32'h0, "register after reset");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
+    for (int r = 9; r < 16; r++)
+      reg_expect(4'(r), 32'h0, "unused register number");
+
+    // INJECT holds what is written while disarmed
+    value = inject_value(1'b0, 1'b0, 2, 7'h55, 7'h2a, 7'h33);
+    reg_write(REG_INJECT, value);
+    reg_expect(REG_INJECT, value, "INJECT read back");
+    reg_write(REG_INJECT, 32'hffff_fff0);
+    reg_expect(REG_INJECT, 32'h01ff_fff0, "INJECT unused bits");
+    reg_write(REG_INJECT, 32'h0);
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h0000_fff0);
+    check_not_ready = 1;
+    reg_expect(REG_CTRL, 32'h0000_00f0, "CTRL unused bits");
+    wait_not_busy("disable with every way locked out");
+    model.flush_active = 0;
+    model.flush_done();
+    check_not_ready = 0;
+    reg_write(REG_CTRL, 32'h1);
+    model.lockout_done(4);
+
+    // four dirty lines in each of eight sets, then lock way 2 out
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 4; t++)
+        id = store(make_addr(19'h120 + 19'(t), 8'(200 + s), 2'(t)), 8'hff, rand64());
+    wait_quiet();
+    lines_before = model.stat_victim_lines;
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h41);
+    reg_read(REG_STATUS, value);
+    wait_not_busy("lockout of way 2");
+    wait_quiet();
+    model.flush_active = 0;
+    model.lockout_done(3);
+    if (model.stat_victim_lines - lines_before != 8)
+      model.fail($sformatf("lockout of way 2 wrote back %0d lines of 32 dirty ones in four ways, expected 8",
+                           model.stat_victim_lines - lines_before));
+    reg_expect(REG_CTRL, 32'h41, "CTRL with a way locked out");
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 4; t++)
+        id = load(make_addr(19'h120 + 19'(t), 8'(200 + s), 2'(t)));
+    wait_quiet();
+
+    // with three ways locked out a set holds one line
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'he1);
+    wait_not_busy("lockout of ways 1 to 3");
+    wait_quiet();
+    model.flush_active = 0;
+    model.lockout_done(1);
+    requests = bus_req_count;
+    for (int k = 0; k < 3; k++) begin
+      id = load(make_addr(19'h130, 8'd210, 2'd0));
+      wait_quiet(4);
+      id = load(make_addr(19'h131, 8'd210, 2'd0));
+      wait_quiet(4);
+    end
+    if (bus_req_count - requests != 6)
+      model.fail($sformatf("with one way usable, alternating lines of a set made %0d misses, expected 6",
+                           bus_req_count - requests));
+    reg_write(REG_CTRL, 32'h01);
+    model.lockout_done(4);
+    requests = bus_req_count;
+    for (int k = 0; k < 3; k++) begin
+      id = load(make_addr(19'h130, 8'd210, 2'd0));
+      id = load(make_addr(19'h131, 8'd210, 2'd0));
+    end
+    wait_quiet();
+    if (bus_req_count - requests > 2)
+      model.fail("a way unlocked again was not filled");
+
+    // disable with dirty lines, snoops served meanwhile
+    for (int s = 0; s < 16; s++)
+      id = store(make_addr(19'h140, 8'(s), 2'(s % 4)), random_be(), rand64());
+    wait_quiet();
+    vic_ready_pct = 30;
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h0);
+    check_not_ready = 1;
+    for (int s = 0; s < 16; s += 3)
+      id = snoop(make_addr(19'h140, 8'(s), 2'd0) >> 5, s[0]);
+    wait_not_busy("disable");
+    wait_quiet();
+    vic_ready_pct = 100;
+    model.flush_active = 0;
+    model.flush_done();
+    cycles(50);
+    check_not_ready = 0;
+    reg_write(REG_CTRL, 32'h1);
+    cycles(10);
+    for (int s = 0; s < 16; s++)
+      id = load(make_addr(19'h140, 8'(s), 2'(s % 4)));
+    wait_quiet();
+
+    // a correction counted, and the count cleared
+    inject_data(make_addr(19'h140, 8'd1, 2'd1), rand64(), 1, 6, 0, 0);
+    id = load(make_addr(19'h140, 8'd1, 2'd1));
+    wait_quiet();
+    reg_expect(REG_ERR_DATA_CORR, 32'h1, "one corrected word counted");
+    reg_write(REG_ERR_DATA_CORR, 32'h1234);
+    reg_expect(REG_ERR_DATA_CORR, 32'h0, "counter cleared");
+
+    final_check();
+    pass();
+  endtask
+
+  // test=reset: each reset alone, mid-traffic, at minimum length, and within register transfers
+  real reset_min_ns = 160.0;
+
+  task automatic pulse_rst(realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_rst(realtime length);
+    reg_rst_n = 1'b0;
+    #(length);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] value;
+    bit [31:0] pattern[2];
+    realtime   start;
+    realtime   transfer_ns;
+    int        id;
+    int        steps;
+
+    reset_min_ns = 4.0 * (clk_period > reg_period ? clk_period : reg_period);
+    figure("reset_to_ready_cycles", ready_rise_cycle - release_cycle);
+
+    // rst_n alone in mid-traffic, with an access offered through the reset
+    offer_in_reset = 1;
+    for (int round = 0; round < 3; round++) begin
+      fork
+        random_traffic(900);
+        begin
+          cycles(300 + rand_below(300));
+          #(0.5 + rand_below(7000) / 1000.0);
+          pulse_rst(reset_min_ns);
+        end
+      join
+      wait_quiet();
+      if (ready_rise_cycle - release_cycle > 270)
+        model.fail("ls_req_ready rose too late after rst_n");
+    end
+
+    // reg_rst_n alone: the clk side keeps its registers and traffic goes on
+    pattern[0] = inject_value(1'b0, 1'b0, 1, 7'h15, 7'h6a, 7'h01);
+    reg_write(REG_INJECT, pattern[0]);
+    fork
+      random_traffic(600);
+      begin
+        cycles(200);
+        pulse_reg_rst(reset_min_ns);
+      end
+    join
+    wait_quiet();
+    reg_expect(REG_INJECT, pattern[0], "INJECT after reg_rst_n alone");
+
+    // a request raised during reg_rst_n is taken after release
+    fork
+      begin
+        reg_rst_n = 1'b0;
+        #(reset_min_ns);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        #1;
+        @(posedge reg_clk);
+        rp_write <= 1'b0;
+        rp_addr <= 4'(REG_CTRL);
+        rp_req <= 1'b1;
+        while (!reg_rst_n) begin
+          @(posedge reg_clk);
+          if (rp_ack)
+            model.fail("rp_ack high while reg_rst_n is low");
+        end
+        while (!rp_ack)
+          @(posedge reg_clk);
+        if (rp_rdata !== 32'h1)
+          model.fail($sformatf("CTRL read across reg_rst_n returned 0x%08h", rp_rdata));
+        rp_req <= 1'b0;
+        while (rp_ack)
+          @(posedge reg_clk);
+      end
+    join
+
+    // both resets at minimum length from a random start
+    for (int round = 0; round < 4; round++) begin
+      fork
+        random_traffic(800);
+        begin
+          realtime offset;
+          cycles(200 + rand_below(300));
+          #(0.5 + rand_below(7000) / 1000.0);
+          offset = (rand_below(200) - 100) * 1.0;
+          if (offset >= 0) begin
+            fork
+              pulse_rst(reset_min_ns);
+              begin
+                #(offset);
+                pulse_reg_rst(reset_min_ns);
+              end
+            join
+          end else begin
+            fork
+              pulse_reg_rst(reset_min_ns);
+              begin
+                #(-offset);
+                pulse_rst(reset_min_ns);
+              end
+            join
+          end
+        end
+      join
+      wait_quiet();
+      reg_expect(REG_CTRL, 32'h1, "CTRL after both resets");
+      reg_expect(REG_INJECT, 32'h0, "INJECT after both resets");
+    end
+    offer_in_reset = 0;
+
+    // measure one register write
+    start = $realtime;
+    reg_write(REG_INJECT, pattern[0]);
+    transfer_ns = $realtime - start;
+    steps = int'(transfer_ns / clk_period) + 2;
+    figure("register_write_ns", longint'(transfer_ns));
+
+    // reg_rst_n in each clk cycle of a write: the write is done or not, never half
+    pattern[1] = inject_value(1'b0, 1'b0, 2, 7'h6a, 7'h15, 7'h7e);
+    for (int step = 0; step < steps; step++) begin
+      bit [31:0] old_value;
+      old_value = pattern[step % 2];
+      reg_write(REG_INJECT, old_value);
+      fork
+        reg_write(REG_INJECT, pattern[(step + 1) % 2]);
+        begin
+          @(posedge reg_clk);
+          #(step * clk_period + 1.0);
+          pulse_reg_rst(reset_min_ns);
+        end
+      join
+      reg_read(REG_INJECT, value);
+      if (value !== pattern[0] && value !== pattern[1])
+        model.fail($sformatf("INJECT reads 0x%08h after reg_rst_n in cycle %0d of its write, neither old nor new",
+                             value, step));
+    end
+
+    // rst_n in each clk cycle of a read: completed, with data 0 or the value
+    for (int step = 0; step < steps; step++) begin
+      fork
+        begin
+          reg_read(REG_CTRL, value);
+          if (value !== 32'h0 && value !== 32'h1)
+            model.fail($sformatf("CTRL read with rst_n in cycle %0d returned 0x%08h", step, value));
+        end
+        begin
+          @(posedge reg_clk);
+          #(step * clk_period + 1.0);
+          pulse_rst(reset_min_ns);
+        end
+      join
+      reg_write(REG_INJECT, pattern[step % 2]);
+      reg_expect(REG_INJECT, pattern[step % 2], "INJECT written after rst_n");
+    end
+
+    // rst_n during a lockout write: afterwards CTRL is back at its reset value
+    fork
+      reg_write(REG_CTRL, 32'h21);
+      begin
+        @(posedge reg_clk);
+        #(2 * clk_period);
+        pulse_rst(reset_min_ns);
+      end
+    join
+    wait_init();
+    reg_expect(REG_CTRL, 32'h1, "CTRL after rst_n during its write");
+
+    // an access in the first cycle after release
+    offer_in_reset = 1;
+    rst_n = 1'b0;
+    #1;
+    id = load(make_addr(19'h1a0, 8'd3, 2'd1));
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    wait_id(id);
+    if (result(id).accept_cycle != ready_rise_cycle)
+      model.fail("access offered through reset was not accepted in the first ready cycle");
+    offer_in_reset = 0;
+    random_traffic(500);
+    final_check();
+    pass();
+  endtask
+
+  // test=bist: refused starts, a full run over every SRAM, traffic before and after
+  task automatic test_bist();
+    bit [31:0] status;
+    bit [31:0] fail_bits;
+    longint    start_cycle;
+    bit        seen_running;
+    int        id;
+
+    // dirty lines before
+    for (int s = 0; s < 48; s++)
+      id = store(make_addr(19'h160 + 19'(s % 4), 8'(s), 2'(s % 4)), random_be(), rand64());
+    wait_quiet();
+
+    // refused while enabled, and nothing is lost
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (!status[5] || status[2])
+      model.fail($sformatf("BIST start while enabled was not refused (STATUS 0x%08h)", status));
+    for (int s = 0; s < 48; s++)
+      id = load(make_addr(19'h160 + 19'(s % 4), 8'(s), 2'(s % 4)));
+    wait_quiet();
+
+    // refused while the write-back runs
+    vic_ready_pct = 10;
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h0);
+    check_not_ready = 1;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (status[1] && (!status[5] || status[2]))
+      model.fail($sformatf("BIST start during the write-back was not refused (STATUS 0x%08h)", status));
+    if (!status[1])
+      $display("note: write-back finished before the second BIST start");
+    wait_not_busy("write-back before BIST");
+    wait_quiet();
+    vic_ready_pct = 100;
+    model.flush_active = 0;
+    model.flush_done();
+
+    // the run
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start_cycle = cycle;
+    seen_running = 0;
+    reg_read(REG_STATUS, status);
+    seen_running = status[2];
+    if (status[5])
+      model.fail("BIST start with the cache disabled and idle was refused");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (status[2] && !status[5])
+      model.fail("a second BIST start while BIST runs was not refused");
+    for (int s = 0; s < 6; s++)
+      id = snoop(make_addr(19'h160, 8'(s), 2'd0) >> 5, s[0]);
+    do begin
+      reg_read(REG_STATUS, status);
+      seen_running |= status[2];
+      if (cycle - start_cycle > 200000) begin
+        model.fail("BIST did not finish within 200000 cycles");
+        break;
+      end
+    end while (!status[3] && !model.failed);
+    figure("bist_cycles", cycle - start_cycle);
+    if (!seen_running)
+      model.fail("STATUS never showed BIST running");
+    if (!status[4])
+      model.fail($sformatf("BIST did not pass (STATUS 0x%08h)", status));
+    reg_read(REG_BIST_FAIL, fail_bits);
+    if (fail_bits != 0)
+      model.fail($sformatf("BIST_FAIL reads 0x%05h", fail_bits));
+    wait_not_busy("tag clear after BIST");
+    wait_quiet();
+    model.all_invalid();
+
+    // traffic after, every line fetched again
+    check_not_ready = 0;
+    reg_write(REG_CTRL, 32'h1);
+    cycles(20);
+    for (int s = 0; s < 48; s++)
+      id = load(make_addr(19'h160 + 19'(s % 4), 8'(s), 2'(s % 4)));
+    wait_quiet();
+    random_traffic(1500);
+    final_check();
+    pass();
+  endtask
+
+  // test=shift: scan shift at 40 ns with scan_in toggling; scan_out is tied low in the RTL
+  task automatic test_shift();
+    int     shift_cycles;
+    realtime start;
+    int     id;
+
+    for (int s = 0; s < 16; s++)
+      id = store(make_addr(19'h170, 8'(s), 2'(s % 4)), 8'hff, rand64());
+    wait_quiet();
+
+    // scan_en changes only after clk has been low for two shift periods
+    clk_stopped = 1;
+    #(80.0);
+    shift_mode = 1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(10.0);
+    clk_period = 40.0;
+    clk_stopped = 0;
+    start = $realtime;
+    shift_cycles = 2000;
+    for (int i = 0; i < shift_cycles; i++) begin
+      @(negedge clk);
+      scan_in <= 10'(rand32());
+      if (scan_out !== 10'd0)
+        model.fail($sformatf("scan_out is 0x%03h in shift; the RTL ties it low", scan_out));
+    end
+    figure("shift_cycles", shift_cycles);
+    figure("shift_start_ns", longint'(start));
+    figure("shift_end_ns", longint'($realtime));
+    @(negedge clk);
+    clk_stopped = 1;
+    #(80.0);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 10'd0;
+    #(80.0);
+    clk_period = period_from_plusarg;
+    clk_stopped = 0;
+
+    // functional again after both resets
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    shift_mode = 0;
+    #(reset_min_ns_default());
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_init();
+    reg_expect(REG_CTRL, 32'h1, "CTRL after shift and reset");
+    random_traffic(1000);
+    final_check();
+    pass();
+  endtask
+
+  real period_from_plusarg = 8.47;
+
+  function automatic real reset_min_ns_default();
+    return 4.0 * (clk_period > reg_period ? clk_period : reg_period);
+  endfunction
+
+  initial begin
+    model = new();
+    if ($value$plusargs("period_ns=%f", period_from_plusarg))
+      clk_period = period_from_plusarg;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fill_latency=%d", fill_latency));
+    model.trace = $test$plusargs("trace");
+    prng_state = prng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(rand32());
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    in_reset = 1;
+    ls_req_valid = 1'b0;
+    ls_req_write = 1'b0;
+    ls_req_addr = 32'd0;
+    ls_req_be = 8'd0;
+    ls_req_wdata = 64'd0;
+    bus_req_ready = 1'b0;
+    bus_fill_valid = 1'b0;
+    bus_fill_data = 128'd0;
+    bus_fill_excl = 1'b0;
+    bus_vic_ready = 1'b0;
+    bus_snp_valid = 1'b0;
+    bus_snp_addr = 27'd0;
+    bus_snp_inv = 1'b0;
+    icf_in_bus = 144'd0;
+    rp_req = 1'b0;
+    rp_write = 1'b0;
+    rp_addr = 4'd0;
+    rp_wdata = 32'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 10'd0;
+    ready_rise_cycle = -1;
+
+    $display("test=%s seed=%0d period_ns=%0.3f", test_name, seed, clk_period);
+    case (test_name)
+      "workload": max_cycles = 120000;
+      "bist": max_cycles = 300000;
+      default: max_cycles = 150000;
+    endcase
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "stream": test_stream();
+      "order": test_order();
+      "ecc": test_ecc();
+      "coherence": test_coherence();
+      "random": test_random();
+      "regs": test_regs();
+      "reset": test_reset();
+      "bist": test_bist();
+      "shift": test_shift();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(2);
+    $finish;
+  end
+
+endmodule
