@@ -76,7 +76,9 @@
       "+test=regs",
       "+test=reset",
       "+test=bist",
-      "+test=shift"
+      "+test=shift",
+      "+test=random +seed=2",
+      "+test=coherence +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

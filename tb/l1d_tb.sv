@@ -237,6 +237,39 @@ module l1d_tb;
   bit [27:0]   req_prev_payload = 0;
   bit          vic_prev_valid = 0;
   bit [157:0]  vic_prev_payload = 0;
+  bit          capture_mode = 0;
+
+  // victim lines as taken from the bus, for the directed cases
+  typedef struct {
+    bit [26:0]  line;
+    bit         snoop;
+    bit         poison;
+    bit [255:0] data;
+    longint     beat0_cycle;
+    longint     beat1_cycle;
+  } victim_record_t;
+
+  victim_record_t victim_log[$];
+  bit [26:0]   vic_beat0_line = 0;
+  bit [127:0]  vic_beat0_data = 0;
+  longint      vic_beat0_cycle = 0;
+  bit          vic_hold_second = 0;
+  bit          vic_holding = 0;
+  longint      last_req_cycle = -1;
+  bit [26:0]   last_req_line = 0;
+
+  // a snoop of the filling line offered in the cycle after the fill's first beat is taken
+  bit          snoop_on_beat0 = 0;
+  bit          snoop_on_beat0_inv = 0;
+  int          beat0_snoop_id = -1;
+
+  // register port acknowledge as seen at clk edges, and acceptances it forbids
+  bit          rp_ack_seen = 0;
+  longint      rp_ack_rise_cycle = -1;
+  bit          block_on_ack = 0;
+  bit          unblock_on_req = 0;
+  int          lockout_ways_on_ack = 0;
+  bit          accept_blocked = 0;
 
   // figures printed at the end
   string       figure_names[$];
@@ -274,7 +307,7 @@ module l1d_tb;
       bus_vic_ready <= 1'b0;
       if (offer_in_reset && drive_q.size() > 0 && !drive_q[0].idle)
         drive_ls_payload();
-    end else if (!shift_mode) begin
+    end else if (!shift_mode && !capture_mode) begin
       if (in_reset) begin
         in_reset = 0;
         release_cycle = cycle;
@@ -289,6 +322,23 @@ module l1d_tb;
                              cycle - release_cycle));
       if (check_not_ready && ls_req_ready)
         model.fail("ls_req_ready high while the cache is disabled");
+      if (rp_ack && !rp_ack_seen)
+        rp_ack_rise_cycle = cycle;
+      rp_ack_seen = rp_ack;
+      if (block_on_ack && rp_ack) begin
+        accept_blocked = 1;
+        block_on_ack = 0;
+      end
+      if (lockout_ways_on_ack > 0 && rp_ack) begin
+        model.lockout_done(lockout_ways_on_ack);
+        lockout_ways_on_ack = 0;
+      end
+      if (unblock_on_req && rp_req) begin
+        accept_blocked = 0;
+        unblock_on_req = 0;
+      end
+      if (accept_blocked && ls_req_valid && ls_req_ready)
+        model.fail("access accepted after the acknowledge of the register write that cleared enable");
       sample_ls();
       sample_bus();
       drive_ls();
@@ -322,6 +372,8 @@ module l1d_tb;
     fill_wait_low = 0;
     req_prev_valid = 0;
     vic_prev_valid = 0;
+    vic_holding = 0;
+    snoop_on_beat0 = 0;
   endfunction
 
   // load/store port
@@ -366,6 +418,12 @@ module l1d_tb;
       model.fail("bus_req_valid dropped or its payload changed before bus_req_ready");
     if (bus_req_valid && bus_req_ready) begin
       bus_req_count++;
+      last_req_cycle = cycle;
+      last_req_line = bus_req_addr;
+      // a dirty victim's two beats are taken before the miss request
+      if (!model.flush_active && ((model.victim_open && !model.victim_snoop) || (bus_vic_valid && !bus_vic_snoop)))
+        model.fail($sformatf("miss request for line 0x%07h sent before both beats of the write-back were taken",
+                             bus_req_addr));
       model.bus_request(bus_req_addr, bus_req_excl);
       if (l2_req_pending)
         model.fail("miss request while a fill is still owed");
@@ -384,6 +442,10 @@ module l1d_tb;
     if (bus_fill_valid && bus_fill_ready) begin
       fill_beat_count++;
       model.fill_beat(l2_beat[0], l2_grant);
+      if (l2_beat == 0 && snoop_on_beat0) begin
+        snoop_on_beat0 = 0;
+        beat0_snoop_id = snoop(l2_line, snoop_on_beat0_inv);
+      end
       fill_wait_low = 0;
       if (l2_beat == 1)
         l2_req_pending = 0;
@@ -409,6 +471,22 @@ module l1d_tb;
         snoop_beat_count++;
       model.victim_beat(bus_vic_addr, bus_vic_beat, bus_vic_data, bus_vic_snoop, bus_vic_poison);
       vic_prev_valid = 0;
+      if (!bus_vic_beat) begin
+        vic_beat0_line = bus_vic_addr;
+        vic_beat0_data = bus_vic_data;
+        vic_beat0_cycle = cycle;
+        if (vic_hold_second)
+          vic_holding = 1;
+      end else begin
+        victim_record_t record;
+        record.line = bus_vic_addr;
+        record.snoop = bus_vic_snoop;
+        record.poison = bus_vic_poison;
+        record.data = {bus_vic_data, vic_beat0_data};
+        record.beat0_cycle = vic_beat0_cycle;
+        record.beat1_cycle = cycle;
+        victim_log.push_back(record);
+      end
     end else begin
       vic_prev_valid = bus_vic_valid;
       vic_prev_payload = {bus_vic_addr, bus_vic_data, bus_vic_beat, bus_vic_snoop, bus_vic_poison};
@@ -440,7 +518,7 @@ module l1d_tb;
 
   function void drive_bus();
     bus_req_ready <= chance(req_ready_pct);
-    bus_vic_ready <= chance(vic_ready_pct);
+    bus_vic_ready <= chance(vic_ready_pct) && !vic_holding;
 
     if (snoop_q.size() > 0) begin
       bus_snp_valid <= 1'b1;
@@ -569,6 +647,35 @@ module l1d_tb;
       @(posedge clk);
     cycles(settle);
   endtask
+
+  // the falling edge after the edge that accepted an access, so that what follows is cycle-exact
+  task automatic wait_accepted(int id);
+    while (!model.results.exists(id))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_holding();
+    while (!vic_holding)
+      @(negedge clk);
+  endtask
+
+  function automatic int victim_index(bit [26:0] line, bit snoop, longint since);
+    foreach (victim_log[i])
+      if (victim_log[i].line == line && victim_log[i].snoop == snoop && victim_log[i].beat0_cycle >= since)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit [63:0] victim_word(int index, bit [1:0] word);
+    return victim_log[index].data[64 * word +: 64];
+  endfunction
+
+  // accesses taken one per cycle, as the interface promises for hits
+  function automatic void expect_back_to_back(int first, int last, string what);
+    for (int id = first; id < last; id++)
+      if (result(id + 1).accept_cycle != result(id).accept_cycle + 1)
+        model.fail($sformatf("%s: accesses %0d and %0d were not accepted in consecutive cycles", what, id, id + 1));
+  endfunction
 
   function automatic result_t result(int id);
     return model.results[id];
@@ -985,6 +1092,7 @@ module l1d_tb;
     int        id_load;
     int        id_other[3];
     int        id;
+    int        id2;
     bit [63:0] old_word;
 
     make_lines(19'h0a0, 32, 16, 1'b1);
@@ -1104,6 +1212,113 @@ module l1d_tb;
     id_other[0] = store(x, 8'h04, 64'h44_0000);
     id_other[1] = load(x);
     wait_quiet();
+
+    // LOAD_OLDER_ONLY and MERGE_AFTER_CHECK, store, load, load, store to one word back to back. The loads see
+    // the first store only, whether the second store writes the same byte, another byte or the whole word.
+    for (int variant = 0; variant < 6; variant++) begin
+      bit [7:0]  be_first;
+      bit [7:0]  be_second;
+      bit [63:0] first_data;
+      bit [63:0] second_data;
+      bit [63:0] expected;
+      int        ids[4];
+      x = make_addr(19'h0a0, 8'(32 + variant), 2'(variant % 4));
+      be_first = variant < 3 ? 8'h01 : 8'hff;
+      be_second = variant % 3 == 0 ? 8'h01 : (variant % 3 == 1 ? 8'h06 : 8'hff);
+      first_data = rand64();
+      second_data = rand64();
+      expected = model.merge(model.arch(x[31:3]), first_data, be_first);
+      ids[0] = store(x, be_first, first_data);
+      ids[1] = load(x);
+      ids[2] = load(x);
+      ids[3] = store(x, be_second, second_data);
+      id = load(x);
+      wait_quiet();
+      expect_back_to_back(ids[0], ids[3], "store, load, load, store");
+      for (int k = 1; k <= 2; k++)
+        if (result(ids[k]).rdata !== expected)
+          model.fail($sformatf("store, load, load, store (be %02h then %02h): load %0d returned %016h, expected %016h",
+                               be_first, be_second, k, result(ids[k]).rdata, expected));
+      if (result(id).rdata !== model.merge(expected, second_data, be_second))
+        model.fail("store, load, load, store: the word does not hold both stores in order");
+    end
+
+    // DRAIN_HOLD, a store, loads of the other bank, then a load of the store's word one to five cycles later
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [63:0] data;
+      bit [63:0] expected;
+      bit [7:0]  be;
+      int        id_first;
+      x = make_addr(19'h0a0, 8'(36 + distance), 2'(distance % 2 == 0 ? 0 : 2));
+      data = rand64();
+      be = distance == 3 ? 8'hff : 8'h81;
+      expected = model.merge(model.arch(x[31:3]), data, be);
+      id_first = store(x, be, data);
+      for (int k = 1; k < distance; k++)
+        id = load({x[31:5], 2'(k % 2 == 0 ? 1 : 3), 3'b000});
+      id_load = load(x);
+      wait_quiet();
+      expect_back_to_back(id_first, id_load, "store, loads of the other bank, load");
+      if (result(id_load).rdata !== expected)
+        model.fail($sformatf("load %0d cycles after a store to its word returned %016h, expected %016h",
+                             distance, result(id_load).rdata, expected));
+    end
+
+    // DRAIN_OTHER_BANK, a store to an even word, then loads of even words with gaps where the entry can drain
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [63:0] data;
+      bit [63:0] expected;
+      bit [7:0]  be;
+      int        ids[$];
+      ids.delete();
+      x = make_addr(19'h0a0, 8'(44 + variant), 2'd0);
+      y = make_addr(19'h0a0, 8'(44 + variant), 2'd2);
+      data = rand64();
+      be = variant == 0 ? 8'h3c : 8'hff;
+      expected = model.merge(model.arch(x[31:3]), data, be);
+      id = store(x, be, data);
+      ids.push_back(load(x));
+      ids.push_back(load(x));
+      id2 = load(y);
+      gap(1);
+      ids.push_back(load(x));
+      id2 = load({x[31:5], 2'd1, 3'b000});
+      ids.push_back(load(x));
+      gap(2);
+      ids.push_back(load(x));
+      id2 = load(y);
+      ids.push_back(load(x));
+      wait_quiet();
+      foreach (ids[i])
+        if (result(ids[i]).rdata !== expected)
+          model.fail($sformatf("load %0d of an even word behind a store to it returned %016h, expected %016h",
+                               i, result(ids[i]).rdata, expected));
+    end
+
+    // REPLAY_CANCELS_YOUNGER, a load with a flipped bit, then a store and a load of the same word back to back
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [63:0] data;
+      bit [63:0] corrected;
+      bit [7:0]  be;
+      x = make_addr(19'h0a0, 8'(46 + variant), 2'(1 + variant));
+      inject_data(x, rand64(), 1 + variant, 29, 71, 0);
+      corrected = model.arch(x[31:3]);
+      data = rand64();
+      be = variant == 0 ? 8'h30 : 8'hff;
+      id_load = load(x);
+      id = store(x, be, data);
+      id2 = load(x);
+      wait_quiet();
+      check_corrected(id_load, "load, store, load behind a replay");
+      if (result(id_load).rdata !== corrected)
+        model.fail($sformatf("replayed load returned %016h, expected the corrected word %016h", result(id_load).rdata,
+                             corrected));
+      if (!(result(id_load).final_cycle < result(id).final_cycle && result(id).final_cycle < result(id2).final_cycle))
+        model.fail("the store and the load behind a replayed load were not answered after it and in order");
+      if (result(id2).rdata !== model.merge(corrected, data, be))
+        model.fail($sformatf("load behind a replay and a store returned %016h, expected %016h", result(id2).rdata,
+                             model.merge(corrected, data, be)));
+    end
 
     // the first store to an E line writes the tag, and clean hits behind it still answer in cycle 4
     for (int round = 0; round < 4; round++) begin
@@ -1483,6 +1698,198 @@ module l1d_tb;
       id = load(make_addr(19'h1f0 + 19'(t), 8'd75, 2'd0));
     wait_quiet(8);
 
+    // VICTIM_BEFORE_REQUEST and SNOOP_AFTER_VICTIM. A miss evicts one of four dirty lines and the write-back's
+    // second beat is held. The request waits for it, and a snoop of the victim meanwhile is acknowledged clean after it.
+    for (int round = 0; round < 3; round++) begin
+      bit [7:0]  set;
+      bit [26:0] victim;
+      longint    since;
+      int        index;
+      set = 8'(80 + round);
+      for (int t = 0; t < 4; t++)
+        id = store(make_addr(19'h190 + 19'(t), set, 2'(t)), 8'hff, rand64());
+      wait_quiet(8);
+      since = cycle;
+      vic_hold_second = 1;
+      id = load(make_addr(19'h198, set, 2'd0));
+      wait_holding();
+      victim = vic_beat0_line;
+      if (round > 0)
+        id2 = snoop(victim, round == 1);
+      cycles(12);
+      if (last_req_cycle >= since)
+        model.fail("miss request sent while the second beat of its write-back was held");
+      vic_hold_second = 0;
+      vic_holding = 0;
+      wait_quiet(8);
+      index = victim_index(victim, 1'b0, since);
+      if (index < 0)
+        model.fail($sformatf("no write-back of line 0x%07h was seen", victim));
+      else if (last_req_cycle <= victim_log[index].beat1_cycle || last_req_line != {19'h198, set})
+        model.fail("the miss request did not follow both beats of its write-back");
+      if (round > 0 && index >= 0) begin
+        snoop_t s;
+        s = model.snoop_results[id2];
+        if (s.dirty || s.ack_cycle <= victim_log[index].beat1_cycle)
+          model.fail($sformatf("snoop of the line in the victim buffer acknowledged dirty %0d in cycle %0d, second beat in cycle %0d",
+                               s.dirty, s.ack_cycle, victim_log[index].beat1_cycle));
+      end
+    end
+
+    // ACK_AFTER_DATA, a snoop of an M line whose second data beat is held gets no acknowledge until it is taken
+    for (int inv = 0; inv < 2; inv++) begin
+      longint since;
+      int     index;
+      x = make_addr(19'h19a, 8'(84 + inv), 2'd1);
+      id = store(x, 8'hff, rand64());
+      wait_quiet(8);
+      since = cycle;
+      vic_hold_second = 1;
+      id2 = snoop(x[31:5], inv[0]);
+      wait_holding();
+      cycles(10);
+      if (model.snoop_results[id2].done)
+        model.fail("snoop of an M line acknowledged before its second data beat was taken");
+      vic_hold_second = 0;
+      vic_holding = 0;
+      wait_snoop(id2, dirty);
+      wait_quiet(8);
+      index = victim_index(x[31:5], 1'b1, since);
+      if (!dirty || index < 0)
+        model.fail($sformatf("snoop of an M line: acknowledged dirty %0d, snoop data seen %0d", dirty, index >= 0));
+      else if (model.snoop_results[id2].ack_cycle <= victim_log[index].beat1_cycle)
+        model.fail("dirty acknowledge came before the second snoop data beat");
+    end
+
+    // DIR_SNOOP_AFTER_FILL. The directory snoops the filling line in the cycle after the fill's first beat is taken,
+    // and the snoop is answered from the installed state (M after a store miss, E after a load miss granted exclusive).
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [63:0] data;
+      longint    since;
+      int        index;
+      x = make_addr(19'h19c + 19'(variant), 8'(86 + variant), 2'd2);
+      beat0_snoop_id = -1;
+      snoop_on_beat0_inv = variant != 1;
+      snoop_on_beat0 = 1;
+      force_grant = 1;
+      data = rand64();
+      since = cycle;
+      requests = bus_req_count;
+      if (variant == 0)
+        id = store(x, 8'hff, data);
+      else
+        id = load(x);
+      wait_id(id);
+      while (beat0_snoop_id < 0)
+        @(posedge clk);
+      wait_snoop(beat0_snoop_id, dirty);
+      wait_quiet(8);
+      force_grant = -1;
+      if (dirty != (variant == 0))
+        model.fail($sformatf("snoop right after fill beat 0 of a %0s acknowledged dirty %0d", variant == 0 ? "store miss" : "load miss",
+                             dirty));
+      // the store either went out in the snoop data or asked for the line again after it
+      if (variant == 0) begin
+        index = victim_index(x[31:5], 1'b1, since);
+        if (!(index >= 0 && victim_word(index, x[4:3]) === data) && bus_req_count - requests < 2)
+          model.fail("a store miss snooped right after fill beat 0 was neither in the snoop data nor fetched again");
+        continue;
+      end
+
+      // an invalidated line may come back only through a second request of the access that missed
+      if (variant == 2 && bus_req_count - requests > 1)
+        continue;
+      requests = bus_req_count;
+      if (variant == 1)
+        id = store(x, 8'h01, rand64());
+      else
+        id = load(x);
+      wait_quiet(8);
+      if (bus_req_count == requests)
+        model.fail($sformatf("line %0s by a snoop right after its fill was still %0s", variant == 1 ? "downgraded" : "invalidated",
+                             variant == 1 ? "owned" : "held"));
+    end
+
+    // SNOOP_DRAINS_FIRST. A partial store to an M line is held in the buffer by loads of its bank, and a snoop of
+    // the line is offered one to three cycles after the store is accepted. The snoop data holds the store.
+    for (int distance = 1; distance <= 3; distance++) begin
+      bit [63:0] data;
+      bit [63:0] expected;
+      bit [7:0]  be;
+      longint    since;
+      int        index;
+      x = make_addr(19'h1a0 + 19'(distance), 8'(90 + distance), 2'(distance));
+      id = store(x, 8'hff, rand64());
+      wait_quiet(8);
+      data = rand64();
+      be = 8'h10 | (8'h01 << distance);
+      expected = model.merge(model.arch(x[31:3]), data, be);
+      since = cycle;
+      id = store(x, be, data);
+      for (int k = 0; k < 4; k++)
+        id2 = load({x[31:5], x[4:3] ^ 2'd2, 3'b000});
+      wait_accepted(id);
+      repeat (distance - 1)
+        @(negedge clk);
+      id2 = snoop(x[31:5], distance == 2);
+      wait_snoop(id2, dirty);
+      wait_quiet(8);
+      index = victim_index(x[31:5], 1'b1, since);
+      if (!dirty || index < 0)
+        model.fail($sformatf("snoop %0d cycles after a store to an M line acknowledged dirty %0d", distance, dirty));
+      else if (victim_word(index, x[4:3]) !== expected)
+        model.fail($sformatf("snoop %0d cycles after a store: data word %016h, expected %016h with the store", distance,
+                             victim_word(index, x[4:3]), expected));
+    end
+
+    // VICTIM_DRAINS_FIRST. A store goes to each of four dirty lines of a set, then at once a miss evicts one of
+    // them. The write-back holds its store.
+    for (int round = 0; round < 2; round++) begin
+      bit [7:0] set;
+      longint   since;
+      int       found;
+      set = 8'(96 + round);
+      for (int t = 0; t < 4; t++)
+        id = store(make_addr(19'h1b0 + 19'(t), set, 2'(t)), 8'hff, rand64());
+      wait_quiet(8);
+      since = cycle;
+      for (int t = 0; t < 4; t++)
+        id = store(make_addr(19'h1b0 + 19'(t), set, 2'(round * 2)), round == 0 ? 8'hff : 8'h42, rand64());
+      id = load(make_addr(19'h1b8, set, 2'd1));
+      wait_quiet(8);
+      found = -1;
+      foreach (victim_log[i])
+        if (found < 0 && !victim_log[i].snoop && victim_log[i].line[7:0] == set && victim_log[i].beat0_cycle >= since)
+          found = i;
+      if (found < 0)
+        model.fail("a miss to a set of four dirty lines wrote no line back");
+      else
+        for (int w = 0; w < 4; w++)
+          if (victim_word(found, 2'(w)) !== model.arch({victim_log[found].line, 2'(w)}))
+            model.fail($sformatf("write-back of line 0x%07h word %0d is %016h, expected %016h with the store just before the miss",
+                                 victim_log[found].line, w, victim_word(found, 2'(w)), model.arch({victim_log[found].line, 2'(w)})));
+    end
+
+    // CORRECT_BEFORE_SEND, a snoop of an M line with a flipped bit in an even word gets corrected data, no poison
+    for (int w = 0; w < 4; w += 2) begin
+      longint    since;
+      int        index;
+      bit [63:0] expected;
+      x = make_addr(19'h1c0, 8'(100 + w), 2'(w));
+      id = store(x, 8'hff, rand64());
+      inject_data(x, rand64(), 1, 40 + w, 0, 0);
+      since = cycle;
+      expected = model.arch(x[31:3]);
+      snoop_expect(x, w == 0, 1'b1, "snoop of an M line with a flipped bit in an even word");
+      wait_quiet(8);
+      index = victim_index(x[31:5], 1'b1, since);
+      if (index < 0)
+        model.fail("snoop of an M line with a flipped bit sent no data");
+      else if (victim_word(index, x[4:3]) !== expected || victim_log[index].poison)
+        model.fail($sformatf("snoop data word is %016h poison %0d, expected the corrected %016h and no poison",
+                             victim_word(index, x[4:3]), victim_log[index].poison, expected));
+    end
+
     // random snoops over a busy pool
     snoop_pct = 25;
     random_traffic(3000);
@@ -1635,8 +2042,119 @@ module l1d_tb;
     reg_write(REG_ERR_DATA_CORR, 32'h1234);
     reg_expect(REG_ERR_DATA_CORR, 32'h0, "counter cleared");
 
+    register_write_and_access();
     final_check();
     pass();
+  endtask
+
+  // register write and an access
+  task automatic register_write_and_access();
+    bit        stream_stop;
+    int        id;
+    int        head_id;
+    int        lock_ids[$];
+    int        after[$];
+    longint    ack_cycle;
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+
+    // Enable is cleared under a stream of hits. Nothing is accepted after the acknowledge, and the access left
+    // offered is taken once enable is set again.
+    for (int s = 0; s < 16; s++)
+      id = store(make_addr(19'h1d0, 8'(s), 2'(s % 4)), 8'hff, rand64());
+    wait_quiet();
+    model.flush_active = 1;
+    stream_stop = 0;
+    fork
+      while (!stream_stop) begin
+        if (drive_q.size() < 3) begin
+          bit [31:0] addr;
+          addr = make_addr(19'h1d0, 8'(rand_below(16)), 2'(rand_below(4)));
+          if (chance(50))
+            void'(store(addr, chance(50) ? 8'hff : random_be(), rand64()));
+          else
+            void'(load(addr));
+        end
+        @(negedge clk);
+      end
+      begin
+        block_on_ack = 1;
+        reg_write(REG_CTRL, 32'h0);
+        stream_stop = 1;
+      end
+    join
+    @(negedge clk);
+    while (drive_q.size() > 1) begin
+      void'(drive_q.pop_back());
+      issue_count--;
+    end
+    head_id = issue_count - 1;
+    if (!accept_blocked)
+      model.fail("the acknowledge of the write that cleared enable was not seen");
+    wait_not_busy("disable under traffic");
+    while (model.inflight.size() > 0 || l2_req_pending || model.victim_open || bus_vic_valid || model.snoops.size() > 0)
+      @(posedge clk);
+    cycles(24);
+    model.flush_active = 0;
+    model.flush_done();
+    unblock_on_req = 1;
+    reg_write(REG_CTRL, 32'h1);
+    ack_cycle = rp_ack_rise_cycle;
+    while (!model.results.exists(head_id) && cycle < ack_cycle + 40)
+      @(negedge clk);
+    if (!model.results.exists(head_id))
+      model.fail("the access offered while disabled was not accepted after enable was set");
+    else if (result(head_id).accept_cycle > ack_cycle + 4)
+      model.fail($sformatf("the access offered while disabled was accepted %0d cycles after the acknowledge of enable",
+                           result(head_id).accept_cycle - ack_cycle));
+    wait_quiet();
+
+    // Ways 1 to 3 are locked out while two lines of one set alternate. After the acknowledge one way is left,
+    // so every access but the first misses.
+    line_a = make_addr(19'h1d8, 8'd230, 2'd0);
+    line_b = make_addr(19'h1d9, 8'd230, 2'd1);
+    id = load(line_a);
+    id = load(line_b);
+    wait_quiet();
+    model.flush_active = 1;
+    model.lockout_done(1);
+    lockout_ways_on_ack = 1;
+    lock_ids.delete();
+    stream_stop = 0;
+    fork
+      while (!stream_stop) begin
+        if (drive_q.size() < 2)
+          lock_ids.push_back(load(lock_ids.size() % 2 == 0 ? line_a : line_b));
+        @(negedge clk);
+      end
+      begin
+        int taken;
+        reg_write(REG_CTRL, 32'he1);
+        ack_cycle = rp_ack_rise_cycle;
+        do begin
+          @(negedge clk);
+          taken = 0;
+          foreach (lock_ids[i])
+            if (model.results.exists(lock_ids[i]) && result(lock_ids[i]).accept_cycle >= ack_cycle)
+              taken++;
+        end while (taken < 12 && cycle < ack_cycle + 6000);
+        stream_stop = 1;
+      end
+    join
+    wait_not_busy("lockout under traffic");
+    wait_quiet();
+    model.flush_active = 0;
+    after.delete();
+    foreach (lock_ids[i])
+      if (result(lock_ids[i]).accept_cycle >= ack_cycle)
+        after.push_back(lock_ids[i]);
+    if (after.size() < 12)
+      model.fail($sformatf("only %0d accesses were accepted in 6000 cycles after a lockout", after.size()));
+    for (int i = 1; i < after.size(); i++)
+      if (!result(after[i]).missed)
+        model.fail($sformatf("access %0d of two alternating lines hit after ways 1 to 3 were locked out", after[i]));
+    reg_write(REG_CTRL, 32'h1);
+    model.lockout_done(4);
   endtask
 
   // test=reset: each reset alone, mid-traffic, at minimum length, and within register transfers
@@ -1914,19 +2432,63 @@ module l1d_tb;
     pass();
   endtask
 
-  // test=shift: scan shift at 40 ns with scan_in toggling; scan_out is tied low in the RTL
+  // SRAM pin registers of the four partitions, as they leave on rd_even_data and rd_odd_data
+  function automatic logic [511:0] pin_registers();
+    return {dut.u_way3.rd_odd_data, dut.u_way3.rd_even_data, dut.u_way2.rd_odd_data, dut.u_way2.rd_even_data,
+            dut.u_way1.rd_odd_data, dut.u_way1.rd_even_data, dut.u_way0.rd_odd_data, dut.u_way0.rd_even_data};
+  endfunction
+
+  // launch and capture pulses at speed, with scan_en low and clk stopped before and after
+  task automatic capture_pulses(string what);
+    clk_period = period_from_plusarg;
+    clk_stopped = 0;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (pulse == 1)
+        clk_stopped = 1;
+      if (pin_registers() !== 512'd0)
+        model.fail($sformatf("%s: an SRAM pin register holds %0s after %0s pulse in test mode, not 0", what,
+                             $isunknown(pin_registers()) ? "an unknown value" : "data", pulse == 0 ? "the launch" : "the capture"));
+      if (icf_out_bus !== icf_prev_in)
+        model.fail($sformatf("%s: icf_out_bus does not hold the input of the %0s edge", what, pulse == 0 ? "launch" : "capture"));
+    end
+    #(80.0);
+  endtask
+
+  // test=shift, capture and scan shift at 40 ns with scan_in toggling (scan_out is tied low in the RTL)
   task automatic test_shift();
     int     shift_cycles;
     realtime start;
     int     id;
+    int     waited;
 
     for (int s = 0; s < 16; s++)
       id = store(make_addr(19'h170, 8'(s), 2'(s % 4)), 8'hff, rand64());
     wait_quiet();
 
+    // capture straight from functional traffic, so that the pin registers hold read data when test_mode rises
+    for (int s = 0; s < 16; s++)
+      id = load(make_addr(19'h170, 8'(s), 2'(s % 4)));
+    waited = 0;
+    @(negedge clk);
+    while (pin_registers() === 512'd0 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (pin_registers() === 512'd0)
+      model.fail("the SRAM pin registers hold no read data during loads");
+    clk_stopped = 1;
+    capture_mode = 1;
+    #(80.0);
+    test_mode = 1'b1;
+    #(80.0);
+    capture_pulses("capture from functional mode");
+
     // scan_en changes only after clk has been low for two shift periods
     clk_stopped = 1;
     #(80.0);
+    capture_mode = 0;
     shift_mode = 1;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -1946,6 +2508,17 @@ module l1d_tb;
     figure("shift_end_ns", longint'($realtime));
     @(negedge clk);
     clk_stopped = 1;
+    #(80.0);
+
+    // capture as the tester gives it after a shift
+    scan_en = 1'b0;
+    shift_mode = 0;
+    capture_mode = 1;
+    #(80.0);
+    capture_pulses("capture after shift");
+    scan_en = 1'b1;
+    capture_mode = 0;
+    shift_mode = 1;
     #(80.0);
     scan_en = 1'b0;
     test_mode = 1'b0;
