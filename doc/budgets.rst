@@ -127,4 +127,10 @@ their bound is a maximum delay from port to port.
 
 Scan and test. The scan ports take half the period each way, which is 20 ns
 in shift. ``test_mode`` and ``scan_en`` are held by case analysis in every
-sign-off mode, and get half the period as inputs in the flow's runs.
+sign-off mode. In the flow's runs, where they are free, they take 20% of the
+period as inputs (1.69 ns at 8.47 ns). They come from the chip's test
+controller, which registers them next to the block, and the tester changes
+them only while the clocks are stopped or low, so the placer should not
+spend effort on them as late data. With half the period they made
+``test_mode`` to the reset bypass and the tag pin registers the worst paths of
+the top's trial placement (-2.00 and -2.27 ns).

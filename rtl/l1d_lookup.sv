@@ -22,7 +22,8 @@ module l1d_lookup (
 );
 
   logic [63:0] array_word;
-  logic [3:0]  bank_nz;
+  logic [3:0]  select_even;
+  logic [3:0]  select_odd;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [31:0] entry;
@@ -46,15 +47,16 @@ module l1d_lookup (
   assign hit = |hit_way;
 
   // Way select
+  // The bank bit is folded into eight word selects here, so that it does not fan out over all 512 data bits.
+  assign select_even = hit_way & {4{~bank}};
+  assign select_odd = hit_way & {4{bank}};
+
   always_comb begin
     array_word = '0;
     hit_state = '0;
     for (int w = 0; w < 4; w++) begin
-      if (bank) begin
-        array_word = array_word | ({64{hit_way[w]}} & odd_data[64*w +: 64]);
-      end else begin
-        array_word = array_word | ({64{hit_way[w]}} & even_data[64*w +: 64]);
-      end
+      array_word = array_word | ({64{select_even[w]}} & even_data[64*w +: 64]);
+      array_word = array_word | ({64{select_odd[w]}} & odd_data[64*w +: 64]);
       hit_state = hit_state | ({2{hit_way[w]}} & tag_q[32*w+19 +: 2]);
     end
   end
@@ -62,7 +64,6 @@ module l1d_lookup (
   assign word = buffered ? buffered_word : array_word;
 
   // Data syndrome of the hit word
-  assign bank_nz = bank ? odd_nz : even_nz;
-  assign data_nz = |(hit_way & bank_nz);
+  assign data_nz = |((select_even & even_nz) | (select_odd & odd_nz));
 
 endmodule

@@ -1,9 +1,11 @@
-// Load/store pipeline of the spine. An access is issued at edge 1 into the request register, which drives the
-// tag and data SRAM requests, and is checked in cycle 3 against the four tags read into the pin registers. Its
+// Load/store pipeline of the spine. An access enters the request register at edge 1, straight from the port or
+// from the replay window or the sequencer, and in cycle 1 the request register drives the tag and data SRAM pins
+// through a few multiplexers, beside the drain of the oldest store-buffer entry and the array writes registered
+// for that cycle. The access is checked in cycle 3 against the four tags read into the pin registers, and its
 // response is registered at edge 4. A miss, a nonzero tag syndrome, a nonzero data syndrome or a first store to
 // an E line is registered as an event at edge 4, and in cycle 4 the accesses issued behind it are cancelled and
 // the replay window is rewound. Data corrections and the E to M tag update are finished here; the sequencer
-// takes the other events. Store-buffer entries drain into the bank that the issuing access does not read.
+// takes the other events.
 module l1d_pipeline #(
   parameter int SB_DEPTH = 8,
   localparam int INDEX_WIDTH = $clog2(SB_DEPTH)
@@ -23,7 +25,7 @@ module l1d_pipeline #(
   output logic         rsp_replay,
   output logic         rsp_error,
 
-  // tag request register
+  // tag SRAM requests
   output logic [3:0]   tag_men,
   output logic [3:0]   tag_wen,
   output logic [7:0]   tag_addr,
@@ -32,7 +34,7 @@ module l1d_pipeline #(
   output logic [3:0]   tag_flip_way,
   input  logic [127:0] tag_q,
 
-  // data request register
+  // data SRAM requests
   output logic [3:0]   acc_even_men,
   output logic [3:0]   acc_even_wen,
   output logic [8:0]   acc_even_addr,
@@ -115,6 +117,8 @@ module l1d_pipeline #(
   stage_t                 s2;
   stage_t                 s3;
   stage_t                 s4;
+  logic [7:0]             s1_be;
+  logic [63:0]            s1_data;
   logic [SB_DEPTH-1:0]    s2_select;
   logic [SB_DEPTH-1:0]    s3_select;
   logic [SB_DEPTH-1:0]    s4_select;
@@ -145,7 +149,10 @@ module l1d_pipeline #(
 
   // store buffer
   logic [INDEX_WIDTH-1:0] sb_tail;
+  logic [INDEX_WIDTH-1:0] sb_tail_next;
   logic [INDEX_WIDTH:0]   sb_count;
+  logic [INDEX_WIDTH+1:0] sb_used;
+  logic                   sb_alloc;
   logic [SB_DEPTH-1:0]    sb_match;
   logic [SB_DEPTH-1:0]    sb_read_select;
   logic [63:0]            sb_read_data;
@@ -160,8 +167,23 @@ module l1d_pipeline #(
   logic [31:3]            head_addr;
   logic [1:0]             head_way;
   logic [63:0]            head_data;
+  logic                   second_ready;
+  logic [31:3]            second_addr;
+  logic [1:0]             second_way;
+  logic [63:0]            second_data;
+  logic                   head_clear;
+  logic                   second_clear;
   logic                   drain;
-  logic                   drain_blocked;
+
+  // drain prepared for the next cycle
+  logic                   dfix_finish_next;
+  logic                   candidate_d;
+  logic [31:3]            candidate_addr_d;
+  logic [1:0]             candidate_way_d;
+  logic [63:0]            candidate_data_d;
+  logic                   candidate;
+  logic                   candidate_bank;
+  logic [3:0]             candidate_way;
 
   // cycle 3
   logic [3:0]             hit_way;
@@ -171,18 +193,23 @@ module l1d_pipeline #(
   logic                   data_nz;
   logic [63:0]            word;
   logic                   hit_ok;
+  logic                   mark_needed;
   logic                   s3_access;
-  logic                   event_tfix;
-  logic                   event_miss;
-  logic                   event_dfix;
-  logic                   event_mark;
-  logic                   event_now;
+  logic                   access_ok;
+  logic                   event_any;
 
   // events
+  logic                   checked;
+  logic                   tag_error;
+  logic                   missed;
+  logic                   data_error;
+  logic                   marking;
+  logic                   any_event;
   logic                   ev_dfix;
   logic                   ev_mark;
   logic                   cancel;
   logic                   kill_first;
+  logic                   dfix_active;
   logic                   dfix_pending;
   logic [1:0]             dfix_count;
   logic                   dfix_finish;
@@ -190,24 +217,51 @@ module l1d_pipeline #(
   logic                   corr_ue;
   logic [63:0]            dfix_base;
 
-  // request register next state
-  logic [3:0]             even_men_d;
-  logic [3:0]             even_wen_d;
-  logic [8:0]             even_addr_d;
-  logic [63:0]            even_wdata_d;
-  logic [3:0]             odd_men_d;
-  logic [3:0]             odd_wen_d;
-  logic [8:0]             odd_addr_d;
-  logic [63:0]            odd_wdata_d;
-  logic [3:0]             tag_men_d;
-  logic [3:0]             tag_wen_d;
-  logic [7:0]             tag_addr_d;
+  // array writes registered for the next cycle
+  logic                   own_data_d;
+  logic [3:0]             own_even_men_d;
+  logic [3:0]             own_even_wen_d;
+  logic [8:0]             own_even_addr_d;
+  logic [63:0]            own_even_wdata_d;
+  logic [3:0]             own_odd_men_d;
+  logic [3:0]             own_odd_wen_d;
+  logic [8:0]             own_odd_addr_d;
+  logic [63:0]            own_odd_wdata_d;
+  logic                   own_data;
+  logic [3:0]             own_even_men;
+  logic [3:0]             own_even_wen;
+  logic [3:0]             own_odd_men;
+  logic [3:0]             own_odd_wen;
+  logic [8:0]             write_even_addr;
+  logic [63:0]            write_even_wdata;
+  logic [8:0]             write_odd_addr;
+  logic [63:0]            write_odd_wdata;
+  logic                   own_tag_d;
+  logic [3:0]             own_tag_men_d;
+  logic [3:0]             own_tag_wen_d;
+  logic [7:0]             own_tag_addr_d;
   logic [20:0]            tag_wdata_d;
+  logic                   own_tag;
+  logic [3:0]             own_tag_men;
+  logic [3:0]             own_tag_wen;
+  logic [7:0]             own_tag_addr;
+
+  // cycle 1 requests
+  logic                   read_even;
+  logic                   read_odd;
+  logic                   drain_even;
+  logic                   drain_odd;
   logic [3:0]             written_way;
+  logic [3:0]             inj_way;
   logic [2:0]             inj_enable;
   logic [31:0]            tag_flip_d;
   logic [3:0]             tag_flip_way_d;
+  logic                   issue_may_alloc;
   logic                   ready_d;
+  logic                   ready_q;
+  logic                   rsp_hit;
+  logic                   rsp_data_replay;
+  logic                   rsp_checked;
 
   function automatic logic [1:0] encode_way(input logic [3:0] onehot);
     encode_way = {onehot[3] | onehot[2], onehot[3] | onehot[1]};
@@ -222,6 +276,7 @@ module l1d_pipeline #(
   l1d_replay u_replay (
     .clk          (clk),
     .rst_n        (rst_n),
+    .capture      (req_ready),
     .accept       (accept),
     .accept_write (req_write),
     .accept_addr  (req_addr[31:3]),
@@ -242,31 +297,33 @@ module l1d_pipeline #(
   );
 
   // Issue select
+  // While ready is high nothing else issues (see ready below), so the port fields pass through one multiplexer
+  // into the request register, selected by the ready register rather than by the late valid input.
   assign accept = req_valid & req_ready;
   assign reissue = window_pending & ~seq_hold & ~cancel & ~dfix_pending
-                 & (~window_write | sb_count < (INDEX_WIDTH+1)'(SB_DEPTH));
+                 & (~window_write | sb_used < (INDEX_WIDTH+2)'(SB_DEPTH));
   assign issue_probe = seq_probe;
   assign issue_valid = accept | reissue | issue_probe;
 
   always_comb begin
-    if (issue_probe) begin
-      issue_write = 1'b0;
-      issue_addr = {seq_probe_addr, 2'b00};
-      issue_be = '0;
-      issue_data = '0;
-      issue_slot = '0;
-    end else if (reissue) begin
-      issue_write = window_write;
-      issue_addr = window_addr;
-      issue_be = window_be;
-      issue_data = window_data;
-      issue_slot = window_slot;
-    end else begin
+    if (ready_q) begin
       issue_write = req_write;
       issue_addr = req_addr[31:3];
       issue_be = req_be;
       issue_data = req_wdata;
       issue_slot = accept_slot;
+    end else if (issue_probe) begin
+      issue_write = 1'b0;
+      issue_addr = {seq_probe_addr, 2'b00};
+      issue_be = '0;
+      issue_data = '0;
+      issue_slot = '0;
+    end else begin
+      issue_write = window_write;
+      issue_addr = window_addr;
+      issue_be = window_be;
+      issue_data = window_data;
+      issue_slot = window_slot;
     end
   end
 
@@ -275,22 +332,46 @@ module l1d_pipeline #(
   assign issue_reads = issue_valid & ~issue_probe & ~issue_nop & ~(issue_write & &issue_be);
   assign issue_alloc = issue_valid & issue_write & ~issue_nop;
 
+  // Request register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1 <= '0;
+    end else begin
+      s1.valid <= issue_valid;
+      s1.probe <= issue_probe;
+      s1.write <= issue_write;
+      s1.nop <= issue_nop;
+      s1.reads <= issue_reads;
+      s1.alloc <= issue_alloc;
+      s1.addr <= issue_addr;
+      s1.slot <= issue_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_be <= issue_be;
+    s1_data <= issue_data;
+  end
+
   // Store buffer
+  // The store in the request register takes its entry at edge 2. A cancel in cycle 1 removes it first.
+  assign sb_alloc = s1.alloc & ~sb_rollback;
+  assign sb_tail_next = sb_tail == INDEX_WIDTH'(SB_DEPTH - 1) ? '0 : sb_tail + 1'b1;
+  assign sb_used = (INDEX_WIDTH+2)'(sb_count) + (INDEX_WIDTH+2)'(s1.alloc);
+
   l1d_store_buffer #(
     .DEPTH (SB_DEPTH)
   ) u_store_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
-    .alloc          (issue_alloc),
-    .alloc_addr     (issue_addr),
-    .alloc_be       (issue_be),
-    .alloc_data     (issue_data),
+    .alloc          (sb_alloc),
+    .alloc_addr     (s1.addr),
+    .alloc_be       (s1_be),
+    .alloc_data     (s1_data),
     .tail           (sb_tail),
     .count          (sb_count),
     .empty          (sb_empty),
     .match_addr     (s1.addr),
-    .match_position (s1.sb_index),
-    .match_own      (s1.alloc),
     .match_select   (sb_match),
     .read_select    (sb_read_select),
     .read_data      (sb_read_data),
@@ -305,34 +386,24 @@ module l1d_pipeline #(
     .head_addr      (head_addr),
     .head_way       (head_way),
     .head_data      (head_data),
+    .second_ready   (second_ready),
+    .second_addr    (second_addr),
+    .second_way     (second_way),
+    .second_data    (second_data),
     .drain          (drain)
   );
 
   // Stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1 <= '0;
       s2 <= '0;
       s3 <= '0;
       s4 <= '0;
     end else begin
-      s1.valid <= issue_valid;
-      s1.probe <= issue_probe;
-      s1.write <= issue_write;
-      s1.nop <= issue_nop;
-      s1.reads <= issue_reads;
-      s1.alloc <= issue_alloc;
-      s1.addr <= issue_addr;
-      s1.slot <= issue_slot;
-      s1.sb_index <= sb_tail;
-      if (issue_alloc) begin
-        s1.sb_after <= sb_tail == INDEX_WIDTH'(SB_DEPTH - 1) ? '0 : sb_tail + 1'b1;
-      end else begin
-        s1.sb_after <= sb_tail;
-      end
-
       s2 <= s1;
       s2.valid <= s1.valid & ~cancel;
+      s2.sb_index <= sb_tail;
+      s2.sb_after <= s1.alloc ? sb_tail_next : sb_tail;
       s3 <= s2;
       s3.valid <= s2.valid & ~cancel;
       if (s3.valid && !cancel) begin
@@ -381,50 +452,62 @@ module l1d_pipeline #(
   );
 
   // Outcome
+  // The tag syndromes and the partitions' data flags come late in cycle 3, so the outcomes are registered at
+  // edge 4 without the tag syndromes, with data_nz at their last gate, and the tag syndromes are combined with
+  // them from registers in cycle 4.
   assign hit_ok = hit & (~s3.write | hit_state[1]);
+  assign mark_needed = s3.write & hit_state == 2'b10;
   assign s3_access = s3.valid & ~s3.probe & ~s3.nop & ~cancel;
-  assign event_tfix = s3_access & |tag_nz;
-  assign event_miss = s3_access & ~|tag_nz & ~hit_ok;
-  assign event_dfix = s3_access & ~|tag_nz & hit_ok & data_nz;
-  assign event_mark = s3_access & ~|tag_nz & hit_ok & ~data_nz & s3.write & hit_state == 2'b10;
-  assign event_now = event_tfix | event_miss | event_dfix | event_mark;
+  assign access_ok = s3_access & hit_ok;
+  assign event_any = s3_access & (~hit_ok | mark_needed | data_nz);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ev_tfix <= 1'b0;
-      ev_miss <= 1'b0;
-      ev_dfix <= 1'b0;
-      ev_mark <= 1'b0;
+      checked <= 1'b0;
+      tag_error <= 1'b0;
+      missed <= 1'b0;
+      data_error <= 1'b0;
+      marking <= 1'b0;
+      any_event <= 1'b0;
     end else begin
-      ev_tfix <= event_tfix;
-      ev_miss <= event_miss;
-      ev_dfix <= event_dfix;
-      ev_mark <= event_mark;
+      checked <= s3_access;
+      tag_error <= |tag_nz;
+      missed <= s3_access & ~hit_ok;
+      data_error <= access_ok & data_nz;
+      marking <= access_ok & mark_needed & ~data_nz;
+      any_event <= event_any;
     end
   end
 
+  // Events of cycle 4
+  assign ev_tfix = checked & tag_error;
+  assign ev_miss = missed & ~tag_error;
+  assign ev_dfix = data_error & ~tag_error;
+  assign ev_mark = marking & ~tag_error;
+
   // Cancel of the accesses behind an event
   // A miss or a tag correction runs the access itself again, so its own store entry goes too.
-  assign cancel = ev_tfix | ev_miss | ev_dfix | ev_mark;
+  assign cancel = tag_error ? checked : any_event;
   assign kill_first = ev_tfix | ev_miss;
 
   // Data correction
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dfix_pending <= 1'b0;
+      dfix_active <= 1'b0;
       dfix_count <= '0;
-    end else if (event_dfix) begin
-      dfix_pending <= 1'b1;
-      dfix_count <= '0;
+    end else if (ev_dfix) begin
+      dfix_active <= 1'b1;
+      dfix_count <= 2'd1;
     end else if (dfix_finish) begin
-      dfix_pending <= 1'b0;
-    end else if (dfix_pending) begin
+      dfix_active <= 1'b0;
+    end else if (dfix_active) begin
       dfix_count <= dfix_count + 1'b1;
     end
   end
 
   // The partition's corrected word of the access's read appears three cycles after its pin register
-  assign dfix_finish = dfix_pending & dfix_count == 2'd2;
+  assign dfix_pending = dfix_active | ev_dfix;
+  assign dfix_finish = dfix_active & dfix_count == 2'd2;
 
   always_comb begin
     corr_word = '0;
@@ -456,13 +539,13 @@ module l1d_pipeline #(
   end
 
   // Store cancel
+  // Entries of the stages behind the event go. The request register holds no entry yet.
   always_comb begin
     sb_kill = '0;
     sb_rollback = 1'b0;
     sb_rollback_tail = s4.sb_after;
     if (cancel) begin
-      sb_kill = decode_index(s1.sb_index, s1.valid & s1.alloc)
-              | decode_index(s2.sb_index, s2.valid & s2.alloc)
+      sb_kill = decode_index(s2.sb_index, s2.valid & s2.alloc)
               | decode_index(s3.sb_index, s3.valid & s3.alloc)
               | decode_index(s4.sb_index, kill_first & s4.alloc);
       sb_rollback = 1'b1;
@@ -476,134 +559,183 @@ module l1d_pipeline #(
     end
   end
 
-  // Drain
-  // No entry drains to a word that an access in flight has read, or that is waiting for its corrected copy.
+  // Array writes of the sequencer and of the data correction, registered for cycle 1
   always_comb begin
-    drain_blocked = 1'b0;
-    if (s1.valid && s1.reads && s1.addr[12:3] == head_addr[12:3]) begin
-      drain_blocked = 1'b1;
-    end
-    if (s2.valid && s2.reads && s2.addr[12:3] == head_addr[12:3]) begin
-      drain_blocked = 1'b1;
-    end
-    if (s3.valid && s3.reads && s3.addr[12:3] == head_addr[12:3]) begin
-      drain_blocked = 1'b1;
-    end
-    if (dfix_pending && s4.addr[12:3] == head_addr[12:3]) begin
-      drain_blocked = 1'b1;
-    end
-  end
-
-  assign drain = head_ready & ~drain_blocked & ~seq_own & ~cancel & ~dfix_finish
-               & ~(issue_reads & issue_addr[3] == head_addr[3]);
-
-  // Data request register
-  always_comb begin
-    even_men_d = '0;
-    even_wen_d = '0;
-    even_addr_d = {head_addr[12:5], head_addr[4]};
-    even_wdata_d = head_data;
-    odd_men_d = '0;
-    odd_wen_d = '0;
-    odd_addr_d = {head_addr[12:5], head_addr[4]};
-    odd_wdata_d = head_data;
+    own_data_d = seq_own | dfix_finish;
+    own_even_men_d = '0;
+    own_even_wen_d = '0;
+    own_even_addr_d = {s4.addr[12:5], s4.addr[4]};
+    own_even_wdata_d = corr_word;
+    own_odd_men_d = '0;
+    own_odd_wen_d = '0;
+    own_odd_addr_d = {s4.addr[12:5], s4.addr[4]};
+    own_odd_wdata_d = corr_word;
     if (seq_own) begin
-      even_men_d = seq_even_men;
-      even_wen_d = seq_even_wen;
-      even_addr_d = seq_even_addr;
-      even_wdata_d = seq_even_wdata;
-      odd_men_d = seq_odd_men;
-      odd_wen_d = seq_odd_wen;
-      odd_addr_d = seq_odd_addr;
-      odd_wdata_d = seq_odd_wdata;
+      own_even_men_d = seq_even_men;
+      own_even_wen_d = seq_even_wen;
+      own_even_addr_d = seq_even_addr;
+      own_even_wdata_d = seq_even_wdata;
+      own_odd_men_d = seq_odd_men;
+      own_odd_wen_d = seq_odd_wen;
+      own_odd_addr_d = seq_odd_addr;
+      own_odd_wdata_d = seq_odd_wdata;
     end else if (dfix_finish) begin
-      even_addr_d = {s4.addr[12:5], s4.addr[4]};
-      even_wdata_d = corr_word;
-      odd_addr_d = {s4.addr[12:5], s4.addr[4]};
-      odd_wdata_d = corr_word;
       if (!corr_ue && !s4.addr[3]) begin
-        even_men_d = s4_hit_way;
-        even_wen_d = s4_hit_way;
+        own_even_men_d = s4_hit_way;
+        own_even_wen_d = s4_hit_way;
       end
       if (!corr_ue && s4.addr[3]) begin
-        odd_men_d = s4_hit_way;
-        odd_wen_d = s4_hit_way;
-      end
-    end else begin
-      if (issue_reads && !issue_addr[3]) begin
-        even_men_d = 4'b1111;
-        even_addr_d = {issue_addr[12:5], issue_addr[4]};
-      end
-      if (issue_reads && issue_addr[3]) begin
-        odd_men_d = 4'b1111;
-        odd_addr_d = {issue_addr[12:5], issue_addr[4]};
-      end
-      if (drain && !head_addr[3]) begin
-        even_men_d = 4'b0001 << head_way;
-        even_wen_d = 4'b0001 << head_way;
-      end
-      if (drain && head_addr[3]) begin
-        odd_men_d = 4'b0001 << head_way;
-        odd_wen_d = 4'b0001 << head_way;
+        own_odd_men_d = s4_hit_way;
+        own_odd_wen_d = s4_hit_way;
       end
     end
   end
 
-  // Data error injection
-  assign written_way = even_wen_d | odd_wen_d;
-  assign inj_data_used = inj_data_arm & |written_way;
-  assign inj_enable = {inj_count > 2'd2, inj_count > 2'd1, inj_count > 2'd0};
+  always_comb begin
+    own_tag_d = 1'b1;
+    own_tag_men_d = '0;
+    own_tag_wen_d = '0;
+    own_tag_addr_d = s4.addr[12:5];
+    tag_wdata_d = {2'b11, s4.addr[31:13]};
+    if (dfix_finish) begin
+      if (!corr_ue && s4.write && s4_hit_state == 2'b10) begin
+        own_tag_men_d = s4_hit_way;
+        own_tag_wen_d = s4_hit_way;
+      end
+    end else if (ev_mark) begin
+      own_tag_men_d = s4_hit_way;
+      own_tag_wen_d = s4_hit_way;
+    end else if (seq_own && !seq_probe) begin
+      own_tag_men_d = seq_tag_men;
+      own_tag_wen_d = seq_tag_wen;
+      own_tag_addr_d = seq_tag_addr;
+      tag_wdata_d = seq_tag_wdata;
+    end else begin
+      own_tag_d = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_even_men <= '0;
-      acc_even_wen <= '0;
-      acc_odd_men <= '0;
-      acc_odd_wen <= '0;
-      acc_inj_en <= '0;
+      own_data <= 1'b0;
+      own_even_men <= '0;
+      own_even_wen <= '0;
+      own_odd_men <= '0;
+      own_odd_wen <= '0;
+      own_tag <= 1'b0;
+      own_tag_men <= '0;
+      own_tag_wen <= '0;
     end else begin
-      acc_even_men <= even_men_d;
-      acc_even_wen <= even_wen_d;
-      acc_odd_men <= odd_men_d;
-      acc_odd_wen <= odd_wen_d;
-      for (int w = 0; w < 4; w++) begin
-        acc_inj_en[3*w +: 3] <= inj_enable & {3{inj_data_arm & written_way[w]}};
-      end
+      own_data <= own_data_d;
+      own_even_men <= own_even_men_d;
+      own_even_wen <= own_even_wen_d;
+      own_odd_men <= own_odd_men_d;
+      own_odd_wen <= own_odd_wen_d;
+      own_tag <= own_tag_d;
+      own_tag_men <= own_tag_men_d;
+      own_tag_wen <= own_tag_wen_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    acc_even_addr <= even_addr_d;
-    acc_even_wdata <= even_wdata_d;
-    acc_odd_addr <= odd_addr_d;
-    acc_odd_wdata <= odd_wdata_d;
+    own_tag_addr <= own_tag_addr_d;
+    tag_wdata <= tag_wdata_d;
   end
 
-  // Tag request register
+  // Drain candidate
+  // The entry that is to drain in the next cycle is chosen here and registered with its address and data, so
+  // that cycle 1 only checks it against the bank that the request register reads and against a cancel. It is
+  // the head, or the entry behind it when the head drains now. An entry is held back while an access that has
+  // read its word, or reads it at the next edge, is before its syndrome check, while its word waits for the
+  // corrected copy, and in cycles where the arrays are taken or entries may be removed.
+  function automatic logic word_clear(input logic [12:3] word_addr, input stage_t issued, input stage_t reading,
+                                      input stage_t checking, input stage_t correcting, input logic pending);
+    word_clear = ~(issued.reads & issued.addr[12:3] == word_addr)
+               & ~(reading.valid & reading.reads & reading.addr[12:3] == word_addr)
+               & ~(checking.valid & checking.reads & checking.addr[12:3] == word_addr)
+               & ~(pending & correcting.addr[12:3] == word_addr);
+  endfunction
+
+  assign head_clear = word_clear(head_addr[12:3], s1, s2, s3, s4, dfix_pending);
+  assign second_clear = word_clear(second_addr[12:3], s1, s2, s3, s4, dfix_pending);
+  assign dfix_finish_next = dfix_active & dfix_count == 2'd1;
+
   always_comb begin
-    tag_men_d = '0;
-    tag_wen_d = '0;
-    tag_addr_d = issue_addr[12:5];
-    tag_wdata_d = {2'b11, s4.addr[31:13]};
-    if (dfix_finish) begin
-      tag_addr_d = s4.addr[12:5];
-      if (!corr_ue && s4.write && s4_hit_state == 2'b10) begin
-        tag_men_d = s4_hit_way;
-        tag_wen_d = s4_hit_way;
-      end
-    end else if (ev_mark) begin
-      tag_addr_d = s4.addr[12:5];
-      tag_men_d = s4_hit_way;
-      tag_wen_d = s4_hit_way;
-    end else if (seq_own && !seq_probe) begin
-      tag_men_d = seq_tag_men;
-      tag_wen_d = seq_tag_wen;
-      tag_addr_d = seq_tag_addr;
-      tag_wdata_d = seq_tag_wdata;
-    end else if (issue_valid && !issue_nop) begin
-      tag_men_d = 4'b1111;
+    if (drain) begin
+      candidate_d = second_ready & second_clear;
+      candidate_addr_d = second_addr;
+      candidate_way_d = second_way;
+      candidate_data_d = second_data;
+    end else begin
+      candidate_d = head_ready & head_clear;
+      candidate_addr_d = head_addr;
+      candidate_way_d = head_way;
+      candidate_data_d = head_data;
+    end
+    candidate_d = candidate_d & ~own_data_d & ~dfix_finish_next & ~cancel & ~sb_rollback;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate <= 1'b0;
+    end else begin
+      candidate <= candidate_d;
     end
   end
+
+  // Write address and data registers, shared by the candidate and the sequencer's and correction's writes
+  always_ff @(posedge clk) begin
+    candidate_bank <= candidate_addr_d[3];
+    candidate_way <= 4'b0001 << candidate_way_d;
+    if (own_data_d) begin
+      write_even_addr <= own_even_addr_d;
+      write_even_wdata <= own_even_wdata_d;
+      write_odd_addr <= own_odd_addr_d;
+      write_odd_wdata <= own_odd_wdata_d;
+    end else begin
+      write_even_addr <= {candidate_addr_d[12:5], candidate_addr_d[4]};
+      write_even_wdata <= candidate_data_d;
+      write_odd_addr <= {candidate_addr_d[12:5], candidate_addr_d[4]};
+      write_odd_wdata <= candidate_data_d;
+    end
+  end
+
+  // Drain
+  assign drain = candidate & ~cancel & ~(s1.reads & s1.addr[3] == candidate_bank);
+
+  // Data SRAM requests of cycle 1
+  assign read_even = s1.reads & ~s1.addr[3];
+  assign read_odd = s1.reads & s1.addr[3];
+  assign drain_even = drain & ~candidate_bank;
+  assign drain_odd = drain & candidate_bank;
+
+  assign acc_even_men = own_even_men | {4{read_even}} | (candidate_way & {4{drain_even}});
+  assign acc_even_wen = own_even_wen | (candidate_way & {4{drain_even}});
+  assign acc_even_addr = read_even ? {s1.addr[12:5], s1.addr[4]} : write_even_addr;
+  assign acc_even_wdata = write_even_wdata;
+  assign acc_odd_men = own_odd_men | {4{read_odd}} | (candidate_way & {4{drain_odd}});
+  assign acc_odd_wen = own_odd_wen | (candidate_way & {4{drain_odd}});
+  assign acc_odd_addr = read_odd ? {s1.addr[12:5], s1.addr[4]} : write_odd_addr;
+  assign acc_odd_wdata = write_odd_wdata;
+
+  // Data error injection
+  // The flips only act on a word that is written, so they are enabled on the candidate's way whether or not
+  // it drains, which keeps the late drain decision off these pins. Only the use of the arm bit waits for it.
+  assign written_way = acc_even_wen | acc_odd_wen;
+  assign inj_data_used = inj_data_arm & |written_way;
+  assign inj_enable = {inj_count > 2'd2, inj_count > 2'd1, inj_count > 2'd0};
+  assign inj_way = own_data ? own_even_wen | own_odd_wen : candidate_way;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      acc_inj_en[3*w +: 3] = inj_enable & {3{inj_data_arm & inj_way[w]}};
+    end
+  end
+
+  // Tag SRAM requests of cycle 1
+  assign tag_men = own_tag ? own_tag_men : {4{s1.valid & ~s1.nop}};
+  assign tag_wen = own_tag_wen;
+  assign tag_addr = own_tag ? own_tag_addr : s1.addr[12:5];
 
   // Tag error injection, on the lowest way written
   always_comb begin
@@ -617,53 +749,56 @@ module l1d_pipeline #(
     if (inj_count > 2'd2 && inj_pos2[6:5] == 2'b00) begin
       tag_flip_d[inj_pos2[4:0]] = tag_flip_d[inj_pos2[4:0]] ^ 1'b1;
     end
-    tag_flip_way_d = tag_wen_d & ~(tag_wen_d - 1'b1);
+    tag_flip_way_d = own_tag_wen_d & ~(own_tag_wen_d - 1'b1);
   end
 
-  assign inj_tag_used = inj_tag_arm & |tag_wen_d;
+  assign inj_tag_used = inj_tag_arm & |own_tag_wen_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_men <= '0;
-      tag_wen <= '0;
       tag_flip_way <= '0;
     end else begin
-      tag_men <= tag_men_d;
-      tag_wen <= tag_wen_d;
       tag_flip_way <= tag_flip_way_d & {4{inj_tag_arm}};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_addr <= tag_addr_d;
-    tag_wdata <= tag_wdata_d;
     tag_flip <= tag_flip_d;
   end
 
   // Response register
+  // A nonzero tag syndrome turns the response of a checked access into a replay in cycle 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_replay <= 1'b0;
+      rsp_hit <= 1'b0;
+      rsp_data_replay <= 1'b0;
       rsp_error <= 1'b0;
+      rsp_checked <= 1'b0;
     end else if (dfix_finish) begin
-      rsp_valid <= 1'b1;
-      rsp_replay <= 1'b0;
+      rsp_hit <= 1'b1;
+      rsp_data_replay <= 1'b0;
       rsp_error <= corr_ue;
+      rsp_checked <= 1'b0;
     end else if (seq_error) begin
-      rsp_valid <= 1'b1;
-      rsp_replay <= 1'b0;
+      rsp_hit <= 1'b1;
+      rsp_data_replay <= 1'b0;
       rsp_error <= 1'b1;
+      rsp_checked <= 1'b0;
     end else if (s3.valid && !s3.probe && !cancel) begin
-      rsp_valid <= s3.nop | |tag_nz | hit_ok;
-      rsp_replay <= ~s3.nop & (|tag_nz | (hit_ok & data_nz));
+      rsp_hit <= s3.nop | hit_ok;
+      rsp_data_replay <= ~s3.nop & hit_ok & data_nz;
       rsp_error <= 1'b0;
+      rsp_checked <= ~s3.nop;
     end else begin
-      rsp_valid <= 1'b0;
-      rsp_replay <= 1'b0;
+      rsp_hit <= 1'b0;
+      rsp_data_replay <= 1'b0;
       rsp_error <= 1'b0;
+      rsp_checked <= 1'b0;
     end
   end
+
+  assign rsp_valid = rsp_hit | (rsp_checked & tag_error);
+  assign rsp_replay = rsp_data_replay | (rsp_checked & tag_error);
 
   always_ff @(posedge clk) begin
     if (dfix_finish) begin
@@ -676,19 +811,24 @@ module l1d_pipeline #(
   end
 
   // Ready
-  // A free store-buffer entry is kept for an access accepted at this edge and one for the next.
-  assign ready_d = seq_accept_ok & cfg_enable & ~bist_busy & ~cancel & ~dfix_pending & ~event_now
+  // A free store-buffer entry is kept for the store in the request register, for one accepted or issued at this
+  // edge and for one accepted at the next. The ready register alone stands for an accept, since valid arrives
+  // too late. An event found in cycle 3 drops ready in cycle 4 through the cancel it raises, which keeps the
+  // partitions' late syndrome flags out of the ready register.
+  assign issue_may_alloc = ready_q | (reissue & window_write);
+  assign ready_d = seq_accept_ok & cfg_enable & ~bist_busy & ~cancel & ~dfix_pending
                  & (~window_pending | (reissue & window_last))
-                 & (sb_count + (INDEX_WIDTH+1)'(issue_alloc) < (INDEX_WIDTH+1)'(SB_DEPTH));
+                 & (sb_used + (INDEX_WIDTH+2)'(issue_may_alloc) < (INDEX_WIDTH+2)'(SB_DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      req_ready <= ready_d;
+      ready_q <= ready_d;
     end
   end
 
-  assign pipe_empty = ~s1.valid & ~s2.valid & ~s3.valid & ~req_ready & ~cancel & ~dfix_pending;
+  assign req_ready = ready_q & ~cancel;
+  assign pipe_empty = ~s1.valid & ~s2.valid & ~s3.valid & ~ready_q & ~cancel & ~dfix_pending;
 
 endmodule

@@ -2,10 +2,13 @@
 // the accesses behind a miss, a correction or a tag update can be cancelled and issued again in the same order.
 // At most four accepted accesses can be unfinished at once (the three pipeline stages and the one accepted in the
 // cycle an event is found), so four slots are enough. Slot pointers carry one extra bit to tell full from empty.
+// The slot at the tail is written in every cycle where the port is ready, and the tail moves on an accept only.
+// That slot is free while ready is high, so the late valid input only reaches the pointers.
 module l1d_replay (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        capture,
   input  logic        accept,
   input  logic        accept_write,
   input  logic [31:3] accept_addr,
@@ -53,7 +56,7 @@ module l1d_replay (
 
   // payload
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (capture) begin
       write[tail[1:0]] <= accept_write;
       addr[tail[1:0]] <= accept_addr;
       be[tail[1:0]] <= accept_be;

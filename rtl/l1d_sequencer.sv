@@ -141,6 +141,9 @@ module l1d_sequencer (
   logic        miss_beat;
   logic        fill_excl;
   logic [63:0] fill_hold;
+  logic        beat_valid;
+  logic [127:0] beat_data;
+  logic        beat_excl;
   logic [1:0]  round_robin;
 
   // snoop
@@ -161,7 +164,7 @@ module l1d_sequencer (
   logic        fix_ue;
 
   // line check
-  logic [3:0]  word_need;
+  logic [1:0]  word_need;
   logic [3:0]  word_poisoned;
   logic [1:0]  word_index;
   logic [2:0]  uncorr_backlog;
@@ -170,6 +173,8 @@ module l1d_sequencer (
   logic        even_ue;
   logic        odd_nz;
   logic        odd_ue;
+  logic [3:0]  line_flags;
+  logic [1:0]  pair_need;
   logic [63:0] corr_word;
   logic        corr_ue;
 
@@ -263,10 +268,22 @@ module l1d_sequencer (
   );
 
   // Line read flags of the way being read
-  assign even_nz = |(rd_even_nz & line_way);
-  assign even_ue = |(rd_even_ue & line_way);
-  assign odd_nz = |(rd_odd_nz & line_way);
-  assign odd_ue = |(rd_odd_ue & line_way);
+  // The partitions' flags arrive late in their cycle, so they are registered here before any use. The flags of
+  // a beat are seen one cycle after its data is captured.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_flags <= '0;
+    end else begin
+      line_flags <= {|(rd_odd_ue & line_way), |(rd_odd_nz & line_way), |(rd_even_ue & line_way),
+                     |(rd_even_nz & line_way)};
+    end
+  end
+
+  assign even_nz = line_flags[0];
+  assign even_ue = line_flags[1];
+  assign odd_nz = line_flags[2];
+  assign odd_ue = line_flags[3];
+  assign pair_need = {odd_nz & ~odd_ue, even_nz & ~even_ue};
 
   always_comb begin
     corr_word = '0;
@@ -279,9 +296,9 @@ module l1d_sequencer (
 
   always_comb begin
     new_ue = '0;
-    if (state == LINE_CAPTURE0) begin
+    if (state == LINE_CAPTURE1) begin
       new_ue = {2'b00, odd_ue, even_ue} & ~word_poisoned;
-    end else if (state == LINE_CAPTURE1) begin
+    end else if (state == LINE_CHECK) begin
       new_ue = {odd_ue, even_ue, 2'b00} & ~word_poisoned;
     end else if (state == WORD_WRITE && corr_ue) begin
       new_ue = (4'b0001 << word_index) & ~word_poisoned;
@@ -297,8 +314,27 @@ module l1d_sequencer (
   assign snoop_accept = bus_snp_valid & bus_snp_ready;
 
   // Fill port
+  // A beat is registered as it is taken and written from that register in the next cycle of state FILL. The
+  // register is emptied in every cycle of FILL, so ready needs no look at it.
   assign bus_fill_ready = state == FILL && !bus_req_valid;
-  assign fill_fire = bus_fill_valid & bus_fill_ready;
+  assign fill_fire = beat_valid & state == FILL;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (bus_fill_valid && bus_fill_ready) begin
+      beat_valid <= 1'b1;
+    end else if (fill_fire) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_fill_valid && bus_fill_ready) begin
+      beat_data <= bus_fill_data;
+      beat_excl <= bus_fill_excl;
+    end
+  end
 
   assign start_ok = pipe_empty & sb_empty;
 
@@ -558,18 +594,17 @@ module l1d_sequencer (
         end
 
         LINE_CAPTURE0: begin
-          word_need[1:0] <= {odd_nz & ~odd_ue, even_nz & ~even_ue};
           state <= LINE_CAPTURE1;
         end
 
         LINE_CAPTURE1: begin
-          word_need[3:2] <= {odd_nz & ~odd_ue, even_nz & ~even_ue};
+          word_need <= pair_need;
           state <= LINE_CHECK;
         end
 
         LINE_CHECK: begin
-          if (|(word_need & ~word_poisoned)) begin
-            word_index <= encode_way(first_one(word_need & ~word_poisoned));
+          if (|({pair_need, word_need} & ~word_poisoned)) begin
+            word_index <= encode_way(first_one({pair_need, word_need} & ~word_poisoned));
             state <= WORD_READ;
           end else begin
             state <= TAG_WRITE;
@@ -630,7 +665,7 @@ module l1d_sequencer (
 
         FILL: begin
           if (fill_fire) begin
-            fill_excl <= bus_fill_excl;
+            fill_excl <= beat_excl;
             if (inj_data_arm) begin
               state <= FILL_ODD;
             end else if (miss_beat) begin
@@ -675,7 +710,7 @@ module l1d_sequencer (
 
   always_ff @(posedge clk) begin
     if (state == FILL && fill_fire) begin
-      fill_hold <= bus_fill_data[127:64];
+      fill_hold <= beat_data[127:64];
     end
   end
 
@@ -780,9 +815,9 @@ module l1d_sequencer (
         seq_tag_addr = miss_addr[12:5];
         seq_even_addr = {miss_addr[12:5], miss_beat};
         seq_odd_addr = {miss_addr[12:5], miss_beat};
-        seq_even_wdata = bus_fill_data[63:0];
-        seq_odd_wdata = bus_fill_data[127:64];
-        seq_tag_wdata = {fill_excl_state(bus_fill_excl, miss_write), miss_addr[31:13]};
+        seq_even_wdata = beat_data[63:0];
+        seq_odd_wdata = beat_data[127:64];
+        seq_tag_wdata = {fill_excl_state(beat_excl, miss_write), miss_addr[31:13]};
         if (fill_fire) begin
           seq_own = 1'b1;
           seq_even_men = miss_way;

@@ -1,7 +1,8 @@
-// Store buffer. Entries form a circular queue in issue order. An entry is allocated when its store is issued
-// and holds the store's own bytes. When the lookup of the store completes, the other bytes are filled from the
-// word as read (with older buffered stores applied) and the entry takes the hit way, after which it can drain as
-// a whole 64-bit word. Only the oldest entry drains. Cancelled stores are always the youngest entries, so they
+// Store buffer. Entries form a circular queue in issue order. An entry is allocated at the edge after its store
+// has entered the request register and holds the store's own bytes. When the lookup of the store completes, the
+// other bytes are filled from the word as read (with older buffered stores applied) and the entry takes the hit
+// way, after which it can drain as a whole 64-bit word. Only the oldest entry drains, and the two oldest are shown
+// so that the drain of the next cycle can be prepared. Cancelled stores are always the youngest entries, so they
 // are removed by clearing their valid bits and moving the tail back.
 module l1d_store_buffer #(
   parameter int DEPTH = 8,
@@ -19,8 +20,6 @@ module l1d_store_buffer #(
   output logic                    empty,
 
   input  logic [31:3]             match_addr,
-  input  logic [INDEX_WIDTH-1:0]  match_position,
-  input  logic                    match_own,
   output logic [DEPTH-1:0]        match_select,
 
   input  logic [DEPTH-1:0]        read_select,
@@ -39,6 +38,10 @@ module l1d_store_buffer #(
   output logic [31:3]             head_addr,
   output logic [1:0]              head_way,
   output logic [63:0]             head_data,
+  output logic                    second_ready,
+  output logic [31:3]             second_addr,
+  output logic [1:0]              second_way,
+  output logic [63:0]             second_data,
   input  logic                    drain
 );
 
@@ -49,6 +52,7 @@ module l1d_store_buffer #(
   logic [7:0]             be [DEPTH];
   logic [63:0]            data [DEPTH];
   logic [INDEX_WIDTH-1:0] head;
+  logic [INDEX_WIDTH-1:0] second;
 
   // pointer arithmetic
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
@@ -120,24 +124,22 @@ module l1d_store_buffer #(
 
   assign empty = ~|valid;
 
-  // Youngest older entry holding the same word. Entries older than the access lie before match_position in
-  // queue order. The entry at match_position is the access's own store when match_own is set, and otherwise
-  // the oldest entry of a full queue. No entry of that word drains while the access is in flight.
+  // Youngest older entry holding the same word, for the access in the request register. Every valid entry is
+  // older than that access, which takes its own entry at the tail only at the next edge. The entry at the tail
+  // is valid only in a full queue, where it is the oldest. No entry of that word drains while the access is in
+  // flight.
   logic [DEPTH-1:0] before_position;
   logic [DEPTH-1:0] same_word;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      before_position[k] = INDEX_WIDTH'(k) < match_position;
+      before_position[k] = INDEX_WIDTH'(k) < tail;
     end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       same_word[i] = valid[i] && addr[i] == match_addr;
-      if (match_own && match_position == INDEX_WIDTH'(i)) begin
-        same_word[i] = 1'b0;
-      end
     end
   end
 
@@ -168,10 +170,15 @@ module l1d_store_buffer #(
     end
   end
 
-  // oldest entry
+  // two oldest entries
+  assign second = next_index(head);
   assign head_ready = valid[head] && done[head];
   assign head_addr = addr[head];
   assign head_way = way[head];
   assign head_data = data[head];
+  assign second_ready = valid[second] && done[second];
+  assign second_addr = addr[second];
+  assign second_way = way[second];
+  assign second_data = data[second];
 
 endmodule

@@ -107,8 +107,10 @@ set_output_delay {*}$register_port -max [expr {0.40 * $register_port_period}] $r
 set_output_delay {*}$register_port -min 0.0 $rp_outputs
 
 # Test and scan
+# test_mode and scan_en come from the chip's test controller, registered next to the block, and the tester
+# changes them only with the clocks stopped or low, so they take 20% of the period, not half.
 set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -max [expr {0.50 * $period}] $test_inputs
+set_input_delay {*}$core -max [expr {0.20 * $period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]

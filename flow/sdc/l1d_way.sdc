@@ -89,8 +89,10 @@ set_max_delay 1.90 -ignore_clock_latency -from [get_ports ft_o2s_in*] -to [get_p
 set_max_delay 1.90 -ignore_clock_latency -from [get_ports ft_s2o_in*] -to [get_ports ft_s2o_out*]
 
 # Test and scan
+# test_mode and scan_en come from the chip's test controller, registered next to the block, and the tester
+# changes them only with the clocks stopped or low, so they take 20% of the period, not half.
 set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$spine -max [expr {0.5 * $period}] $test_inputs
+set_input_delay {*}$spine -max [expr {0.20 * $period}] $test_inputs
 set_input_delay {*}$spine -min 0.0 $test_inputs
 set_input_delay {*}$spine -max [expr {0.5 * $period}] [get_ports scan_in*]
 set_input_delay {*}$spine -min 0.0 [get_ports scan_in*]
