@@ -157,3 +157,23 @@ ci: signoff-function
 	$(MAKE) signoff-early
 
 .PHONY: check-placed-way signoff-function signoff-early model ci
+
+# Layout pictures of the placed levels, for runs/ and the README
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(KIT_LIB)/sg13g2_sram/lef
+PICTURE_LEFS_WAY := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+PICTURE_LEFS_TOP := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(WAY_WORK)/views/l1d_way.lef
+
+$(BUILD)/pictures/%_placed.def: $(BUILD)/%/placed.odb
+	mkdir -p $(@D)
+	echo 'read_db $<; write_def $@' | openroad -no_init -exit > $(@D)/$*_def.log 2>&1
+
+pictures: $(BUILD)/pictures/l1d_way_placed.def $(BUILD)/pictures/l1d_top_placed.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/pictures/l1d_way_placed.def \
+	  -rd lefs="$(PICTURE_LEFS_WAY)" -rd png=$(BUILD)/pictures/l1d_way_placed.png -rd width=600
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/pictures/l1d_top_placed.def \
+	  -rd lefs="$(PICTURE_LEFS_TOP)" -rd png=$(BUILD)/pictures/l1d_top_placed.png -rd width=600
+
+.PHONY: pictures
