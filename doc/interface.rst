@@ -66,8 +66,10 @@ line with clean check bits gets its final response in cycle 4. Back-to-back
 hits are accepted one per cycle, so ``ls_req_ready`` stays high through a
 stream of loads and full-word stores, including stores to words of one bank
 (see "Store buffer"). Two cases cost extra cycles. The first store to an E line
-writes the tag to M, and the accesses behind it are cancelled and run again,
-which costs about five cycles once per line. Partial stores to words of one
+writes the tag to M, which takes the tag arrays for one cycle, so
+``ls_req_ready`` is low in the cycle of that store's response (cycle 4). The
+accesses accepted behind the store are not delayed and still answer in cycle 4.
+Partial stores to words of one
 bank need a read and a write of that single-port bank each, so a long stream
 of them runs at about one access every two cycles once the buffer is full.
 

@@ -146,9 +146,10 @@ done in that cycle. Edge N is the rising edge that ends cycle N-1.
 edge or cycle   where                  what
 ==============  =====================  ==================================================
 cycle 0         west pins              access offered on ``ls_``
-edge 1          spine                  request register, store buffer entry allocated
+edge 1          spine                  request register
 cycle 1         spine to partitions    tag and data SRAM addresses and enables driven
 edge 2          SRAMs                  read
+edge 2          spine                  store buffer entry allocated
 edge 3          partitions, spine      SRAM outputs registered at the pins
 cycle 3         partitions             data syndromes, nonzero and uncorrectable flags
 cycle 3         spine                  tag syndromes, tag compare, hit, way select,
@@ -162,9 +163,9 @@ edge 7          spine                  response register with the corrected word
 cycle 7         west pins              corrected value returned
 ==============  =====================  ==================================================
 
-At edge 1 the access enters the spine's request register, and a store is given
-its store buffer entry. In cycle 1 the request register drives the tag SRAM
-addresses and, through the ``acc_`` ports, the data SRAM addresses and
+At edge 1 the access enters the spine's request register, and at edge 2 a store
+is given its store buffer entry. In cycle 1 the request register drives the tag
+SRAM addresses and, through the ``acc_`` ports, the data SRAM addresses and
 enables of all four partitions. No partition register lies on this path,
 because the pipeline has no cycle for one (finding R1 of the design review).
 A load and a partial store read their word's bank in every way. A full-word
@@ -205,16 +206,20 @@ The store buffer holds ``SB_DEPTH`` entries in order of allocation. An entry
 holds the word's address, the way, the byte enables, and a 64-bit word that
 becomes complete once the store has been looked up.
 
-Allocation and merge. Every store accepted at edge 1 gets its own entry there,
-with its bytes and byte enables, so any access accepted after it finds it. A
-store never merges into an older entry, because a replay or a miss ahead of it
-must be able to cancel it without touching another store. Cancelled entries
-are always the youngest, and they are removed by moving the tail back. At the
-store's edge 4 the entry takes the hit way, and its unwritten bytes are filled
-from the word as read, with the bytes of older entries of the same word already
-merged over it. A full-word store's entry is complete from edge 1. If the
-store's own word had a nonzero syndrome, the unwritten bytes come from the
-corrected word at edge 7.
+Allocation and merge. A store accepted at edge 1 gets its own entry at edge 2,
+from the request register, with its bytes and byte enables. The access accepted
+right behind it is in the request register in cycle 2 and looks for older
+entries of its word there, so it already finds the store, and so does every
+later access. A cancel in cycle 1 removes the store before it takes an entry.
+A store never merges into an older entry, because a replay or a miss ahead of
+it must be able to cancel it without touching another store. Cancelled entries
+are always the youngest, and they are removed by moving the tail back.
+
+At the store's edge 4 the entry takes the hit way, and its unwritten bytes are
+filled from the word as read, with the bytes of older entries of the same word
+already merged over it. A full-word store's entry holds its whole word from
+edge 2. If the store's own word had a nonzero syndrome, the unwritten bytes come
+again from the corrected word at edge 7.
 
 Bypass. A load takes buffered bytes only from entries older than itself, the
 youngest such entry of its word winning. Because an older entry's word is
@@ -224,11 +229,14 @@ cancelled, the load behind it is cancelled too, so a load never returns bytes
 of a store that did not happen.
 
 Drain. Entries drain oldest first, one a cycle, as whole words into their way,
-where the partition encodes them. The oldest entry drains in a cycle where
-all of the following hold.
+where the partition encodes them. The entry to drain is chosen a cycle ahead,
+the oldest entry or the one behind it when the oldest drains in that cycle, and
+is registered with its address, way and word. In its own cycle the drain is
+then only checked against the bank that the request register reads and against
+a cancel. The oldest entry drains in a cycle where all of the following hold.
 
-* Its store and every older access have passed the syndrome check at edge 4,
-  so nothing can cancel it any more. Its word is then complete.
+* Its entry is complete, so its store and every older access have passed the
+  syndrome check at edge 4 and nothing can cancel it any more.
 * No read or fill uses its bank of its way in that cycle. A lookup reads one
   bank in all four ways, so a drain normally goes to the other bank.
 * No access that read its word is between that read and its syndrome check.
@@ -236,10 +244,11 @@ all of the following hold.
 
 The last rule keeps a drain from landing between a read and the write-back of
 the corrected old word, which would overwrite the store (finding S1 of the
-design review). ``ls_req_ready`` is low while every entry is in use. Before
-a snoop or a victim read takes data from a line, the entries of that line
-drain, and a fill never targets a set and way with entries pending (finding
-R4).
+design review). ``ls_req_ready`` is low unless free entries are left for the
+store in the request register, one accepted at the next edge and one behind it.
+Before a snoop or a victim read takes data from a line, the entries of that
+line drain, and a fill never targets a set and way with entries pending
+(finding R4).
 
 Rates. A full-word store reads no data word, so its bank is free for the
 drain of the store before it, and a stream of full-word stores to one bank
@@ -250,9 +259,11 @@ single-port bank per store and runs at about one store in two cycles
 (estimate). This is an open limitation of the design, and ``test=stream`` is
 to measure its rate.
 
-Depth. At one store a cycle, an entry lives from edge 1 to its drain at edge
-5 at the earliest, so about five entries are in use in a steady stream
-(estimate). Eight entries leave room for drains that wait for a bank or a fill.
+Depth. At one store a cycle, an entry lives from its allocation at edge 2 to
+its drain in cycle 5 at the earliest (chosen in cycle 4, freed at edge 6), so
+four entries are in use in a steady stream and two more are kept free for the
+stores behind them. Eight entries leave two for drains that wait for a bank or
+a fill.
 
 Replay and correction
 ---------------------

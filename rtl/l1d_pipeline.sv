@@ -2,10 +2,11 @@
 // from the replay window or the sequencer, and in cycle 1 the request register drives the tag and data SRAM pins
 // through a few multiplexers, beside the drain of the oldest store-buffer entry and the array writes registered
 // for that cycle. The access is checked in cycle 3 against the four tags read into the pin registers, and its
-// response is registered at edge 4. A miss, a nonzero tag syndrome, a nonzero data syndrome or a first store to
-// an E line is registered as an event at edge 4, and in cycle 4 the accesses issued behind it are cancelled and
-// the replay window is rewound. Data corrections and the E to M tag update are finished here; the sequencer
-// takes the other events.
+// response is registered at edge 4. A miss, a nonzero tag syndrome or a nonzero data syndrome is registered as
+// an event at edge 4, and in cycle 4 the accesses issued behind it are cancelled and the replay window is
+// rewound. The first store to an E line cancels nothing and writes the tag to M in cycle 5, which only keeps the
+// port from accepting in cycle 4. Data corrections and that tag update are finished here, and the sequencer takes
+// the other events.
 module l1d_pipeline #(
   parameter int SB_DEPTH = 8,
   localparam int INDEX_WIDTH = $clog2(SB_DEPTH)
@@ -193,6 +194,7 @@ module l1d_pipeline #(
   logic                   data_nz;
   logic [63:0]            word;
   logic                   hit_ok;
+  logic                   marked_line;
   logic                   mark_needed;
   logic                   s3_access;
   logic                   access_ok;
@@ -204,6 +206,9 @@ module l1d_pipeline #(
   logic                   missed;
   logic                   data_error;
   logic                   marking;
+  logic [1:0]             mark_recent;
+  logic [31:5]            mark_line [2];
+  logic                   s4_mark;
   logic                   any_event;
   logic                   ev_dfix;
   logic                   ev_mark;
@@ -300,7 +305,7 @@ module l1d_pipeline #(
   // While ready is high nothing else issues (see ready below), so the port fields pass through one multiplexer
   // into the request register, selected by the ready register rather than by the late valid input.
   assign accept = req_valid & req_ready;
-  assign reissue = window_pending & ~seq_hold & ~cancel & ~dfix_pending
+  assign reissue = window_pending & ~seq_hold & ~cancel & ~dfix_pending & ~marking
                  & (~window_write | sb_used < (INDEX_WIDTH+2)'(SB_DEPTH));
   assign issue_probe = seq_probe;
   assign issue_valid = accept | reissue | issue_probe;
@@ -424,6 +429,7 @@ module l1d_pipeline #(
       s4_hit_state <= hit_state;
       s4_tags <= tag_q;
       s4_tag_nz <= tag_nz;
+      s4_mark <= mark_needed;
     end
   end
 
@@ -456,10 +462,31 @@ module l1d_pipeline #(
   // edge 4 without the tag syndromes, with data_nz at their last gate, and the tag syndromes are combined with
   // them from registers in cycle 4.
   assign hit_ok = hit & (~s3.write | hit_state[1]);
-  assign mark_needed = s3.write & hit_state == 2'b10;
+  assign mark_needed = s3.write & hit_state == 2'b10 & ~marked_line;
   assign s3_access = s3.valid & ~s3.probe & ~s3.nop & ~cancel;
   assign access_ok = s3_access & hit_ok;
-  assign event_any = s3_access & (~hit_ok | mark_needed | data_nz);
+  assign event_any = s3_access & (~hit_ok | data_nz);
+
+  // Tag update in flight
+  // An access in cycle 3 read its tags two cycles before the M state of a tag update issued in this cycle or
+  // the two before it reached the array, so it still sees E for that line. A store of the same line then needs
+  // no second update, which would also overwrite a flip injected into the first.
+  assign marked_line = (marking & s4.addr[31:5] == s3.addr[31:5])
+                     | (mark_recent[0] & mark_line[0] == s3.addr[31:5])
+                     | (mark_recent[1] & mark_line[1] == s3.addr[31:5]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_recent <= '0;
+    end else begin
+      mark_recent <= {mark_recent[0], ev_mark};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_line[0] <= s4.addr[31:5];
+    mark_line[1] <= mark_line[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -598,7 +625,7 @@ module l1d_pipeline #(
     own_tag_addr_d = s4.addr[12:5];
     tag_wdata_d = {2'b11, s4.addr[31:13]};
     if (dfix_finish) begin
-      if (!corr_ue && s4.write && s4_hit_state == 2'b10) begin
+      if (!corr_ue && s4_mark) begin
         own_tag_men_d = s4_hit_way;
         own_tag_wen_d = s4_hit_way;
       end
@@ -814,7 +841,8 @@ module l1d_pipeline #(
   // A free store-buffer entry is kept for the store in the request register, for one accepted or issued at this
   // edge and for one accepted at the next. The ready register alone stands for an accept, since valid arrives
   // too late. An event found in cycle 3 drops ready in cycle 4 through the cancel it raises, which keeps the
-  // partitions' late syndrome flags out of the ready register.
+  // partitions' late syndrome flags out of the ready register. A tag update to M drops it in the same way,
+  // because the update takes the tag arrays in cycle 5 from an access that would enter the request register.
   assign issue_may_alloc = ready_q | (reissue & window_write);
   assign ready_d = seq_accept_ok & cfg_enable & ~bist_busy & ~cancel & ~dfix_pending
                  & (~window_pending | (reissue & window_last))
@@ -828,7 +856,10 @@ module l1d_pipeline #(
     end
   end
 
-  assign req_ready = ready_q & ~cancel;
-  assign pipe_empty = ~s1.valid & ~s2.valid & ~s3.valid & ~ready_q & ~cancel & ~dfix_pending;
+  assign req_ready = ready_q & ~cancel & ~marking;
+
+  // A tag update to M counts until it is written, so that no snoop or miss can look its line up as E
+  assign pipe_empty = ~s1.valid & ~s2.valid & ~s3.valid & ~ready_q & ~cancel & ~dfix_pending & ~marking
+                    & ~mark_recent[0];
 
 endmodule

@@ -4,7 +4,9 @@
 // pipeline is empty, and snoops, misses and flushes also wait for an empty store buffer, so their line reads never
 // miss a buffered store. Each job first looks up its set through the pipeline, corrects and writes back any tag
 // with a nonzero syndrome and looks the set up again. Line reads are checked word by word, and a word with a
-// nonzero syndrome is corrected and written back before the whole line is read again.
+// nonzero syndrome is corrected and written back before the whole line is read again. A word that is still
+// nonzero after its write-back, such as one with a stuck bit, is not read again: its corrected copy from the
+// partition goes straight into the victim buffer, so every line read ends.
 module l1d_sequencer (
   input  logic         clk,
   input  logic         rst_n,
@@ -66,6 +68,9 @@ module l1d_sequencer (
   output logic [3:0]   victim_capture_way,
   output logic         victim_poison_clear,
   output logic [3:0]   victim_poison_set,
+  output logic         victim_patch,
+  output logic [1:0]   victim_patch_index,
+  output logic [63:0]  victim_patch_data,
   output logic         victim_send,
   output logic [26:0]  victim_send_addr,
   output logic         victim_send_snoop,
@@ -166,6 +171,9 @@ module l1d_sequencer (
   // line check
   logic [1:0]  word_need;
   logic [3:0]  word_poisoned;
+  logic [3:0]  word_fixed;
+  logic [3:0]  word_rest;
+  logic        word_patch;
   logic [1:0]  word_index;
   logic [2:0]  uncorr_backlog;
   logic [3:0]  new_ue;
@@ -175,6 +183,7 @@ module l1d_sequencer (
   logic        odd_ue;
   logic [3:0]  line_flags;
   logic [1:0]  pair_need;
+  logic [3:0]  line_need;
   logic [63:0] corr_word;
   logic        corr_ue;
 
@@ -284,6 +293,7 @@ module l1d_sequencer (
   assign odd_nz = line_flags[2];
   assign odd_ue = line_flags[3];
   assign pair_need = {odd_nz & ~odd_ue, even_nz & ~even_ue};
+  assign line_need = {pair_need, word_need} & ~word_poisoned;
 
   always_comb begin
     corr_word = '0;
@@ -365,6 +375,9 @@ module l1d_sequencer (
       fix_uncorrectable <= 1'b0;
       word_need <= '0;
       word_poisoned <= '0;
+      word_fixed <= '0;
+      word_rest <= '0;
+      word_patch <= 1'b0;
       word_index <= '0;
       uncorr_backlog <= '0;
       flush_active <= 1'b0;
@@ -491,6 +504,7 @@ module l1d_sequencer (
 
         EVALUATE: begin
           word_poisoned <= '0;
+          word_fixed <= '0;
           if (|s4_tag_nz) begin
             fix_uncorrectable <= 1'b0;
             state <= TAG_FIX;
@@ -557,6 +571,7 @@ module l1d_sequencer (
 
         FLUSH_WAY: begin
           word_poisoned <= '0;
+          word_fixed <= '0;
           tag_value <= '0;
           line_way <= flush_pick;
           line_tag <= way_tag(s4_tags, flush_pick);
@@ -602,9 +617,17 @@ module l1d_sequencer (
           state <= LINE_CHECK;
         end
 
+        // Words seen nonzero for the first time are written back and the line is read again. Once only
+        // words already written back are left, each is read once more and taken from the corrector.
         LINE_CHECK: begin
-          if (|({pair_need, word_need} & ~word_poisoned)) begin
-            word_index <= encode_way(first_one({pair_need, word_need} & ~word_poisoned));
+          if (|(line_need & ~word_fixed)) begin
+            word_index <= encode_way(first_one(line_need & ~word_fixed));
+            word_patch <= 1'b0;
+            state <= WORD_READ;
+          end else if (|line_need) begin
+            word_index <= encode_way(first_one(line_need));
+            word_rest <= line_need & ~first_one(line_need);
+            word_patch <= 1'b1;
             state <= WORD_READ;
           end else begin
             state <= TAG_WRITE;
@@ -624,7 +647,16 @@ module l1d_sequencer (
         end
 
         WORD_WRITE: begin
-          state <= LINE_READ0;
+          word_fixed <= word_fixed | (4'b0001 << word_index);
+          if (!word_patch) begin
+            state <= LINE_READ0;
+          end else if (|word_rest) begin
+            word_index <= encode_way(first_one(word_rest));
+            word_rest <= word_rest & ~first_one(word_rest);
+            state <= WORD_READ;
+          end else begin
+            state <= TAG_WRITE;
+          end
         end
 
         TAG_WRITE: begin
@@ -870,6 +902,9 @@ module l1d_sequencer (
   assign victim_capture_way = line_way;
   assign victim_poison_clear = state == EVALUATE || state == FLUSH_WAY;
   assign victim_poison_set = new_ue;
+  assign victim_patch = state == WORD_WRITE && word_patch;
+  assign victim_patch_index = word_index;
+  assign victim_patch_data = corr_word;
   assign victim_send = state == VICTIM_SEND;
   assign victim_send_addr = {line_tag, line_set};
   assign victim_send_snoop = job == JOB_SNOOP;

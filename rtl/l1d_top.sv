@@ -211,6 +211,9 @@ module l1d_top #(
   logic [3:0]   victim_capture_way;
   logic         victim_poison_clear;
   logic [3:0]   victim_poison_set;
+  logic         victim_patch;
+  logic [1:0]   victim_patch_index;
+  logic [63:0]  victim_patch_data;
   logic         victim_send;
   logic [26:0]  victim_send_addr;
   logic         victim_send_snoop;
@@ -599,6 +602,9 @@ module l1d_top #(
     .victim_capture_way  (victim_capture_way),
     .victim_poison_clear (victim_poison_clear),
     .victim_poison_set   (victim_poison_set),
+    .victim_patch        (victim_patch),
+    .victim_patch_index  (victim_patch_index),
+    .victim_patch_data   (victim_patch_data),
     .victim_send         (victim_send),
     .victim_send_addr    (victim_send_addr),
     .victim_send_snoop   (victim_send_snoop),
@@ -633,6 +639,9 @@ module l1d_top #(
     .odd_data       (rd_odd_data),
     .poison_clear   (victim_poison_clear),
     .poison_set     (victim_poison_set),
+    .patch          (victim_patch),
+    .patch_index    (victim_patch_index),
+    .patch_data     (victim_patch_data),
     .send           (victim_send),
     .send_addr      (victim_send_addr),
     .send_snoop     (victim_send_snoop),

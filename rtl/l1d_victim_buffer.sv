@@ -12,6 +12,10 @@ module l1d_victim_buffer (
   input  logic         poison_clear,
   input  logic [3:0]   poison_set,
 
+  input  logic         patch,
+  input  logic [1:0]   patch_index,
+  input  logic [63:0]  patch_data,
+
   input  logic         send,
   input  logic [26:0]  send_addr,
   input  logic         send_snoop,
@@ -46,6 +50,8 @@ module l1d_victim_buffer (
     if (capture) begin
       word[{capture_pair, 1'b0}] <= even_word;
       word[{capture_pair, 1'b1}] <= odd_word;
+    end else if (patch) begin
+      word[patch_index] <= patch_data;
     end
   end
 
