@@ -68,6 +68,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The tag SRAMs are not in the partition, but the top's bench that tests it instantiates them
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
