@@ -288,14 +288,16 @@ Uncorrectable words. Three flipped bits or a pattern without enough roots give
 an error response. The word is left as it is, so a later read finds it again.
 
 Snoop and victim reads. These reads take data out of the cache, so they are
-checked like a load and repeated until they read clean or uncorrectable
+checked like a load, corrected and repeated before anything leaves the cache
 (finding S3). A snoop's
 tag lookup with a nonzero syndrome corrects and writes back the tag and looks
 up again before the snoop acts or is acknowledged. A line read for a snoop or
 an eviction reads one even and one odd word a cycle, which is one bus beat.
 If either word has a nonzero syndrome, the partition corrects one word, it is
-written back, and the beat is read again. A beat is sent only when both of its
-words read clean or uncorrectable. An uncorrectable word is sent with
+written back, and the beat is read again. A word that is still nonzero after
+its write-back (a stuck bit, say) is read once more and taken from the
+partition's corrector without another write-back, so the read always ends and
+a snoop is always acknowledged. An uncorrectable word is sent with
 ``bus_vic_poison`` set on its beat, because the victim channel carries no
 check bits and the directory must not trust it. A snoop whose tag is
 uncorrectable treats that way as I.
