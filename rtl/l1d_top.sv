@@ -70,7 +70,7 @@ module l1d_top #(
   logic [105:0] ls_in;
   logic [67:0]  ls_out;
   logic [37:0]  rp_in;
-  logic [32:0]  rp_out;
+  logic [25:0]  rp_out;
   logic [55:0]  ft_o2s_out0;
   logic [55:0]  ft_o2s_out1;
   logic [55:0]  ft_o2s_out2;
@@ -265,9 +265,10 @@ module l1d_top #(
 
   assign rp_in = {rp_wdata, rp_addr, rp_write, rp_req};
   assign rp_spine = {ft_o2s_out3[18:0], ft_o2s_out2[18:0]};
-  assign rp_out = {reg_rdata, reg_ack};
+  // No register has bits above 24, so rp_rdata[31:25] are tied here and take no feedthrough
+  assign rp_out = {reg_rdata[24:0], reg_ack};
   assign rp_ack = ft_s2o_out2[0];
-  assign rp_rdata = {ft_s2o_out3[15:0], ft_s2o_out2[16:1]};
+  assign rp_rdata = {7'd0, ft_s2o_out3[8:0], ft_s2o_out2[16:1]};
 
   // Way partitions
   l1d_way u_way0 (
@@ -438,7 +439,7 @@ module l1d_top #(
     .bist_fail      (way_bist_fail[15:12]),
     .ft_o2s_in      ({37'd0, rp_in[37:19]}),
     .ft_o2s_out     (ft_o2s_out3),
-    .ft_s2o_in      ({20'd0, rp_out[32:17]}),
+    .ft_s2o_in      ({27'd0, rp_out[25:17]}),
     .ft_s2o_out     (ft_s2o_out3)
   );
   // Tag arrays

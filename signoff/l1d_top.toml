@@ -141,3 +141,8 @@ from_ns = "${run}_start_ns"
 to_ns = "${run}_end_ns"
 sources.VDD = [["TopMetal2", 649.56, 1671.34], ["TopMetal2", 1948.68, 1671.34], ["TopMetal2", 649.56, 51.34], ["TopMetal2", 1948.68, 51.34], ["TopMetal2", 1299.12, 891.34]]
 sources.VSS = [["TopMetal2", 649.56, 1701.34], ["TopMetal2", 1948.68, 1701.34], ["TopMetal2", 649.56, 21.34], ["TopMetal2", 1948.68, 21.34], ["TopMetal2", 1299.12, 861.34]]
+
+[[allow]]
+what = "constant_output"
+names = ["rp_rdata[25]", "rp_rdata[26]", "rp_rdata[27]", "rp_rdata[28]", "rp_rdata[29]", "rp_rdata[30]", "rp_rdata[31]"]
+reason = "no register of the register port has bits above 24, so these read bits are tied low"

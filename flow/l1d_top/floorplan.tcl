@@ -119,6 +119,8 @@ foreach box $keepouts {
 # height of the partition pin that its net reaches on the outer edge.
 set placed {}
 set track 0.42
+set tied {}
+set rp_top 0.0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match ls_* $name] && ![string match rp_* $name] } {
@@ -133,12 +135,27 @@ foreach bterm [$block getBTerms] {
     }
   }
   if { $y eq "" } {
+    # rp_rdata bits above the widest register are tied in the top and take no feedthrough
+    if { [string match rp_rdata* $name] } {
+      lappend tied $name
+      continue
+    }
     utl::error FLW 932 "Port $name reaches no partition feedthrough"
   }
   set x [expr { [string match ls_* $name] ? 0 : $die_x1 }]
   place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] -pin_size {1.0 0.3} \
     -force_to_die_boundary
   lappend placed $name
+  if { [string match rp_* $name] && $y > $rp_top } {
+    set rp_top $y
+  }
+}
+set slot 1
+foreach name [lsort -dictionary $tied] {
+  place_pin -pin_name $name -layer Metal3 -location [list $die_x1 [expr { $rp_top + $slot * 1.68 }]] \
+    -pin_size {1.0 0.3} -force_to_die_boundary
+  lappend placed $name
+  incr slot
 }
 
 # Register port clock and reset on the east edge at the centre channel
