@@ -23,7 +23,6 @@ package l1d_ref_pkg;
     longint    first_replay_cycle;
     line_state_t accept_state;
     bit        accept_certain;
-    bit        absorbed;
     int        set_fills;
   } access_t;
 
@@ -330,7 +329,6 @@ package l1d_ref_pkg;
       a.accept_cycle = cycle;
       a.exact = predict_exact(write, addr, be);
       a.missed = 0;
-      a.absorbed = 0;
       a.set_fills = set_fills.exists(set_of_line(line_of(addr))) ? set_fills[set_of_line(line_of(addr))] : 0;
       a.accept_state = get_state(line_of(addr));
       a.accept_certain = certain(line_of(addr));
@@ -487,7 +485,7 @@ package l1d_ref_pkg;
           fail($sformatf("store %0d response carries data %016h, not zero", a.id, rdata));
         if (a.be != 0) begin
           arch_words[word] = merge(arch(word), a.wdata, a.be);
-          if (!is_uncertain(line) && !a.absorbed)
+          if (!is_uncertain(line))
             set_state(line, LINE_M);
         end
         // the word stays wrong in the array until the store drains, so a read behind it may still be replayed
@@ -658,23 +656,6 @@ package l1d_ref_pkg;
         uncertain[fill_line] = 0;
     endfunction
 
-    function automatic bit [63:0] prefix_word(bit [28:0] word, int count);
-      bit [63:0] value;
-      int        taken;
-      value = arch(word);
-      taken = 0;
-      foreach (inflight[i]) begin
-        if (taken >= count)
-          break;
-        if (inflight[i].write && line_of(inflight[i].addr) == word[28:2]) begin
-          taken++;
-          if (word_of(inflight[i].addr) == word)
-            value = merge(value, inflight[i].wdata, inflight[i].be);
-        end
-      end
-      return value;
-    endfunction
-
     function void victim_beat(bit [26:0] line, bit beat, bit [127:0] data, bit snoop, bit poison);
       if (trace)
         $display("%0d victim beat %0d line 0x%07h snoop %0d poison %0d data %032h", cycle, beat, line, snoop, poison, data);
@@ -700,35 +681,24 @@ package l1d_ref_pkg;
     endfunction
 
     function void victim_line_done(bit [26:0] line, bit [255:0] data, bit snoop, bit poison0, bit poison1);
-      int          stores;
-      bit          matched;
       bit          expect_poison[2];
       line_state_t st;
       bit [63:0]   got;
+      string       kind;
 
-      // data: the line, with any prefix of the stores still in flight
-      stores = 0;
-      foreach (inflight[i])
-        if (inflight[i].write && line_of(inflight[i].addr) == line)
-          stores++;
-      matched = 0;
-      for (int k = 0; k <= stores && !matched; k++) begin
-        bit ok;
-        ok = 1;
-        for (int w = 0; w < 4; w++)
-          if (victim_error({line, w[1:0]}) != 3 && data[64*w +: 64] !== prefix_word({line, w[1:0]}, k))
-            ok = 0;
-        matched = ok;
-      end
-      if (!matched)
-        for (int w = 0; w < 4; w++) begin
-          got = data[64*w +: 64];
-          if (victim_error({line, w[1:0]}) != 3 && got !== prefix_word({line, w[1:0]}, 0)) begin
-            fail($sformatf("%s data of line 0x%07h word %0d is %016h, expected %016h",
-                           snoop ? "snoop" : "write-back", line, w, got, prefix_word({line, w[1:0]}, 0)));
-            break;
-          end
+      // A store is performed when it is answered, so the data holds every answered store and none still open.
+      if (snoop)
+        kind = "snoop";
+      else
+        kind = "write-back";
+      for (int w = 0; w < 4; w++) begin
+        got = data[64*w +: 64];
+        if (victim_error({line, w[1:0]}) != 3 && got !== arch({line, w[1:0]})) begin
+          fail($sformatf("%s data of line 0x%07h word %0d is %016h, expected %016h",
+                         kind, line, w, got, arch({line, w[1:0]})));
+          break;
         end
+      end
 
       // poison marks exactly the beats holding an uncorrectable word
       expect_poison[0] = victim_error({line, 2'd0}) == 3 || victim_error({line, 2'd1}) == 3;
@@ -750,9 +720,6 @@ package l1d_ref_pkg;
       clear_set_tag_errors(set_of_line(line));
 
       st = get_state(line);
-      foreach (inflight[i])
-        if (line_of(inflight[i].addr) == line)
-          inflight[i].absorbed = 1;
       if (snoop) begin
         int found;
         stat_snoop_lines++;
@@ -764,11 +731,11 @@ package l1d_ref_pkg;
           fail($sformatf("snoop data for line 0x%07h with no snoop of it outstanding", line));
         else
           snoops[found].data_seen = 1;
-        if (certain(line) && st != LINE_M && !line_in_flight(line))
+        if (certain(line) && st != LINE_M)
           fail($sformatf("snoop data sent for line 0x%07h in state %s", line, st.name()));
       end else begin
         stat_victim_lines++;
-        if (certain(line) && st != LINE_M && stores == 0)
+        if (certain(line) && st != LINE_M)
           fail($sformatf("write-back of line 0x%07h in state %s", line, st.name()));
         set_state(line, LINE_I);
         if (!line_in_flight(line))
