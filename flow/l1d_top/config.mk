@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # Scan chains across the levels are stitched by the scan flow, not here
 export PLACE_DENSITY     = 0.62
-export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

@@ -58,7 +58,7 @@ export MACRO_PLACE_HALO = 12 12
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW)/placement.tcl
-export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

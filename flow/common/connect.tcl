@@ -1,2 +1,0 @@
-# Supply pins of the buffers that repair added since the grid was built
-global_connect

@@ -1,0 +1,10 @@
+# Setup repair at placement
+# Weak cells that the mapper left on long placed wires set the worst paths
+# here (a nor4_1 at 2.0 ns on the top's trial), so they are sized before the
+# placement is legalized.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 20
+
+# Supply pins of the buffers that repair added since the grid was built
+global_connect
