@@ -7,7 +7,11 @@ findings, and rows S1 to S5 are cases found later by reading the plan again
 against the pipeline. Every fix is now part of *Shuozhou-L1D specification*.
 The last column names the testbench run (``test=NAME``), model or script that
 is to show the case, and says whether it has run. None has run yet, because
-the top-level RTL is not complete.
+the top-level RTL was not complete. The twelve runs of the top-level
+testbench were then run with ``signoff run --only bench`` on the RTL of
+commit fa0880c, and all passed; the last column says so row by row. Flat
+timing, the stagger script and the layout runs come with the first full
+pass to GDS and have not run.
 
 Findings of the review
 ----------------------
@@ -33,7 +37,8 @@ Findings of the review
        buffered wires. Both paths have port budgets of their own.
      - ``test=workload`` (``FIGURE hit_latency_cycles``), ``test=ecc``
        (``FIGURE corrected_latency_cycles``), flat timing of the ``acc_``
-       and ``ft_`` paths. Not yet run.
+       and ``ft_`` paths. Both runs pass with 4 and 7 cycles; flat timing
+       has not run.
    * - R2
      - serious
      - With every ``rd_`` output registered, the syndrome flag of a word
@@ -43,7 +48,8 @@ Findings of the review
      - The nonzero and uncorrectable flags leave the partition straight from
        the syndrome logic behind its pin register, on a budgeted path.
      - ``test=ecc`` (one flipped bit, ``replay`` on the cycle-4 response),
-       flat timing of the flag path. Not yet run.
+       flat timing of the flag path. ``test=ecc`` passes; flat timing has
+       not run.
    * - R3
      - serious
      - A store's merged word reached the store buffer only at edge 4. A load
@@ -55,7 +61,7 @@ Findings of the review
        array's.
      - ``make model`` (pipeline model), ``test=order`` (back-to-back
        same-word stores and loads with random byte enables),
-       ``test=random``. Not yet run.
+       ``test=random``. All pass.
    * - R4
      - serious
      - A store waits in the buffer while loads keep its bank busy. A snoop to
@@ -66,7 +72,7 @@ Findings of the review
        entries first, and a fill never targets a set and way with entries
        pending.
      - ``make model`` (message and pipeline models), ``test=coherence``
-       (snoop after store, eviction after store). Not yet run.
+       (snoop after store, eviction after store). All pass.
    * - R5
      - serious
      - A replay is known at edge 4, when the accesses offered in cycles 1 to
@@ -75,7 +81,7 @@ Findings of the review
      - Accesses behind a replay are cancelled without leaving state and run
        again after the write-back, so responses stay in order.
      - ``test=order`` (clean hits queued behind an injected error, order and
-       data). Not yet run.
+       data). Passes.
    * - R6
      - serious
      - A load takes bytes from a buffered store over a word with one flipped
@@ -84,8 +90,8 @@ Findings of the review
        are both lost.
      - Buffered bytes are merged over the corrected word at edge 7, and no
        store to that word drains before the write-back.
-     - ``test=order`` (store, injected error on the same word, load). Not yet
-       run.
+     - ``test=order`` (store, injected error on the same word, load).
+       Passes.
    * - R7
      - serious
      - BIST started from the register port during traffic breaks the SRAM
@@ -98,7 +104,8 @@ Findings of the review
        the change, ``A_BIST_EN`` is forced low in test mode, and the tags are
        cleared after BIST.
      - ``test=bist`` (traffic before and after, a refused start while
-       enabled), the same run on the final netlist in sign-off. Not yet run.
+       enabled), the same run on the final netlist in sign-off. Passes on
+       the RTL; the final netlist does not exist yet.
    * - R8
      - serious
      - The first outline of 2.86 mm by 1.90 mm gives 50.8% utilization, not
@@ -110,7 +117,9 @@ Findings of the review
        ceiling bounds the synthesized count, which synthesis settings move by
        half, while the outline is held by its own limit from RTL freeze.
      - utilization and channel script at the first placement, outline limit
-       from RTL freeze. Not yet run, and RTL freeze is not declared.
+       from RTL freeze. The floorplan script ran on both placed levels
+       (partition 73.7% of its core, top 75.6% with the partitions counted
+       whole); the outline is not fixed, and RTL freeze is not declared.
    * - R9
      - serious
      - Twelve delay cells give 3.0 ns at the fast corner with a realistic
@@ -124,7 +133,8 @@ Findings of the review
        setup, and the instruction cache bus's 4.2 ns a side left out the
        uncertainty.
      - The net figures are about 1.1 ns and 3.98 ns.
-     - placed timing at the slow corner, flat timing. Not yet run.
+     - placed timing at the slow corner, flat timing. Placed timing of
+       both levels has run (``runs/``); flat timing has not.
    * - R11
      - minor
      - Over the tag SRAMs only TopMetal1 is free for vertical wires. The
@@ -132,8 +142,10 @@ Findings of the review
        leaving little for the grid, and at the kit's TopMetal1 pitch of
        3.28 um it would need 472 um and not fit at all.
      - The bus runs on Metal2 and Metal4 in a strip beside the tag SRAMs.
-     - global route of the top (congestion), placed timing of the bus. Not
-       yet run.
+     - global route of the top (congestion), placed timing of the bus. The
+       bus met placed timing (1.87 ns or more into its register, and the top's
+       outputs 0.82 ns or more); global
+       route has not run.
    * - R12
      - minor
      - A fill beat, a victim read or a tag write takes the lookup of its
@@ -142,7 +154,8 @@ Findings of the review
      - The throughput goal is on back-to-back hits, and the rate with fills
        is measured and reported. IR is handled under S5.
      - ``test=workload`` (``FIGURE hit_accesses_per_kcycle`` and
-       ``FIGURE fill_accesses_per_kcycle``). Not yet run.
+       ``FIGURE fill_accesses_per_kcycle``). Passes with 999 and 151
+       accesses per 1000 cycles.
    * - R13
      - minor
      - At the slow corner the rising edge of G3 comes 1.6 ns after the falling
@@ -157,8 +170,10 @@ Findings of the review
      - The pin registers load 0 in test mode. The SRAM read path is tested by
        memory BIST instead of scan.
      - a capture cycle in the project's scan shift simulation of the final
-       netlist, ``test=bist`` for the read path. The capture cycle is not yet
-       written, and neither has run.
+       netlist, ``test=bist`` for the read path. The partition's own bench
+       (``tests/way``) checks the zero in test mode and passes, and
+       ``test=bist`` passes; the capture cycle of the scan simulation is not
+       yet written.
 
 Further cases
 -------------
@@ -180,7 +195,7 @@ Further cases
      - No entry drains to a word from the read of that word until its
        syndrome is found clean or, if not, until the corrected word has been
        written back.
-     - ``test=order`` (case A), ``make model`` (pipeline model). Not yet run.
+     - ``test=order`` (case A), ``make model`` (pipeline model). Both pass.
    * - S2
      - serious
      - A store merged into an existing entry of its word sits behind a load
@@ -191,7 +206,7 @@ Further cases
        older accesses have passed the syndrome check. A load takes bytes only
        from stores older than itself.
      - ``test=order`` (case B, with the second store to the same and to
-       another byte), ``make model`` (pipeline model). Not yet run.
+       another byte), ``make model`` (pipeline model). Both pass.
    * - S3
      - serious
      - Snoop and victim reads had no correction. One flipped tag bit on an M
@@ -202,7 +217,7 @@ Further cases
        uncorrectable word is sent with ``bus_vic_poison`` set on its beat.
      - ``test=coherence`` (case C, a flipped tag bit on a snooped M line, a
        corrected word on a snoop and an eviction, and three flips giving
-       poison). Not yet run.
+       poison). Passes.
    * - S4
      - serious
      - Stores to words of one bank run at half rate, because each store reads
@@ -213,7 +228,8 @@ Further cases
        open limitation of the design.
      - ``test=stream`` measures full-word streams to each bank and mixed with
        loads of the other bank. The rate of partial stores to one bank is to
-       be added to it. Not yet run.
+       be added to it. The full-word streams pass at 1000 accesses per 1000
+       cycles; the partial-store rate is not measured.
    * - S5
      - serious
      - With one miss outstanding and a fill taking the lookup, the power
@@ -228,5 +244,52 @@ Further cases
 Model findings
 --------------
 
-The findings of the Murphi models (``make model``) are added here once the
-models have run.
+The Murphi models (``make model``, described in *Shuozhou-L1D models*)
+passed, and each of their fourteen rule switches gave a counterexample when
+set false. Each counterexample is a directed case of ``test=order`` or
+``test=coherence``. The rows below are what the models found beyond the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - serious
+     - A snoop can overtake a fill on its separate channel. Answered as a
+       miss, it lets the directory grant the line elsewhere while the fill
+       still installs it here, and the line has two owners.
+     - The directory sends no snoop for the line of an outstanding miss
+       between answering the request and the cache taking the first fill
+       beat. This is a rule of the link, stated in the interface.
+     - protocol model (switch ``DIR_SNOOP_AFTER_FILL``), ``test=coherence``
+       (snoop right after fill beat 0). Both pass.
+   * - M2
+     - serious
+     - A write-back still in the victim buffer crosses a snoop of its line.
+       The snoop finds the line gone, and the directory must not wait for
+       data that already left.
+     - The write-back's beats go first and the snoop is acknowledged with
+       dirty 0; the directory takes the write-back as the snoop's data.
+     - protocol model (``SNOOP_AFTER_VICTIM``), ``test=coherence``. Both
+       pass.
+   * - M3
+     - minor
+     - A miss cancels itself and the three accesses behind it, so the replay
+       control must hold four accesses, and ``ls_req_ready`` must also fall
+       when no store-buffer entry is free.
+     - Four replay slots, and ready reserves an entry for every store that
+       can still arrive.
+     - pipeline model, ``test=random``. Both pass.
+   * - M4
+     - minor
+     - A snoop was planned to wait for an empty pipeline. The model shows
+       that waiting for the line's entries to drain is enough.
+     - None in this RTL, which still waits for an empty pipeline: correct,
+       and slower for snoops only.
+     - pipeline model with the wait removed passes.
