@@ -1,7 +1,8 @@
 // Tag check and way select of the third pipeline cycle. The compare runs on the raw tag bits from the pin
 // registers, in parallel with the tag syndromes, and a nonzero syndrome only forces a replay. The word of the
-// hit way is taken from the bank the access read, unless an older buffered store holds the whole word. The
-// partitions' syndrome flags arrive late in the cycle and are used only for the replay flag, at the end of the cone.
+// hit way is taken from the bank the access read, unless the pipeline bypasses the arrays with a word of its own
+// (an older buffered store holding the whole word, or a corrected word). The partitions' syndrome flags arrive
+// late in the cycle and are used only for the replay flag, at the end of the cone.
 module l1d_lookup (
   input  logic [127:0] tag_q,
   input  logic [31:13] tag,
@@ -10,8 +11,8 @@ module l1d_lookup (
   input  logic [255:0] odd_data,
   input  logic [3:0]   even_nz,
   input  logic [3:0]   odd_nz,
-  input  logic         buffered,
-  input  logic [63:0]  buffered_word,
+  input  logic         bypass,
+  input  logic [63:0]  bypass_word,
 
   output logic [3:0]   hit_way,
   output logic         hit,
@@ -21,9 +22,8 @@ module l1d_lookup (
   output logic [63:0]  word
 );
 
-  logic [63:0] array_word;
-  logic [3:0]  select_even;
-  logic [3:0]  select_odd;
+  logic [255:0] bank_data;
+  logic [3:0]   bank_nz;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [31:0] entry;
@@ -42,28 +42,28 @@ module l1d_lookup (
       .nz        (tag_nz[w]),
       .ue        ()
     );
+
+    // Bank of each way, chosen while the tags are compared, and cleared under a bypass
+    assign bank_data[64*w +: 64] = bypass ? '0 : bank ? odd_data[64*w +: 64] : even_data[64*w +: 64];
+    assign bank_nz[w] = bank ? odd_nz[w] : even_nz[w];
   end
 
   assign hit = |hit_way;
 
   // Way select
-  // The bank bit is folded into eight word selects here, so that it does not fan out over all 512 data bits.
-  assign select_even = hit_way & {4{~bank}};
-  assign select_odd = hit_way & {4{bank}};
-
+  // The bypass clears the array words before the hit arrives and its own word is ORed in, so that the hit
+  // drives the AND-OR select directly and the word passes no multiplexer on its way to the response and
+  // store-buffer registers.
   always_comb begin
-    array_word = '0;
+    word = bypass_word & {64{bypass}};
     hit_state = '0;
     for (int w = 0; w < 4; w++) begin
-      array_word = array_word | ({64{select_even[w]}} & even_data[64*w +: 64]);
-      array_word = array_word | ({64{select_odd[w]}} & odd_data[64*w +: 64]);
+      word = word | ({64{hit_way[w]}} & bank_data[64*w +: 64]);
       hit_state = hit_state | ({2{hit_way[w]}} & tag_q[32*w+19 +: 2]);
     end
   end
 
-  assign word = buffered ? buffered_word : array_word;
-
   // Data syndrome of the hit word
-  assign data_nz = |((select_even & even_nz) | (select_odd & odd_nz));
+  assign data_nz = |(hit_way & bank_nz);
 
 endmodule

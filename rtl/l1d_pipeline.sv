@@ -174,6 +174,7 @@ module l1d_pipeline #(
   logic [63:0]            second_data;
   logic                   head_clear;
   logic                   second_clear;
+  logic                   drain_clear;
   logic                   drain;
 
   // drain prepared for the next cycle
@@ -193,6 +194,9 @@ module l1d_pipeline #(
   logic [3:0]             tag_nz;
   logic                   data_nz;
   logic [63:0]            word;
+  logic                   bypass;
+  logic [63:0]            bypass_word;
+  logic                   rsp_zero;
   logic                   hit_ok;
   logic                   marked_line;
   logic                   mark_needed;
@@ -220,7 +224,6 @@ module l1d_pipeline #(
   logic                   dfix_finish;
   logic [63:0]            corr_word;
   logic                   corr_ue;
-  logic [63:0]            dfix_base;
 
   // array writes registered for the next cycle
   logic                   own_data_d;
@@ -437,7 +440,13 @@ module l1d_pipeline #(
   assign s4_write = s4.write;
 
   // Cycle 3
-  assign sb_read_select = dfix_pending ? s4_select : s3_select;
+  // A corrected word replaces the array word of cycle 3 in the lookup, so that one select feeds the response and
+  // the store-buffer merge. The corrected word is taken from the buffered store when it holds the whole word.
+  // The buffered word follows the correction only from the cycle after its event, because the access in cycle 3
+  // is cancelled in the event's own cycle, and this keeps the late event flags off the store-buffer read.
+  assign sb_read_select = dfix_active ? s4_select : s3_select;
+  assign bypass = dfix_finish | s3_buffered;
+  assign bypass_word = dfix_finish & ~s4_buffered ? corr_word : sb_read_data;
 
   l1d_lookup u_lookup (
     .tag_q         (tag_q),
@@ -447,8 +456,8 @@ module l1d_pipeline #(
     .odd_data      (rd_odd_data),
     .even_nz       (rd_even_nz),
     .odd_nz        (rd_odd_nz),
-    .buffered      (s3_buffered),
-    .buffered_word (sb_read_data),
+    .bypass        (bypass),
+    .bypass_word   (bypass_word),
     .hit_way       (hit_way),
     .hit           (hit),
     .hit_state     (hit_state),
@@ -545,7 +554,6 @@ module l1d_pipeline #(
     end
   end
 
-  assign dfix_base = s4_buffered ? sb_read_data : corr_word;
   assign evt_data_corr = dfix_finish & ~corr_ue;
   assign evt_data_uncorr = dfix_finish & corr_ue;
 
@@ -559,7 +567,6 @@ module l1d_pipeline #(
       sb_complete = s4.alloc & ~corr_ue;
       sb_complete_index = s4.sb_index;
       sb_complete_way = encode_way(s4_hit_way);
-      sb_complete_base = dfix_base;
     end else if (s3.valid && s3.alloc && !cancel) begin
       sb_complete = 1'b1;
     end
@@ -688,7 +695,7 @@ module l1d_pipeline #(
   assign dfix_finish_next = dfix_active & dfix_count == 2'd1;
 
   always_comb begin
-    if (drain) begin
+    if (drain_clear) begin
       candidate_d = second_ready & second_clear;
       candidate_addr_d = second_addr;
       candidate_way_d = second_way;
@@ -728,7 +735,9 @@ module l1d_pipeline #(
   end
 
   // Drain
-  assign drain = candidate & ~cancel & ~(s1.reads & s1.addr[3] == candidate_bank);
+  // The next candidate is chosen before the cancel is known, because a cancel clears that candidate anyway.
+  assign drain_clear = candidate & ~(s1.reads & s1.addr[3] == candidate_bank);
+  assign drain = drain_clear & ~cancel;
 
   // Data SRAM requests of cycle 1
   assign read_even = s1.reads & ~s1.addr[3];
@@ -827,14 +836,10 @@ module l1d_pipeline #(
   assign rsp_valid = rsp_hit | (rsp_checked & tag_error);
   assign rsp_replay = rsp_data_replay | (rsp_checked & tag_error);
 
+  assign rsp_zero = dfix_finish ? s4.write : s3.write | seq_error;
+
   always_ff @(posedge clk) begin
-    if (dfix_finish) begin
-      rsp_rdata <= s4.write ? '0 : dfix_base;
-    end else if (s3.write || seq_error) begin
-      rsp_rdata <= '0;
-    end else begin
-      rsp_rdata <= word;
-    end
+    rsp_rdata <= word & {64{~rsp_zero}};
   end
 
   // Ready
