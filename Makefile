@@ -136,9 +136,11 @@ check-placed-way: $(WAY_WORK)/placed.odb
 # Sign-off runs
 SIGNOFF_OUT := $(BUILD)/signoff
 
+SIGNOFF_CORES := 8
+
 signoff-function:
-	signoff run signoff/l1d_way.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-way
-	signoff run signoff/l1d_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-top
+	signoff run signoff/l1d_way.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-way
+	signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-top
 
 signoff-early: $(WAY_WORK)/placed.odb $(TOP_WORK)/synth.v
 	signoff run signoff/l1d_way.toml --early $(WAY_WORK)/placed.odb --out $(SIGNOFF_OUT)/early-way

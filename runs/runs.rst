@@ -1,0 +1,36 @@
+Run table
+=========
+
+Placed runs at the slow corner unless noted, flow SDC (``test_mode`` and
+``scan_en`` free), ideal clocks, placement parasitics. Hold is before the
+clock tree, so it shows only what the tree and hold repair have to mend. No
+run has reached global or detailed routing yet, so overflow and DRC counts
+do not exist. Each row's record is named in the last column.
+
+==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
+level       commit   stage      WNS (ns)  TNS (ns)    hold slow / fast  overflow  DRC    cell area     record
+==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
+l1d_way     7487c32  placed     -0.17     -0.65       -0.44 / -0.015    not run   none   97,598 um2    trial-place
+l1d_top     7487c32  placed     -4.13     -2,983      n/a / -0.67       not run   none   430,477 um2   trial-place
+l1d_way     833bd4f  placed     -0.17     -0.65       not read          not run   none   97,598 um2    placed-supply-check
+l1d_top     2d00882  placed     -0.72     -22.9       not read          not run   none   not read      top-timing
+l1d_top     1aed343  placed     -0.34     -2.51       not read          not run   none   441,395 um2   top-timing
+l1d_way     235c41b  placed     -0.05     -0.05       -0.44 / -0.014    not run   none   97,511 um2    top-timing
+l1d_top     235c41b  placed     -0.07     -0.07       -0.28 / -0.13     not run   none   433,308 um2   top-timing
+==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
+
+The last two rows were timed again in a fresh session from
+``build/LEVEL/placed.odb`` and its SDC, at the slow corner
+(``slow_1p08V_125C`` cells, SRAM and partition views of the same corner)
+and the fast corner (``fast_1p32V_m40C`` cells, ``fast_1p32V_m55C`` SRAMs).
+Setup at the fast corner is +1.15 ns (partition) and +2.34 ns (top).
+
+At commit 235c41b the top holds 28,173 placed cells and each partition
+7,356, 57,597 in all, and the synthesized netlists hold 22,224 and 5,791
+standard cells. The block's cells and its 1.76 mm2 of SRAMs fill 58.4% of
+the top's core of 2598.24 by 1740.06 um. At the specified 54% the same area
+would need about 2.68 by 1.79 mm (estimate, from placed cell area before the
+clock tree and hold repair). The partitions fill 1.33 mm of the 1.74 mm
+column height, so the top's own cells spread into strips north and south of
+them, as the layout picture shows; the outline is to be set from these
+areas at RTL freeze.
