@@ -97,6 +97,7 @@ package l1d_ref_pkg;
     bit          flush_active;
     bit          no_exact;
     bit          fill_injection;
+    int          fill_tag_flips;
     bit          trace;
     longint      cycle;
 
@@ -639,6 +640,10 @@ package l1d_ref_pkg;
         set_state(fill_line, grant_excl ? LINE_E : LINE_S);
       clear_line_errors(fill_line);
       tag_err.delete(fill_line);
+      if (fill_tag_flips > 0) begin
+        tag_err[fill_line] = fill_tag_flips;
+        fill_tag_flips = 0;
+      end
 
       // an armed injection lands on a word of this fill, which one is left open
       if (fill_injection) begin

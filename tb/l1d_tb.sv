@@ -1352,6 +1352,164 @@ module l1d_tb;
       model.fail($sformatf("%s: corrected value came in cycle %0d, later than cycle 7", what, latency(id)));
   endtask
 
+  // allow fills into way `way` alone; the other ways are written back and invalidated
+  task automatic only_way(int way);
+    model.flush_active = 1;
+    reg_write(REG_CTRL, 32'h1 | ((32'hf & ~(32'h1 << way)) << 4));
+    wait_not_busy($sformatf("lockout of every way but way %0d", way));
+    wait_quiet();
+    model.flush_active = 0;
+    model.lockout_done(1);
+  endtask
+
+  // flip positions of data test n in one way: distinct, spread over data and check bits
+  function automatic void flip_positions(int way, int n, int flips, output int pos[3]);
+    pos[0] = (n * 5 + way * 3) % 79;
+    pos[1] = (pos[0] + 1 + (n * 13 + way * 7) % 77) % 79;
+    pos[2] = (pos[1] + 1 + (n * 29 + way * 11) % 76) % 79;
+    if (pos[2] == pos[0])
+      pos[2] = (pos[2] + 1) % 79;
+    if (flips < 3)
+      pos[2] = 0;
+    if (flips < 2)
+      pos[1] = 0;
+  endfunction
+
+  task automatic expect_counters(int data_corr, int data_uncorr, int tag_corr, int tag_uncorr, string what);
+    reg_expect(REG_ERR_DATA_CORR, 32'(data_corr), {what, ", corrected data words"});
+    reg_expect(REG_ERR_DATA_UNCORR, 32'(data_uncorr), {what, ", uncorrectable data words"});
+    reg_expect(REG_ERR_TAG_CORR, 32'(tag_corr), {what, ", corrected tags"});
+    reg_expect(REG_ERR_TAG_UNCORR, 32'(tag_uncorr), {what, ", uncorrectable tags"});
+  endtask
+
+  // Every code position, and double and triple flips, in a line of each way, with fills kept to that way by
+  // the lockout bits. Tag errors are placed by the fill that writes the tag. Each count passes 64.
+  task automatic ecc_every_way();
+    int        data_corr;
+    int        data_uncorr;
+    int        tag_corr;
+    int        tag_uncorr;
+    int        pos[3];
+    int        id;
+    bit [31:0] x;
+    bit [31:0] line_addr;
+    bit [31:0] inject;
+
+    wait_quiet();
+    for (int r = REG_ERR_DATA_CORR; r <= REG_ERR_TAG_UNCORR; r++)
+      reg_write(4'(r), rand32());
+    data_corr = 0;
+    data_uncorr = 0;
+    tag_corr = 0;
+    tag_uncorr = 0;
+    expect_counters(0, 0, 0, 0, "counters cleared by writes");
+
+    for (int way = 0; way < 4; way++) begin
+      only_way(way);
+      line_addr = make_addr(19'h0f0 + 19'(way), 8'(160 + way), 2'd0);
+      for (int w = 0; w < 4; w++)
+        id = store(line_addr | 32'(w << 3), 8'hff, rand64());
+      wait_quiet(8);
+
+      // one and two flips, corrected in cycle 7 and written back
+      for (int n = 0; n < 79 + 20; n++) begin
+        int flips;
+        flips = n < 79 ? 1 : 2;
+        if (flips == 1) begin
+          pos[0] = n;
+          pos[1] = 0;
+          pos[2] = 0;
+        end else begin
+          flip_positions(way, n, 2, pos);
+        end
+        x = line_addr | 32'((n % 4) << 3);
+        reg_write(REG_INJECT, inject_value(1'b1, 1'b0, flips, pos[0], pos[1], pos[2]));
+        id = store(x, 8'hff, rand64());
+        wait_quiet(8);
+        model.set_data_error(x, flips);
+        id = load(x);
+        wait_quiet(8);
+        check_corrected(id, $sformatf("way %0d, flips at %0d %0d (%0d flips)", way, pos[0], pos[1], flips));
+        data_corr++;
+        if (n % 16 == 5) begin
+          id = load(x);
+          wait_quiet(8);
+          if (result(id).replays != 0 || latency(id) != 4)
+            model.fail($sformatf("way %0d: word corrected at %0d %0d was not written back", way, pos[0], pos[1]));
+        end
+      end
+      reg_read(REG_INJECT, inject);
+      if (inject[0])
+        model.fail($sformatf("way %0d: data injection still armed after its store drained", way));
+
+      // three flips: error flag, then a full-word store repairs the word
+      for (int n = 0; n < 17; n++) begin
+        flip_positions(way, n, 3, pos);
+        x = line_addr | 32'((n % 4) << 3);
+        reg_write(REG_INJECT, inject_value(1'b1, 1'b0, 3, pos[0], pos[1], pos[2]));
+        id = store(x, 8'hff, rand64());
+        wait_quiet(8);
+        model.set_data_error(x, 3);
+        id = load(x);
+        wait_quiet(8);
+        if (!result(id).error)
+          model.fail($sformatf("way %0d: three flips at %0d %0d %0d gave no error flag", way, pos[0], pos[1], pos[2]));
+        data_uncorr++;
+        id = store(x, 8'hff, rand64());
+        wait_quiet(8);
+      end
+
+      // every tag position once with one flip, placed by the fill and corrected by the access that missed
+      for (int p = 0; p < 32; p++) begin
+        x = make_addr(19'h100 + 19'(p % 2), 8'(168 + way), 2'(p % 4));
+        reg_write(REG_INJECT, inject_value(1'b0, 1'b1, 1, p, 0, 0));
+        model.fill_tag_flips = 1;
+        id = load(x);
+        wait_quiet(8);
+        if (result(id).error)
+          model.fail($sformatf("way %0d: a fill with one tag flip at %0d gave an error", way, p));
+        tag_corr++;
+        id = load(x);
+        wait_quiet(8);
+        if (result(id).replays != 0 || result(id).missed || latency(id) != 4)
+          model.fail($sformatf("way %0d: tag corrected at %0d was not written back as a hit", way, p));
+      end
+
+      // three tag flips: error flag and the line is gone
+      for (int n = 0; n < 17; n++) begin
+        flip_positions(way, n, 3, pos);
+        for (int k = 0; k < 3; k++)
+          pos[k] = pos[k] % 32;
+        if (pos[1] == pos[0] || pos[2] == pos[0] || pos[2] == pos[1]) begin
+          pos[0] = n % 32;
+          pos[1] = (n + 11) % 32;
+          pos[2] = (n + 21 + way) % 32;
+        end
+        x = make_addr(19'h108 + 19'(n % 2), 8'(172 + way), 2'(n % 4));
+        reg_write(REG_INJECT, inject_value(1'b0, 1'b1, 3, pos[0], pos[1], pos[2]));
+        model.fill_tag_flips = 3;
+        id = load(x);
+        wait_quiet(8);
+        if (!result(id).error)
+          model.fail($sformatf("way %0d: a fill with tag flips at %0d %0d %0d gave no error flag", way, pos[0], pos[1], pos[2]));
+        tag_uncorr++;
+      end
+      reg_read(REG_INJECT, inject);
+      if (inject[1])
+        model.fail($sformatf("way %0d: tag injection still armed after the fill", way));
+      expect_counters(data_corr, data_uncorr, tag_corr, tag_uncorr, $sformatf("after way %0d", way));
+    end
+
+    // clear on a write of any value, each counter alone
+    for (int r = REG_ERR_DATA_CORR; r <= REG_ERR_TAG_UNCORR; r++) begin
+      reg_write(4'(r), 32'h8000_0001 << (r - REG_ERR_DATA_CORR));
+      expect_counters(0, r >= REG_ERR_DATA_UNCORR ? 0 : data_uncorr, r >= REG_ERR_TAG_CORR ? 0 : tag_corr,
+                      r >= REG_ERR_TAG_UNCORR ? 0 : tag_uncorr, "clear one by one");
+    end
+    reg_write(REG_CTRL, 32'h1);
+    model.lockout_done(4);
+  endtask
+
   // test=ecc: one, two and three flipped bits in data words and tags
   task automatic test_ecc();
     bit [31:0] x;
@@ -1513,6 +1671,7 @@ module l1d_tb;
     if (count == 0)
       model.fail("uncorrectable tags were not counted");
 
+    ecc_every_way();
     final_check();
     pass();
   endtask
@@ -2026,10 +2185,22 @@ module l1d_tb;
     vic_ready_pct = 100;
     model.flush_active = 0;
     model.flush_done();
-    cycles(50);
+
+    // the write-back runs once, so STATUS stays not ready and not busy until enable is set
+    for (int k = 0; k < 12; k++) begin
+      reg_read(REG_STATUS, value);
+      if (value[1:0] !== 2'b00)
+        model.fail($sformatf("STATUS reads 0x%08h while disabled after the write-back", value));
+      if (k == 6)
+        id = snoop(make_addr(19'h140, 8'd2, 2'd0) >> 5, 1'b0);
+      cycles(40);
+    end
     check_not_ready = 0;
     reg_write(REG_CTRL, 32'h1);
     cycles(10);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] !== 2'b01)
+      model.fail($sformatf("STATUS reads 0x%08h after enable was set again", value));
     for (int s = 0; s < 16; s++)
       id = load(make_addr(19'h140, 8'(s), 2'(s % 4)));
     wait_quiet();
@@ -2239,6 +2410,33 @@ module l1d_tb;
           @(posedge reg_clk);
       end
     join
+
+    // reg_rst_n while rp_ack is high: the acknowledge falls with the reset, and the port works after release
+    @(posedge reg_clk);
+    rp_write <= 1'b0;
+    rp_addr <= 4'(REG_CTRL);
+    rp_req <= 1'b1;
+    steps = 0;
+    while (!rp_ack && steps < 600) begin
+      @(posedge reg_clk);
+      steps++;
+    end
+    if (!rp_ack)
+      model.fail("register port: no acknowledge before reg_rst_n");
+    #3;
+    reg_rst_n = 1'b0;
+    #1;
+    rp_req = 1'b0;
+    start = $realtime;
+    while ($realtime - start < reset_min_ns) begin
+      if (rp_ack !== 1'b0)
+        model.fail("rp_ack high while reg_rst_n is low after a transfer was acknowledged");
+      @(posedge reg_clk or negedge reg_clk);
+    end
+    #1;
+    reg_rst_n = 1'b1;
+    reg_expect(REG_CTRL, 32'h1, "CTRL read after reg_rst_n cut an acknowledged transfer");
+    reg_expect(REG_INJECT, pattern[0], "INJECT after reg_rst_n cut an acknowledged transfer");
 
     // both resets at minimum length from a random start
     for (int round = 0; round < 4; round++) begin
