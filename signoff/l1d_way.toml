@@ -85,3 +85,9 @@ mode = "$variant"
 workload = "test=$run"
 from_ns = "${run}_start_ns"
 to_ns = "${run}_end_ns"
+
+# The partition's own bench drives its ports directly: every flip position, BIST collar and test-mode cases
+[[extra_bench]]
+top = "way_tb"
+files = ["tests/way/way_tb.sv"]
+plusargs = ["+seed=1"]
