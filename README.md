@@ -40,6 +40,7 @@ Figures at placement rest on placement parasitics and ideal clocks.
 | shift stagger | 3 ns at both corners | not run | |
 | hold buffers | under 10% of cell area | not run | |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL; final netlist not yet | bench `test=bist`, commit 235c41b |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | top 23 / passes; partition 23 / passes (open) | `signoff run --only mutants`, commit 71d03a8 |
 | utilization of the block | 54% | 58.4% of the trial outline (2598.24 by 1740.06 um) | `runs/runs.rst` |
 | channels between partitions | at most 30 um | 19.7 um | `make check-top` |
 
