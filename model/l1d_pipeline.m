@@ -90,7 +90,7 @@ var
   answeredThisEdge : 0..2;
   dropEntry        : array [Entry] of boolean;
 
--- Helpers
+-- Functions
 
 function sameBytes(a : Bytes; b : Bytes) : boolean;
 begin

@@ -103,7 +103,7 @@ var
   dir    : Directory;
   latest : Value;    -- last value written by any store
 
--- Helpers
+-- Functions
 
 function victimDone(c : Cache) : boolean;
 begin

@@ -585,7 +585,7 @@ module l1d_tb;
              model.stat_corrected, model.stat_errors);
   endfunction
 
-  // issue helpers for the tests
+  // access tasks for the tests
   function int issue(bit write, bit [31:0] addr, bit [7:0] be, bit [63:0] wdata);
     ls_item_t item;
     item.idle = 0;
