@@ -20,7 +20,8 @@ ORFS_WAY = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SDC_FILE=$(WAY_SDC) NUM_CORES=$(NUM_CORES)
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/l1d_top/config.mk WORK_HOME=$(TOP_WORK) \
-  SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) WAY_VIEWS=$(WAY_WORK)/views
+  SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) WAY_VIEWS=$(WAY_WORK)/views \
+  WAY_ODB=$(WAY_WORK)/final.odb
 
 CORNERS_VIEWS := slow typ fast
 
@@ -56,12 +57,26 @@ place-way: floorplan-way
 	cp -p $(WAY_RESULTS)/3_place.odb $(WAY_WORK)/placed.odb
 	cp -p $(WAY_RESULTS)/3_place.sdc $(WAY_WORK)/placed.sdc
 
+cts-way: place-way
+	$(ORFS_WAY) cts
+
+route-way: cts-way
+	$(ORFS_WAY) route
+
+# Final database, GDS, netlist, SDC and extracted parasitics
+final-way: route-way
+	$(ORFS_WAY) finish
+	for ext in odb gds v sdc spef; do cp -p $(WAY_RESULTS)/6_final.$$ext $(WAY_WORK)/final.$$ext || exit 1; done
+
 # Timing views are written one corner a session: with several corners
-# loaded, the fast view takes the slow corner's clock-to-output.
-views-way: place-way
+# loaded, the fast view takes the slow corner's clock-to-output. They come
+# from the routed partition, with its extracted parasitics; CI, which
+# stops at placement, takes them from the placed one.
+VIEW_SOURCE ?= 6_final
+views-way: $(if $(filter 6_final,$(VIEW_SOURCE)),final-way,place-way)
 	mkdir -p $(WAY_WORK)/views
 	for corner in $(CORNERS_VIEWS); do \
-	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=$$corner || exit 1; \
 	  cp $(WAY_RESULTS)/l1d_way_$$corner.lib $(WAY_WORK)/views/l1d_way_$$corner.lib || exit 1; \
 	done
 	cp $(WAY_RESULTS)/l1d_way.lef $(WAY_WORK)/views/l1d_way.lef
@@ -102,6 +117,16 @@ place-top: floorplan-top
 	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp -p $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
 
+cts-top: place-top
+	$(ORFS_TOP) cts
+
+route-top: cts-top
+	$(ORFS_TOP) route
+
+final-top: route-top
+	$(ORFS_TOP) finish
+	for ext in odb gds v sdc spef; do cp -p $(TOP_RESULTS)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
+
 check-top: place-top
 	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top openroad -no_init -exit -threads $(NUM_CORES) \
 	  -log $(TOP_WORK)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
@@ -139,8 +164,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
 
 signoff-function:
-	signoff run signoff/l1d_way.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-way
-	signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-top
+	signoff run signoff/l1d_way.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-way
+	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-top
 
 signoff-early: $(WAY_WORK)/placed.odb $(TOP_WORK)/synth.v
 	signoff run signoff/l1d_way.toml --early $(WAY_WORK)/placed.odb --out $(SIGNOFF_OUT)/early-way
@@ -155,7 +180,7 @@ model:
 ci: signoff-function
 	$(MAKE) place-way
 	$(MAKE) check-placed-way check-way
-	$(MAKE) synth-top
+	$(MAKE) synth-top VIEW_SOURCE=3_place
 	$(MAKE) signoff-early
 
 .PHONY: check-placed-way signoff-function signoff-early model ci

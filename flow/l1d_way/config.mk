@@ -45,6 +45,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8470
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# Outline frozen with the RTL: the SRAM row's width, and half the top's
+# core height less the channel between the rows of partitions
+export WAY_OUTLINE ?= 1040.64 880.74
 export PRE_FLOORPLAN_TCL = $(WAY_FLOW)/setup.tcl
 export MAKE_TRACKS       = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL     = $(COMMON_FLOW)/routing.tcl
@@ -73,5 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(WAY_FLOW)/clock.tcl
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(WAY_FLOW)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Filler cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export NUM_CORES = 4
