@@ -133,16 +133,21 @@ reason = "the flow stitches the scan chains after synthesis into ports that the 
 
 # Feed points are the chip's five TopMetal2 taps per rail: two on the north edge, two on the south edge
 # and one central, at a quarter, three quarters and half of the width, each on the nearest strap of
-# its rail. They follow the outline of 2598.24 um by 1740.06 um and its 60 um strap pitch.
+# its rail. They follow the frozen outline of 2701.92 um by 1808.10 um and its 60 um strap pitch.
 [power]
 mode = "$variant"
 workload = "test=$run"
 from_ns = "${run}_start_ns"
 to_ns = "${run}_end_ns"
-sources.VDD = [["TopMetal2", 649.56, 1671.34], ["TopMetal2", 1948.68, 1671.34], ["TopMetal2", 649.56, 51.34], ["TopMetal2", 1948.68, 51.34], ["TopMetal2", 1299.12, 891.34]]
-sources.VSS = [["TopMetal2", 649.56, 1701.34], ["TopMetal2", 1948.68, 1701.34], ["TopMetal2", 649.56, 21.34], ["TopMetal2", 1948.68, 21.34], ["TopMetal2", 1299.12, 861.34]]
+sources.VDD = [["TopMetal2", 675.48, 1791.34], ["TopMetal2", 2026.44, 1791.34], ["TopMetal2", 675.48, 51.34], ["TopMetal2", 2026.44, 51.34], ["TopMetal2", 1350.96, 891.34]]
+sources.VSS = [["TopMetal2", 675.48, 1761.34], ["TopMetal2", 2026.44, 1761.34], ["TopMetal2", 675.48, 21.34], ["TopMetal2", 2026.44, 21.34], ["TopMetal2", 1350.96, 921.34]]
 
 [[allow]]
 what = "constant_output"
 names = ["rp_rdata[25]", "rp_rdata[26]", "rp_rdata[27]", "rp_rdata[28]", "rp_rdata[29]", "rp_rdata[30]", "rp_rdata[31]"]
 reason = "no register of the register port has bits above 24, so these read bits are tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain passes into a stagger group that clocks later"

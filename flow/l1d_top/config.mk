@@ -41,6 +41,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8470
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# Outline frozen with the RTL: 54% of the core holds the placed cells of
+# every level and all SRAMs, at 3:2
+export TOP_OUTLINE ?= 2701.92 1808.10
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/setup.tcl
 export MAKE_TRACKS       = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL     = $(COMMON_FLOW)/routing.tcl
@@ -54,7 +57,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 
 # Placement
-# Scan chains across the levels are stitched by the scan flow, not here
+# Scan chains are stitched once the flops have places. WAY_ODB is the
+# partition's final database, where its two segments are counted.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export PLACE_DENSITY     = 0.62
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
@@ -66,9 +71,22 @@ export TNS_END_PERCENT = 100
 # Clock tree (the IHP fanout limit of 8 binds the tree too)
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
+# The tree builder's latency matching for the tag SRAMs put a chain of 34
+# delay buffers (3.6 ns at the slow corner) ahead of their clock pins, 2.2 ns
+# after the flops, which broke hold at their inputs and setup at their pin
+# registers. Without it the SRAMs are balanced as plain sinks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(TOP_FLOW)/clock.tcl
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Filler cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export NUM_CORES = 4

@@ -69,6 +69,13 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 
+# Repair margins
+# Extracted wires come out longer than placement's estimate, so slew and
+# capacitance are repaired with room to spare. The SRAMs' data outputs
+# (64 fF) and inputs (0.6 ns at the slow corner) are the tightest pins.
+export CAP_MARGIN  = 25
+export SLEW_MARGIN = 25
+
 # Clock tree (the IHP fanout limit of 8 binds the tree too)
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
