@@ -171,6 +171,28 @@ signoff-early: $(WAY_WORK)/placed.odb $(TOP_WORK)/synth.v
 	signoff run signoff/l1d_way.toml --early $(WAY_WORK)/placed.odb --out $(SIGNOFF_OUT)/early-way
 	signoff run signoff/l1d_top.toml --early $(TOP_WORK)/synth.v --out $(SIGNOFF_OUT)/early-top
 
+# Project checks beside the sign-off command
+TOP_CHECK_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(WAY_WORK)/views/l1d_way_slow.lib
+
+.PHONY: formal-shift scan-check-way scan-check-top
+
+# Proofs of the shift-mode hold exclusions (sby resolves its files from its own folder)
+formal-shift:
+	cd formal/shift_hold && for proof in way_shift top_shift reset_release; do \
+	  sby -f -d $(BUILD)/formal/$$proof $$proof.sby || exit 1; \
+	done
+
+# Every flop a scan flop on scan_en, so shift deselects its D pin
+scan-check-way: $(WAY_WORK)/final.odb
+	CHECK_ODB=$< CHECK_LIBS="$(WAY_CHECK_LIBS)" openroad -no_init -exit -threads $(NUM_CORES) \
+	  -log $(WAY_WORK)/scan_mux_check.log scripts/scan_mux_check.tcl
+
+scan-check-top: $(TOP_WORK)/final.odb
+	CHECK_ODB=$< CHECK_LIBS="$(TOP_CHECK_LIBS)" openroad -no_init -exit -threads $(NUM_CORES) \
+	  -log $(TOP_WORK)/scan_mux_check.log scripts/scan_mux_check.tcl
+
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model

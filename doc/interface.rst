@@ -282,7 +282,10 @@ reset                   effect
                         release, which takes 260 cycles, and ``ls_req_ready``,
                         ``bus_snp_ready`` and ``bus_fill_ready`` stay low until then.
                         A register port transfer under way is completed with read data 0
-                        and no effect.
+                        and no effect. The register port sees ``rst_n`` through a
+                        two-stage synchronizer on ``reg_clk``, so a request raised up to
+                        two ``reg_clk`` cycles after ``rst_n`` falls counts as under way.
+                        A later request waits until the ``clk`` side leaves reset.
 ``reg_rst_n``           the ``reg_clk`` side of the register port. ``rp_ack`` falls.
                         A write under way in the ``clk`` domain is completed there or not
                         started, never half done.

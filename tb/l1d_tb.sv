@@ -225,6 +225,7 @@ module l1d_tb;
   longint      ack_count = 0;
   longint      release_cycle = 0;
   bit          in_reset = 0;
+  bit          reset_edge_seen = 0;
   int          reset_epoch = 0;
   longint      ready_rise_cycle = 0;
   bit          check_not_ready = 0;
@@ -286,14 +287,20 @@ module l1d_tb;
     cycle <= cycle + 1;
     model.cycle = cycle;
 
+    if (rst_n)
+      reset_edge_seen = 0;
+
     if (!rst_n && !shift_mode) begin
       bit first_edge;
-      first_edge = !in_reset;
+      first_edge = !reset_edge_seen;
+      reset_edge_seen = 1;
       if (!in_reset)
         abort_for_reset();
       in_reset = 1;
 
-      // reset states are judged from the second edge, since rst_n falling in the time step of an edge races with it
+      // Reset states are judged from the second edge in reset. rst_n falling in the time step of an edge races
+      // with it, and a flop model that starts low on its reset pin, with no falling edge, resets only at the
+      // first clock edge.
       if (!first_edge && (ls_req_ready || bus_snp_ready || bus_fill_ready))
         model.fail($sformatf("a ready output is high while rst_n is low (ls_req_ready %0d bus_snp_ready %0d bus_fill_ready %0d)",
                              ls_req_ready, bus_snp_ready, bus_fill_ready));
@@ -2343,6 +2350,140 @@ module l1d_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // register port across resets, as the reset table gives it
+  // A write raised before rst_n falls is under way, so it completes with no effect, and if it was done first the
+  // reset clears it again. Either way INJECT reads its reset value afterwards.
+  task automatic write_cut_by_core_reset(int step, bit [31:0] value, string what);
+    bit [31:0] read_back;
+    fork
+      reg_write(REG_INJECT, value);
+      begin
+        @(posedge reg_clk);
+        #(step * clk_period + 1.0);
+        pulse_rst(reset_min_ns);
+      end
+    join
+    reg_read(REG_INJECT, read_back);
+    if (read_back !== 32'h0)
+      model.fail($sformatf("%s: INJECT reads 0x%08h after rst_n fell in cycle %0d of its write, expected 0",
+                           what, read_back, step));
+  endtask
+
+  // a request raised while rst_n is low waits for the release and is then done
+  task automatic request_during_core_reset(realtime delay, bit [31:0] value, string what);
+    bit [31:0] read_back;
+    bit        released;
+    released = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(2.0 * reset_min_ns);
+        rst_n = 1'b1;
+        released = 1;
+      end
+      begin
+        #(delay);
+        rp_write <= 1'b1;
+        rp_addr <= 4'(REG_INJECT);
+        rp_wdata <= value;
+        rp_req <= 1'b1;
+        while (!released) begin
+          @(posedge clk or posedge reg_clk);
+          if (rp_ack && !released)
+            model.fail($sformatf("%s: rp_ack rose while rst_n is low", what));
+        end
+        while (!rp_ack)
+          @(posedge reg_clk);
+        rp_req <= 1'b0;
+        while (rp_ack)
+          @(posedge reg_clk);
+      end
+    join
+    reg_read(REG_INJECT, read_back);
+    if (read_back !== value)
+      model.fail($sformatf("%s: INJECT reads 0x%08h, the write raised %0.1f ns into rst_n was 0x%08h",
+                           what, read_back, delay, value));
+  endtask
+
+  // reg_rst_n with rp_ack high drops it at once, and the clk side keeps INJECT
+  task automatic register_reset_at_ack(bit [31:0] kept, string what);
+    realtime start;
+    int      steps;
+    @(posedge reg_clk);
+    rp_write <= 1'b0;
+    rp_addr <= 4'(REG_CTRL);
+    rp_req <= 1'b1;
+    steps = 0;
+    while (!rp_ack && steps < 600) begin
+      @(posedge reg_clk);
+      steps++;
+    end
+    if (!rp_ack)
+      model.fail($sformatf("%s: no acknowledge before reg_rst_n", what));
+    #3;
+    reg_rst_n = 1'b0;
+    #1;
+    if (rp_ack !== 1'b0)
+      model.fail($sformatf("%s: rp_ack still high 1 ns after reg_rst_n fell", what));
+    rp_req = 1'b0;
+    start = $realtime;
+    while ($realtime - start < reset_min_ns) begin
+      @(posedge clk or negedge clk or posedge reg_clk or negedge reg_clk);
+      if (rp_ack !== 1'b0)
+        model.fail($sformatf("%s: rp_ack high while reg_rst_n is low", what));
+    end
+    #1;
+    reg_rst_n = 1'b1;
+    reg_expect(REG_CTRL, 32'h1, $sformatf("%s: CTRL after reg_rst_n", what));
+    reg_expect(REG_INJECT, kept, $sformatf("%s: INJECT after reg_rst_n alone", what));
+  endtask
+
+  task automatic register_port_resets(string what);
+    bit [31:0] value;
+    value = inject_value(1'b0, 1'b0, 3, 7'h4c, 7'h23, 7'h70);
+    for (int step = 0; step < 44; step += 3)
+      write_cut_by_core_reset(step, value, what);
+    request_during_core_reset(3.0 * reg_period + 0.5, value, what);
+    reg_write(REG_INJECT, value);
+    register_reset_at_ack(value, what);
+    reg_write(REG_INJECT, 32'h0);
+  endtask
+
+  // The same in test mode, where the port runs on the top's group clock and both resets bypass their synchronizers.
+  // The tester's rules for entering and leaving test mode are kept, and both resets follow, as after any test.
+  task automatic register_port_resets_in_test_mode();
+    @(negedge clk);
+    clk_stopped = 1;
+    capture_mode = 1;
+    #(80.0);
+    test_mode = 1'b1;
+    #(80.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    clk_stopped = 0;
+    reg_expect(REG_CTRL, 32'h1, "test mode: CTRL after both resets");
+    register_port_resets("test mode");
+    @(negedge clk);
+    clk_stopped = 1;
+    #(80.0);
+    test_mode = 1'b0;
+    #(80.0);
+    clk_stopped = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    capture_mode = 0;
+    #(reset_min_ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_init();
+  endtask
+
   task automatic test_reset();
     bit [31:0] value;
     bit [31:0] pattern[2];
@@ -2528,6 +2669,12 @@ module l1d_tb;
     join
     wait_init();
     reg_expect(REG_CTRL, 32'h1, "CTRL after rst_n during its write");
+
+    // register port across each reset alone, in functional and in test mode
+    wait_init();
+    register_port_resets("functional");
+    wait_init();
+    register_port_resets_in_test_mode();
 
     // an access in the first cycle after release
     offer_in_reset = 1;

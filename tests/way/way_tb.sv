@@ -242,6 +242,18 @@ module way_tb;
     idle_inputs();
   endtask
 
+  task automatic write_odd(input logic [8:0] address, input logic [63:0] value);
+    idle_inputs();
+    acc_odd_men = 1'b1;
+    acc_odd_wen = 1'b1;
+    acc_odd_addr = address;
+    acc_odd_wdata = value;
+    odd_memory[address] = value;
+    odd_flips[address] = '0;
+    next_cycle();
+    idle_inputs();
+  endtask
+
   task automatic read_even(input logic [8:0] address);
     idle_inputs();
     acc_even_men = 1'b1;
@@ -390,6 +402,50 @@ module way_tb;
     read_even(9'd9);
     repeat (6) next_cycle();
     $display("scan and test mode: %0d errors", errors);
+
+    // Every pin register loads zero in test mode, the check registers too. The words read here have
+    // nonzero check bits, and the zero word is a valid codeword, so the flags, the corrected word
+    // and a BIST compare against zero stay clean only if all four registers hold zero.
+    write_even(9'd12, 64'h0123_4567_89ab_cdef);
+    write_odd(9'd12, 64'hfedc_ba98_7654_3210);
+    write_even(9'd13, 64'h8000_0000_0000_0001);
+    write_odd(9'd13, 64'h0000_0001_8000_0000);
+    repeat (2) next_cycle();
+    test_mode = 1'b1;
+    bist_clear = 1'b1;
+    next_cycle();
+    for (int i = 0; i < 10; i++) begin
+      idle_inputs();
+      acc_even_men = 1'b1;
+      acc_even_addr = 9'(12 + i % 2);
+      acc_odd_men = 1'b1;
+      acc_odd_addr = 9'(12 + i % 2);
+      bist_compare = (i >= 2);
+      bist_expect = 1'b0;
+      next_cycle();
+      if (i >= 2 && (rd_even_data !== '0 || rd_odd_data !== '0)) begin
+        fail("a data pin register is not zero after reads in test mode");
+      end
+      if (i >= 2 && {rd_even_nz, rd_even_ue, rd_odd_nz, rd_odd_ue} !== 4'b0000) begin
+        fail($sformatf("flags %b after reads in test mode, the zero word is clean",
+                       {rd_even_nz, rd_even_ue, rd_odd_nz, rd_odd_ue}));
+      end
+      if (i >= 5 && (rd_corr_data !== '0 || rd_corr_ue !== 1'b0)) begin
+        fail($sformatf("corrected word %h ue %b in test mode, expected zero and clean", rd_corr_data, rd_corr_ue));
+      end
+    end
+    idle_inputs();
+    next_cycle();
+    if (bist_fail !== 4'b0000) begin
+      fail($sformatf("BIST fail %b comparing the pin registers against zero in test mode", bist_fail));
+    end
+    test_mode = 1'b0;
+    bist_clear = 1'b1;
+    next_cycle();
+    idle_inputs();
+    read_even(9'd12);
+    repeat (6) next_cycle();
+    $display("pin registers in test mode: %0d errors", errors);
 
     // BIST collars: a clean background, a clear, then one failing check SRAM
     write_even(9'd5, 64'hffff_ffff_ffff_ffff);
