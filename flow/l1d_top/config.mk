@@ -78,6 +78,7 @@ export CTS_BUF_DISTANCE  = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL       = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL      = $(TOP_FLOW)/clock.tcl
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05

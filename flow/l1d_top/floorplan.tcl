@@ -224,6 +224,21 @@ foreach name $bterm_names {
 }
 utl::info FLW 935 "Placed [llength $placed] pins"
 
+# Stagger delay line
+# The delay cells are buffers by function, so the flow's buffer removal
+# would take the line out of the netlist. They keep their cells and sizes.
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if { [string match u_clocking.* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr delay_cells
+  }
+}
+if { $delay_cells == 0 } {
+  utl::error FLW 936 "No delay cells in the stagger line"
+}
+utl::info FLW 937 "$delay_cells delay cells held in the stagger line"
+
 # Scan flops
 # Swapped before the power grid, where scan_replace still works. The
 # chains through the partitions are stitched by the scan flow.
