@@ -73,13 +73,17 @@ final-way: route-way
 # from the routed partition, with its extracted parasitics; CI, which
 # stops at placement, takes them from the placed one.
 VIEW_SOURCE ?= 6_final
+
+# A view is copied only when its content changes, since ORFS reruns every
+# stage of the top from synthesis when a library file is newer.
+update_view = cmp -s $(1) $(2) || cp $(1) $(2) || exit 1
 views-way: $(if $(filter 6_final,$(VIEW_SOURCE)),final-way,place-way)
 	mkdir -p $(WAY_WORK)/views
 	for corner in $(CORNERS_VIEWS); do \
 	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=$$corner || exit 1; \
-	  cp $(WAY_RESULTS)/l1d_way_$$corner.lib $(WAY_WORK)/views/l1d_way_$$corner.lib || exit 1; \
+	  $(call update_view,$(WAY_RESULTS)/l1d_way_$$corner.lib,$(WAY_WORK)/views/l1d_way_$$corner.lib); \
 	done
-	cp $(WAY_RESULTS)/l1d_way.lef $(WAY_WORK)/views/l1d_way.lef
+	$(call update_view,$(WAY_RESULTS)/l1d_way.lef,$(WAY_WORK)/views/l1d_way.lef)
 
 check-way: place-way
 	CHECK_ODB=$(WAY_WORK)/placed.odb CHECK_DESIGN=l1d_way openroad -no_init -exit -threads $(NUM_CORES) \

@@ -350,8 +350,10 @@ project's model page and in the last section of *Shuozhou-L1D design review*.
 Floorplan
 ---------
 
-The outline is 3:2 and wide, about 2.77 mm by 1.85 mm (estimate, derived under
-"Sizes and margins"), and is fixed from the first placed run. The partitions
+The outline is 3:2 and wide, and was fixed at RTL freeze from the first placed
+run: the die is 2701.92 um by 1808.10 um (4,885,342 um2), the core 2681.76 um
+by 1787.94 um, and each partition 1040.64 um by 880.74 um (derived under
+"Sizes and margins"). The partitions
 stand in two columns beside a north-south spine that holds the top's logic,
 the tag SRAMs and the instruction cache bus.
 
@@ -364,14 +366,14 @@ the tag SRAMs and the instruction cache bus.
    |   logic band  ->   |   tags,   |   <-  logic band   |
    |   odd SRAM row     |   way     |   odd SRAM row     |
    +----- <= 30 um -----+   select, +----- <= 30 um -----+
-   | u_way1  G1  MX     |   store   | u_way3  G4  R180   |
-   |   odd SRAM row     |   buffer, |   odd SRAM row     |
+   | u_way1  G1  R0     |   store   | u_way3  G4  MY     |
+   |   even SRAM row    |   buffer, |   even SRAM row    |
    |   logic band  ->   |   bus     |   <-  logic band   |
-   |   even SRAM row    |   south   |   even SRAM row    |
+   |   odd SRAM row     |   south   |   odd SRAM row     |
    +--------------------+-----------+--------------------+
    west ls_           south bus_, icf_in_bus, test      east rp_
 
-Spine. The spine is about 500 um wide and runs the full height. The four tag
+Spine. The spine is 600.48 um wide and runs the full height. The four tag
 SRAMs are stacked about the centre line with their pins facing the centre.
 The tag check, way select, response register, store buffer and replay control
 sit near the centre, the instruction cache bus register at mid-height, and the
@@ -379,15 +381,13 @@ bus interface with the fill and victim buffers at the south end. The bus runs
 on Metal2 and Metal4 in a strip beside the tag SRAMs, which block Metal1 to
 Metal4 (finding R11).
 
-Partitions. A partition is about 1,110 um by 900 um (estimate). Its even row
+Partitions. A partition is 1040.64 um by 880.74 um. Its even row
 (512x64 data and 512x16 check SRAMs) faces south and its odd row is flipped to
 face north, so both rows face the logic band between them, which opens onto
 the spine-side edge. The east column is mirrored (MY) so that every
-partition's pin edge faces the spine. The south row of partitions is flipped
-(MX for ``u_way1``, R180 for ``u_way3``), so that the pins of the unregistered
-syndrome flags, which sit at one end of the spine edge, lie nearest the spine
-centre in all four copies. Channels between partitions, and between a
-partition and the spine, are at most 30 um.
+partition's pin edge faces the spine. The syndrome flag pins sit in the middle
+of the spine edge, so no copy needs to be flipped north to south. Channels
+between partitions, and between a partition and the spine, are at most 30 um.
 
 Pins. The top's pins stand on the edges of their interfaces.
 
@@ -576,16 +576,20 @@ These figures set the budgets above. Each is derived once here.
      - 2% at 1.25 times the power is 1.6% at the power itself. The drops of
        the two levels add and static drop is linear in current, so each level
        gets half.
-   * - outline
-     - 2.77 mm x 1.85 mm
-     - about 1.0 mm2 of cells and 1.76 mm2 of SRAMs at 54% make 5.11 mm2, which
-       is 2.77 mm by 1.85 mm at 3:2 (estimate). The partitions are denser than
-       54% and the spine sparser.
-   * - floorplan fit
-     - 50 um and 20 um left
-     - two partitions of 1,110 um and the 500 um spine take 2.72 mm of the
-       width, and two partitions of 900 um with one 30 um channel take
-       1.83 mm of the height (estimate).
+   * - outline (frozen)
+     - die 2701.92 um x 1808.10 um
+     - the first placed run (commit 235c41b) held 2,581,669 um2 of cells and
+       SRAMs: four partitions of 97,486 um2 of cells and 390,823 um2 of SRAMs,
+       the top's 430,477 um2 of cells and four tag SRAMs of 49,489 um2. At 54%
+       that needs 4,780,868 um2 of core, 2678 um by 1785 um at 3:2. Rounded up
+       to whole sites and rows the core is 2681.76 um by 1787.94 um
+       (4,794,826 um2, 53.8%), and the die adds a 10.08 um margin all round.
+   * - partition outline (frozen)
+     - 1040.64 um x 880.74 um
+     - the width of its SRAM row with a 9.6 um gap and 4.8 um margins, and the
+       height that fills the core's height with the two rows of partitions
+       and a 20 um channel between them (233 rows). Its own utilization is
+       54.2%, and the spine between the columns is 600.48 um wide.
    * - shift stagger
      - at least 3 ns
      - a step of 14 cells is about 3.5 ns fast (0.25 ns a cell), 3.3 ns with

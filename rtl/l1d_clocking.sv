@@ -1,9 +1,15 @@
 // Shift clock stagger and register-port test clock.
 // In shift, each of the five group clocks is taken from a tap of a delay line, so the groups' shift edges
-// follow each other by STEP delay cells. The line is fed through a clock gate enabled by scan_en, so it
-// is idle in functional mode. Outside shift every group clock is clk itself.
+// follow each other. The line is fed through a clock gate enabled by scan_en, so it is idle in functional
+// mode. Outside shift every group clock is clk itself. The taps count delay cells from the line's input.
+// The steps are uneven because the top's tree (group 2) and the partitions' trees differ in depth: the two
+// steps after group 2 take 15 cells so that they keep 3 ns at the fast corner, and the line stays short
+// enough that group 4 ends 3 ns ahead of group 0's next edge at the slow corner.
 module l1d_clocking #(
-  parameter int STEP = 14
+  parameter int TAP1 = 13,
+  parameter int TAP2 = 25,
+  parameter int TAP3 = 40,
+  parameter int TAP4 = 55
 ) (
   input  logic       clk,
   input  logic       reg_clk,
@@ -13,7 +19,17 @@ module l1d_clocking #(
   output logic       reg_clk_muxed
 );
 
-  localparam int LENGTH = 4 * STEP;
+  localparam int LENGTH = TAP4;
+
+  function automatic int tap(input int group);
+    case (group)
+      1: tap = TAP1;
+      2: tap = TAP2;
+      3: tap = TAP3;
+      4: tap = TAP4;
+      default: tap = 0;
+    endcase
+  endfunction
 
   logic [LENGTH:0] line;
 
@@ -39,7 +55,7 @@ module l1d_clocking #(
   for (genvar g = 0; g < 5; g++) begin : g_group
     l1d_clock_mux u_mux (
       .clk0    (clk),
-      .clk1    (line[g*STEP]),
+      .clk1    (line[tap(g)]),
       .select  (scan_en),
       .clk_out (group_clk[g])
     );

@@ -1,10 +1,15 @@
+# Delay line held again
+set block [ord::get_db_block]
+foreach name $::delay_line_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 # Register port test clock
 # In test mode the register port's flops belong to group 2, through a
 # second clock mux behind the group's own. The tree builder hangs that mux
 # on a leaf of the group's tree, so its flops came 1 ns after the group's
 # others at the fast corner, which the stagger cannot afford. The mux takes
 # the group clock at the root of its tree instead.
-set block [ord::get_db_block]
 set group_mux [$block findInst {u_clocking.g_group\[2\].u_mux.u_mux}]
 set register_mux [$block findInst {u_clocking.u_reg_clk_mux.u_mux}]
 if { $group_mux eq "NULL" || $register_mux eq "NULL" } {

@@ -5,7 +5,20 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# Global connection skips dont_touch cells (the stagger's delay line), so
+# they are released for it and held again.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

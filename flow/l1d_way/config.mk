@@ -70,11 +70,13 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 
 # Repair margins
-# Extracted wires come out longer than placement's estimate, so slew and
-# capacitance are repaired with room to spare. The SRAMs' data outputs
-# (64 fF) and inputs (0.6 ns at the slow corner) are the tightest pins.
-export CAP_MARGIN  = 25
-export SLEW_MARGIN = 25
+# Sign-off extracts at the maximum RC, 12% over the flow's nominal rules,
+# so slew, capacitance and setup are repaired with room to spare. The
+# SRAMs' data inputs (0.6 ns at the slow corner) and outputs (64 fF) and
+# the unregistered syndrome flags are the tightest.
+export CAP_MARGIN  = 50
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0.15
 
 # Clock tree (the IHP fanout limit of 8 binds the tree too)
 export CTS_CLUSTER_SIZE  = 8
@@ -82,7 +84,7 @@ export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(WAY_FLOW)/clock.tcl
 export FLOW_SDC          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WAY_FLOW)/antenna.tcl

@@ -11,7 +11,7 @@ endmodule
 
 module clocking_tb;
 
-  localparam int STEP = 14;
+  localparam int TAP [5] = '{0, 13, 25, 40, 55};
   localparam real CELL_NS = 0.25;
 
   logic clk = 1'b0;
@@ -35,7 +35,7 @@ module clocking_tb;
     forever #20 reg_clk = ~reg_clk;
   end
 
-  l1d_clocking #(.STEP(STEP)) dut (
+  l1d_clocking #(.TAP1(TAP[1]), .TAP2(TAP[2]), .TAP3(TAP[3]), .TAP4(TAP[4])) dut (
     .clk           (clk),
     .reg_clk       (reg_clk),
     .test_mode     (test_mode),
@@ -68,7 +68,7 @@ module clocking_tb;
     end
   end
 
-  always @(dut.line[4 * STEP]) begin
+  always @(dut.line[TAP[4]]) begin
     line_toggles++;
   end
 
@@ -103,11 +103,11 @@ module clocking_tb;
     scan_en = 1'b1;
     repeat (4) begin
       @(posedge clk);
-      #(5 * STEP * CELL_NS);
+      #((TAP[4] + 4) * CELL_NS);
       for (int g = 0; g < 5; g++) begin
-        if (group_rise[g] - clk_rise < g * STEP * CELL_NS - 0.01 || group_rise[g] - clk_rise > g * STEP * CELL_NS + 0.01) begin
+        if (group_rise[g] - clk_rise < TAP[g] * CELL_NS - 0.01 || group_rise[g] - clk_rise > TAP[g] * CELL_NS + 0.01) begin
           fail($sformatf("group %0d rises %0.2f ns after clk, expected %0.2f", g, group_rise[g] - clk_rise,
-                         g * STEP * CELL_NS));
+                         TAP[g] * CELL_NS));
         end
       end
       if (reg_clk_muxed != group_clk[2]) begin
