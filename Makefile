@@ -180,7 +180,33 @@ TOP_CHECK_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(WAY_WORK)/views/l1d_way_slow.lib
 
-.PHONY: formal-shift scan-check-way scan-check-top
+.PHONY: formal-shift scan-check-way scan-check-top flat-timing stagger layout-checks-way \
+        layout-checks-top scan-chains
+
+# Flat timing across both levels in every mode at both corners, and the
+# shift stagger read from the layout; both after the levels' sign-off runs
+flat-timing:
+	scripts/flat_timing.sh
+
+stagger:
+	sta -no_splash -exit scripts/stagger.tcl
+
+# Hold-buffer area, utilization and channels, TM2.bR and clock-pin slew
+layout-checks-way:
+	HOLD_ODB=$(WAY_WORK)/final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/hold_buffers.tcl
+	klayout -b -r scripts/tm2_spacing.py -rd gds=$(WAY_WORK)/final.gds
+	SLEW_DESIGN=l1d_way sta -no_init -no_splash -exit scripts/clock_slew.tcl
+
+layout-checks-top:
+	HOLD_ODB=$(TOP_WORK)/final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/hold_buffers.tcl
+	FLOORPLAN_TOP_ODB=$(TOP_WORK)/final.odb FLOORPLAN_PARTITION_ODB=$(WAY_WORK)/final.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/floorplan_metrics.tcl
+	klayout -b -r scripts/tm2_spacing.py -rd gds=$(TOP_WORK)/final.gds
+	SLEW_DESIGN=l1d_top SLEW_VIEWS=$(WAY_WORK)/views sta -no_init -no_splash -exit scripts/clock_slew.tcl
+
+scan-chains:
+	SCAN_WAY_ODB=$(WAY_WORK)/final.odb SCAN_TOP_ODB=$(TOP_WORK)/final.odb \
+	  openroad -no_init -exit scripts/scan_chains.tcl
 
 # Proofs of the shift-mode hold exclusions (sby resolves its files from its own folder)
 formal-shift:
@@ -196,6 +222,31 @@ scan-check-way: $(WAY_WORK)/final.odb
 scan-check-top: $(TOP_WORK)/final.odb
 	CHECK_ODB=$< CHECK_LIBS="$(TOP_CHECK_LIBS)" openroad -no_init -exit -threads $(NUM_CORES) \
 	  -log $(TOP_WORK)/scan_mux_check.log scripts/scan_mux_check.tcl
+
+# Full sign-off: every level rebuilt to GDS, the command on both power
+# workloads of each, then the project's own checks. Every step runs, and
+# the target fails if any of them did.
+SHIFT_RUN := -D variant=shift -D run=shift -D period=,period_ns=40.0
+OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-checks-way layout-checks-top \
+  flat-timing stagger scan-sim reset-xcheck
+
+signoff: final-way views-way final-top
+	status=0; \
+	signoff run signoff/l1d_way.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/l1d_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/l1d_top.toml $(SHIFT_RUN) -j $(SIGNOFF_CORES) --record || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# Scan shift through every chain, and the four-state reset check, on the final netlists
+scan-sim:
+	scripts/scan_shift_sim.sh
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+.PHONY: signoff scan-sim reset-xcheck
 
 # Murphi models, outside CI
 model:

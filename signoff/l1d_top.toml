@@ -1,7 +1,8 @@
 # Top l1d_top
 # Power and IR drop run once for each workload:
 #   signoff run signoff/l1d_top.toml                                 back-to-back loads and stores
-#   signoff run signoff/l1d_top.toml -D variant=shift -D run=shift   scan shift, half the flops toggling
+#   signoff run signoff/l1d_top.toml -D variant=shift -D run=shift -D period=,period_ns=40.0
+#                                                                    scan shift at 40 ns, half the flops toggling
 include = "signoff/l1d_top.limits.toml"
 design = "design.json"
 name = "l1d_top-$variant"
@@ -9,6 +10,7 @@ name = "l1d_top-$variant"
 [vars]
 variant = "func"
 run = "workload"
+period = ""
 
 [files]
 synth = "build/l1d_top/synth.v"
@@ -136,7 +138,7 @@ reason = "the flow stitches the scan chains after synthesis into ports that the 
 # its rail. They follow the frozen outline of 2701.92 um by 1808.10 um and its 60 um strap pitch.
 [power]
 mode = "$variant"
-workload = "test=$run"
+workload = "test=$run$period"
 from_ns = "${run}_start_ns"
 to_ns = "${run}_end_ns"
 sources.VDD = [["TopMetal2", 675.48, 1791.34], ["TopMetal2", 2026.44, 1791.34], ["TopMetal2", 675.48, 51.34], ["TopMetal2", 2026.44, 51.34], ["TopMetal2", 1350.96, 891.34]]

@@ -1,7 +1,8 @@
 # Way partition l1d_way
 # Power and IR drop run once for each workload:
 #   signoff run signoff/l1d_way.toml                                 back-to-back loads and stores
-#   signoff run signoff/l1d_way.toml -D variant=shift -D run=shift   scan shift, half the flops toggling
+#   signoff run signoff/l1d_way.toml -D variant=shift -D run=shift -D period=,period_ns=40.0
+#                                                                    scan shift at 40 ns, half the flops toggling
 include = "signoff/l1d_way.limits.toml"
 design = "designs/l1d_way.json"
 name = "l1d_way-$variant"
@@ -9,6 +10,7 @@ name = "l1d_way-$variant"
 [vars]
 variant = "func"
 run = "workload"
+period = ""
 
 [files]
 synth = "build/l1d_way/synth.v"
@@ -82,7 +84,7 @@ reason = "the flow stitches the scan chains after synthesis into ports that the 
 # TopMetal1 supply pins, so every TopMetal1 pin is a feed point (no sources listed).
 [power]
 mode = "$variant"
-workload = "test=$run"
+workload = "test=$run$period"
 from_ns = "${run}_start_ns"
 to_ns = "${run}_end_ns"
 

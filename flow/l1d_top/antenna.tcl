@@ -1,3 +1,9 @@
+# Global-route capacity, which the databases keep from the floorplan
+source $::env(FASTROUTE_TCL)
+
+# Feedthrough ports without port buffers of the top's own
+source [file join [file dirname $::env(FASTROUTE_TCL)] ports.tcl]
+
 # Antenna diodes where the partitions drive the top's gates
 
 # A partition's abstract has no antenna figures, and its drivers join the

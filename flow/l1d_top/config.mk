@@ -46,7 +46,7 @@ export REMOVE_ABC_BUFFERS = 1
 export TOP_OUTLINE ?= 2701.92 1808.10
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/setup.tcl
 export MAKE_TRACKS       = $(COMMON_FLOW)/tracks.tcl
-export FASTROUTE_TCL     = $(COMMON_FLOW)/routing.tcl
+export FASTROUTE_TCL     = $(TOP_FLOW)/routing.tcl
 export FOOTPRINT_TCL     = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
 
@@ -84,6 +84,12 @@ export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# Global routing leaves about 50,000 gcell overflows along the partitions'
+# spine edges (no fewer after 20 rounds), so it goes on with congestion and
+# detailed routing is cut short, to give a layout that sign-off can read.
+# Both are open items, not settings of a finished design.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 4
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,0 +1,177 @@
+# Shift clock stagger of the five groups, flat, at the slow and fast corners (run in sta)
+
+set minimum_separation 3.0
+set corners {slow fast}
+
+# Both corners
+# Without STAGGER_CORNER the script runs itself once for each corner, in parallel, because a session
+# loads one corner only. The separations are judged at both.
+if {![info exists ::env(STAGGER_CORNER)]} {
+  set sessions {}
+  foreach corner $corners {
+    set ::env(STAGGER_CORNER) $corner
+    dict set sessions $corner [open |[list [info nameofexecutable] -no_splash -exit [info script] 2>@1] r]
+  }
+  unset ::env(STAGGER_CORNER)
+  set verdicts {}
+  set failed 0
+  dict for {corner channel} $sessions {
+    set output [read $channel]
+    if {[catch {close $channel}]} {
+      set failed 1
+    }
+    puts -nonewline $output
+    if {[regexp -line "^STAGGER $corner (PASS|FAIL) (.*)$" $output -> verdict figures]} {
+      lappend verdicts "$corner $figures"
+      set failed [expr {$failed || $verdict ne "PASS"}]
+    } else {
+      lappend verdicts "$corner no result"
+      set failed 1
+    }
+  }
+  puts "STAGGER [expr {$failed ? "FAIL" : "PASS"}] [join $verdicts {; }]"
+  exit $failed
+}
+
+set corner $::env(STAGGER_CORNER)
+if {$corner ni $corners} {
+  puts "FAIL  STAGGER_CORNER must be slow or fast"
+  exit 2
+}
+
+# Design, parasitics and the shift constraints
+# The SDC creates clk_g0 to clk_g4 on the clock muxes' outputs and sets the 5% early and late derates.
+set ::env(FLAT_MODE) shift
+set ::env(FLAT_CORNER) $corner
+set ::design_only 1
+source [file join [file dirname [info script]] flat_timing.tcl]
+
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+for {set group 0} {$group < 5} {incr group} {
+  require {[llength [get_clocks -quiet clk_g$group]] == 1} "the SDC creates clk_g$group"
+}
+
+# The first timing query finds the arrivals that the path iterators read.
+worst_slack -max
+
+# Clock arrival at every register clock pin
+# The group of a pin is the group clock that reaches it. Early arrivals carry the early derate and
+# late ones the late derate, as the timer's min and max paths do. Lockup latches sit in the top but
+# take the launching group's clock, so only they may belong to another level's group.
+set owner {0 u_way0 1 u_way1 2 top 3 u_way2 4 u_way3}
+set ungrouped {}
+set misplaced {}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ clk_g(\d) ([v^]) \(clock prop\)} [$path tag] -> group mark]} continue
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock clk_g$group] time $edge]}]]
+        dict lappend found $group $edge $side $latency
+      }
+      $paths finish
+    }
+  }
+  if {[dict size $found] != 1} {
+    lappend ungrouped "$name ([join [dict keys $found] ,])"
+    continue
+  }
+  set group [dict keys $found]
+  set where [expr {[regexp {^(u_way[0-3])/} $name -> way] ? $way : "top"}]
+  if {$where ne [dict get $owner $group] && ![string match scan_lockup_* $name]} {
+    lappend misplaced "$name in G$group"
+  }
+  set kind [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[string match RM_* $kind] ? "sram" : [string match *dll* $kind] ? "latch" : "flop"}]
+  dict incr counts $group,$kind
+  foreach {edge side latency} [dict get $found $group] {
+    set key $group,$edge,$side
+    if {![dict exists $arrivals $key]} {
+      dict set arrivals $key [list $latency $name]
+    } elseif {($side eq "min") == ($latency < [lindex [dict get $arrivals $key] 0])} {
+      dict set arrivals $key [list $latency $name]
+    }
+  }
+}
+require {[llength $ungrouped] == 0} "register clock pins without exactly one group clock: [llength $ungrouped] [lrange $ungrouped 0 4]"
+require {[llength $misplaced] == 0} "register clock pins in another group's level: [llength $misplaced] [lrange $misplaced 0 4]"
+set reached 1
+foreach group {0 1 2 3 4} {
+  foreach key {rise,min rise,max fall,min fall,max} {
+    set reached [expr {$reached && [dict exists $arrivals $group,$key]}]
+  }
+}
+require {$reached} "every group clock reaches registers on both edges"
+if {!$reached} {
+  puts "STAGGER $corner FAIL [join $failures {; }]"
+  exit 1
+}
+proc early {group edge} { lindex [dict get $::arrivals $group,$edge,min] 0 }
+proc late {group edge} { lindex [dict get $::arrivals $group,$edge,max] 0 }
+
+# Groups
+puts ""
+puts "Shift clock arrival, corner $corner, 5% OCV (ns)"
+puts "  netlists  $top_netlist, $way_netlist"
+puts "  SPEF      $top_spef, $way_spef (u_way0 to u_way3)"
+puts [format "%-5s %-7s %6s %6s %5s %9s %9s %7s %9s %9s %7s" \
+  group level flops latches srams rise_min rise_max spread fall_min fall_max spread]
+for {set group 0} {$group < 5} {incr group} {
+  set count {}
+  foreach kind {flop latch sram} {
+    lappend count [expr {[dict exists $counts $group,$kind] ? [dict get $counts $group,$kind] : 0}]
+  }
+  puts [format "G%-4d %-7s %6d %6d %5d %9.3f %9.3f %7.3f %9.3f %9.3f %7.3f" $group [dict get $owner $group] {*}$count \
+    [early $group rise] [late $group rise] [expr {[late $group rise] - [early $group rise]}] \
+    [early $group fall] [late $group fall] [expr {[late $group fall] - [early $group fall]}]]
+}
+for {set group 0} {$group < 5} {incr group} {
+  puts "  G$group earliest rise at [lindex [dict get $arrivals $group,rise,min] 1], latest at [lindex [dict get $arrivals $group,rise,max] 1]"
+}
+
+# Separations
+# Rising edges shift the chains and are judged. Falling edges are reported only.
+puts ""
+puts [format "%-7s %12s %12s" pair rise_sep_ns fall_sep_ns]
+set closest ""
+for {set first 0} {$first < 5} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < 5} {incr second} {
+    set rise [expr {[early $second rise] - [late $first rise]}]
+    set fall [expr {[early $second fall] - [late $first fall]}]
+    puts [format "G%d-G%d   %12.3f %12.3f" $first $second $rise $fall]
+    require {$rise >= $minimum_separation} [format "G%d-G%d rising edges %.3f ns apart" $first $second $rise]
+    if {$closest eq "" || $rise < [lindex $closest 0]} {
+      set closest [list $rise G$first-G$second]
+    }
+  }
+}
+
+# Two steps against the half period
+# A lockup latch holds a bit across at most two steps, so its hold margin is the half period less
+# the offset from the earliest edge of one group to the latest edge of the group two steps later.
+puts ""
+set widest ""
+for {set first 0} {$first < 3} {incr first} {
+  set second [expr {$first + 2}]
+  set offset [expr {[late $second rise] - [early $first rise]}]
+  puts [format "G%d-G%d two-step offset %.3f ns, %.3f ns inside the %.1f ns half period" \
+    $first $second $offset [expr {$half_period - $offset}] $half_period]
+  if {$widest eq "" || $offset > [lindex $widest 0]} {
+    set widest [list $offset G$first-G$second]
+  }
+}
+if {$corner eq "slow"} {
+  require {[lindex $widest 0] < $half_period} [format "two-step offset %.3f ns within the half period" [lindex $widest 0]]
+}
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts [format "STAGGER %s %s closest rising edges %.3f ns (%s), widest two-step offset %.3f ns (%s) of %.1f ns%s" \
+  $corner $verdict {*}$closest {*}$widest $half_period [expr {[llength $failures] ? "; [llength $failures] failed checks" : ""}]]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
