@@ -167,14 +167,32 @@ foreach inst $flops {
   set key [expr { $band % 2 ? -$x : $x }]
   lappend keyed [list $band $key $inst]
 }
+# The register port's flops take their test clock through a second mux
+# and a tree of their own, which comes 1.5 ns ahead of the rest of group 2
+# at the fast corner. A shift from one of them into a later-clocked flop
+# would break hold, so they all go to the tail of the last chain, where
+# only the scan output follows them.
+set register_mux [$block findInst {u_clocking.u_reg_clk_mux.u_mux}]
+if { $register_mux eq "NULL" } {
+  utl::error FLW 959 "No register port clock mux"
+}
+set register_clock [[$register_mux findITerm X] getNet]
 set ordered {}
+set register_tail {}
 foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
   set inst [lindex $item 2]
-  lappend ordered $inst
+  set unit [list $inst]
   if { [dict exists $follower [$inst getName]] } {
-    lappend ordered [dict get $follower [$inst getName]]
+    lappend unit [dict get $follower [$inst getName]]
+  }
+  if { [[$inst findITerm CLK] getNet] eq $register_clock } {
+    lappend register_tail {*}$unit
+  } else {
+    lappend ordered {*}$unit
   }
 }
+lappend ordered {*}$register_tail
+utl::info FLW 949 "[llength $register_tail] register port flops at the tail of the last chain"
 
 # Chain lengths
 set segments_total 0
