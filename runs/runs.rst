@@ -1,11 +1,10 @@
 Run table
 =========
 
-Placed runs at the slow corner unless noted, flow SDC (``test_mode`` and
-``scan_en`` free), ideal clocks, placement parasitics. Hold is before the
-clock tree, so it shows only what the tree and hold repair have to mend. No
-run has reached global or detailed routing yet, so overflow and DRC counts
-do not exist. Each row's record is named in the last column.
+Runs at the slow corner unless noted. Placed rows use the flow SDC
+(``test_mode`` and ``scan_en`` free), ideal clocks and placement parasitics,
+and their hold is before the clock tree, so it shows only what the tree and
+hold repair have to mend. Each row's record is named in the last column.
 
 ==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
 level       commit   stage      WNS (ns)  TNS (ns)    hold slow / fast  overflow  DRC    cell area     record
@@ -17,7 +16,17 @@ l1d_top     2d00882  placed     -0.72     -22.9       not read          not run 
 l1d_top     1aed343  placed     -0.34     -2.51       not read          not run   none   441,395 um2   top-timing
 l1d_way     235c41b  placed     -0.05     -0.05       -0.44 / -0.014    not run   none   97,511 um2    top-timing
 l1d_top     235c41b  placed     -0.07     -0.07       -0.28 / -0.13     not run   none   433,308 um2   top-timing
+l1d_way     e3cdd6e  final      +0.13     0           0 misses (flow)   0         none   not read      partition-routed
+l1d_way     d4989a4  final      +0.025    0           +0.032 / +0.072   0         0      106,436 um2   partition-routed
+l1d_top     0ade1a7  tree       -0.80     -23.1       -2.27 (slow)      not run   none   not read      first-full-pass
+l1d_top     0663eff  glob. rt.  not read  not read    not read          ~50,000   none   479,531 um2   first-full-pass
 ==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
+
+From commit e3cdd6e on, partition figures are sign-off's (extracted
+parasitics at maximum RC for the slow corner and minimum RC for the fast
+one, 5% OCV), except where the flow is named. The top's rows are the flow's
+own repair tables after the tree, and the overflow is that of the flow's
+global-route congestion reports.
 
 The last two rows were timed again in a fresh session from
 ``build/LEVEL/placed.odb`` and its SDC, at the slow corner

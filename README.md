@@ -12,37 +12,51 @@ one hardened way partition (`l1d_way`) and 20 SRAMs.
 
 The pictures show the placed partition (SRAM rows north and south, logic band
 between them, spine edge to the east) and the placed top (partitions in two
-columns, tag SRAMs in the spine).
+columns, tag SRAMs in the spine), both from the trial placement before RTL
+freeze.
 
-**The design is not signed off.** Both levels have been synthesized and
-placed at full size, and the RTL passes all twelve runs of the top-level
-testbench. Clock trees, scan stitching with the shift stagger, routing, GDS,
-the full sign-off run in every mode, flat timing and the project's own
-sign-off scripts (scan shift simulation, stagger, TM2.bR, hold-buffer area,
-four-state reset check) are still to come, and RTL freeze is not declared.
-Figures at placement rest on placement parasitics and ideal clocks.
+**The design is not signed off.** The RTL is frozen (see below). The
+partition runs from a clean checkout to GDS, and its whole sign-off run
+passes every check except mutants, which stands open in `signoff/pending`.
+The top reaches clock trees and global routing, but global routing leaves
+about 50,000 gcell overflows along the partitions' spine edges, so it is
+routed with congestion allowed and detailed routing cut short; its sign-off
+misses are listed in `signoff/pending`. `runs/first-full-pass.rst` gives the
+figures and causes.
+
+## RTL freeze
+
+The RTL was frozen with the outline that 54% utilization gives for the
+area of the first placed run (2,581,669 um2 of cells and SRAMs at commit
+235c41b) at 3:2: a die of 2701.92 um by 1808.10 um, 4,885,342 um2, with a
+core of 2681.76 um by 1787.94 um and partitions of 1040.64 um by 880.74 um.
+The derivation is in the specification under "Sizes and margins". After the
+clock trees the block fills 55.7% of that core (`scripts/floorplan_metrics.tcl`
+on the top after the tree). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit accesses per 1000 cycles | at least 990 | 999 | bench `test=workload`, commit 235c41b |
-| clean-hit latency | at most 4 cycles | 4 | bench `test=workload`, commit 235c41b |
-| corrected-word latency | at most 7 cycles | 7 | bench `test=ecc`, commit 235c41b |
-| full-word stores to one bank, per 1000 cycles | one per cycle | 1000 | bench `test=stream`, commit 235c41b |
-| partition cells (synthesized) | at most 30,000 (estimate 15,000) | 5,791 | `make synth-way`, commit 235c41b |
-| top cells of its own (synthesized) | at most 26,000 (estimate 13,000) | 22,224 | `make synth-top`, commit 235c41b |
-| partition placed WNS, slow corner | no worse than -0.42 ns (trial bound) | -0.05 ns (fast corner +1.15 ns) | `make place-way`, commit 235c41b, `runs/runs.rst` |
-| top placed WNS, slow corner | no worse than -0.42 ns (trial bound) | -0.07 ns (fast corner +2.34 ns) | `make place-top`, commit 235c41b, `runs/runs.rst` |
-| scan chains | ten, within 2% | partition: two of 197 and 196 flops; top not stitched | `make check-way` |
-| timing in every mode, hold at both corners | met | not run | |
-| static IR drop per level | 0.8% | not run | |
-| shift stagger | 3 ns at both corners | not run | |
-| hold buffers | under 10% of cell area | not run | |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL; final netlist not yet | bench `test=bist`, commit 235c41b |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | top 23 / passes; partition 23 / passes (open) | `signoff run --only mutants`, commit 71d03a8 |
-| utilization of the block | 54% | 58.4% of the trial outline (2598.24 by 1740.06 um) | `runs/runs.rst` |
-| channels between partitions | at most 30 um | 19.7 um | `make check-top` |
+| hit accesses per 1000 cycles | at least 990 | 999 | sign-off bench, partition round 4 |
+| clean-hit latency | at most 4 cycles | 4 | sign-off bench, partition round 4 |
+| corrected-word latency | at most 7 cycles | 7 | sign-off bench, partition round 4 |
+| partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,883 placed | `signoff run signoff/l1d_way.toml`, commit d4989a4 |
+| partition timing, every mode | met at slow and fast | setup +0.025 ns slow, hold +0.032 ns slow and +0.072 ns fast | same run |
+| partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass | same run |
+| partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
+| partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
+| top timing, every mode | met at slow and fast | not signed off, see `runs/first-full-pass.rst` | |
+| top routing | no overflow | about 50,000 gcell overflows after global routing | `make final-top`, commit 0663eff |
+| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
+| scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree: chains 1 to 6 fail (fixed in the chain order, not yet rebuilt) | `scripts/scan_shift_sim.sh` |
+| shift stagger | 3 ns at both corners | fails at fast on the top after the tree (1.66 to 2.49 ns between later pairs) | `scripts/stagger.tcl` |
+| utilization of the block | 54% | 55.7% after the tree | `scripts/floorplan_metrics.tcl` |
+| channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
+| memory BIST on all 20 SRAMs | passes | passes on the RTL and on the partition's final netlist | `gatesim`, partition round 4 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | top 24 / 17, partition 24 / 16 (open) | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
 Open items stand in `signoff/pending`, each with its figure. The run records
 are in `runs/`.
@@ -51,26 +65,32 @@ are in `runs/`.
 
 The tools are those of the machine: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts), OpenROAD with OpenROAD-flow-scripts
-in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout and the IHP
-SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
+in `$FLOW_HOME` (with OpenSTA as `sta`), Yosys with `read_slang`, Verilator,
+Icarus Verilog 13, SymbiYosys, KLayout (`$PYTHON_EXE` has its module) and
+the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, the partition through placement with the placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
-| `make place-way`, `make views-way` | partition to a placed database, then its LEF and Liberty (one corner a session) |
-| `make place-top` | top to a placed database against the partition's views |
-| `make check-way`, `make check-top` | floorplan and scan targets of a placed level |
-| `make check-placed-way` | unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with the placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
+| `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*`, then its LEF and Liberty at slow, typical and fast (one corner a session) in `build/l1d_way/views/` |
+| `make final-top` | top to GDS, netlist, SDC and SPEF in `build/l1d_top/final.*`, against the partition's views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both power workloads of each with `--record`, and every own check below; fails if any of them fails |
+| `make formal-shift` | sby proofs that no SRAM is enabled in shift and how the reset synchronizers release (the shift-mode hold exclusions) |
+| `make scan-check-way`, `make scan-check-top`, `make scan-chains`, `make scan-sim` | every register a scan flop on `scan_en`; chain trace, lengths, balance and lockup latches; Icarus shift simulation with SDF delays at both corners |
+| `make flat-timing`, `make stagger` | flat timing of both levels in every mode at both corners; the shift stagger from the layout |
+| `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
+| `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures` | layout pictures of the placed levels |
 
 Build results go to `build/`, which is never committed. ORFS judges its
 stages by file dates, so a fresh checkout rebuilds every stage.
 
-The project's own checks are `scripts/check_placed.tcl` (with
-`scripts/check_placed_log.sh`) and `scripts/check_floorplan.tcl`; each was
-seen to fail on a bad input (3,028 open supply pins on the first placed
-partition, and a rotated macro with a moved pin). The unit benches of the
+The project's own checks are the scripts in `scripts/` and the proofs in
+`formal/shift_hold/`. Each was seen to fail on a bad input, as its run
+record or header says. They stand in for targets that the sign-off command
+does not measure and are not copies of its checks. The unit benches of the
 codecs, the partition and the register port, BIST and clocking are in
 `tests/` (`tests/ecc/run.sh`, `tests/way/run.sh`, `tests/periph/run.sh`).
 The signoff command has shown no fault of its own so far, so there is no
