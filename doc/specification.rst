@@ -468,11 +468,17 @@ G3     ``u_way2``    3
 G4     ``u_way3``    4
 =====  ============  ==============
 
-The shift edges are the rising edges. A step is 14 ``sg13g2_dlygate4sd3_1``
-cells (the RTL parameter), chosen from the Liberty so that it stays above 3 ns
-at the fast corner with 5% OCV and the skew between group trees, and it is
-confirmed on the layout by the stagger script. Falling edges are not shift
-edges, and their separation is only reported (finding R13).
+The shift edges are the rising edges. The groups take the line's taps at 0,
+13, 25, 40 and 55 ``sg13g2_dlygate4sd3_1`` cells (RTL parameters of
+``l1d_clocking``). The steps are uneven because the top's tree is deeper
+and wider than a partition's: measured on the top after the clock tree,
+group 2 spreads over 0.57 ns at the fast corner against 0.1 ns for a
+partition, so the two steps after it take 15 cells. The whole line is kept
+short enough that group 4 still ends 3 ns ahead of group 0's next edge at
+the slow corner, where a cell takes about 0.62 ns against 0.27 ns at the
+fast corner. The stagger script judges the result on the layout. Falling
+edges are not shift edges, and their separation is only reported (finding
+R13).
 
 Chains. There are ten chains, balanced within 2%, each beginning and ending in
 the top. Each partition holds two segments. A chain crosses only between groups
@@ -592,10 +598,13 @@ These figures set the budgets above. Each is derived once here.
        54.2%, and the spine between the columns is 600.48 um wide.
    * - shift stagger
      - at least 3 ns
-     - a step of 14 cells is about 3.5 ns fast (0.25 ns a cell), 3.3 ns with
-       5% OCV, leaving about 0.3 ns for skew between group trees. At the slow
-       corner (0.6 ns a cell) a step is about 8.4 ns, so G4 is 33.6 ns after
-       G0 and 6.4 ns before G0's next edge (estimate).
+     - a 13-cell step is about 3.5 ns at the fast corner (0.27 ns a cell),
+       3.3 ns with 5% OCV on the step, leaving about 0.3 ns for the spread
+       of the group trees, and the 15-cell steps after group 2 leave 0.8 ns
+       for its wider tree. At the slow corner (0.62 ns a cell) the 55-cell
+       line puts G4 34 ns after G0, about 3.4 ns with OCV before G0's next
+       edge (estimate from the probe in the run records; the layout script
+       judges it).
    * - lockup latch hold
      - about 2.4 ns slow
      - half the shift period less at most two steps, 20 ns less 16.8 ns, less

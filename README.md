@@ -8,12 +8,12 @@ are corrected and three are detected. It is built in IHP SG13G2 for 118 MHz
 (8.47 ns) at the slow corner, as a top level (`l1d_top`) with four copies of
 one hardened way partition (`l1d_way`) and 20 SRAMs.
 
-<img src="runs/l1d_way_placed.png" width="420" alt="l1d_way placed"> <img src="runs/l1d_top_placed.png" width="420" alt="l1d_top placed">
+<img src="runs/l1d_way_routed.png" width="420" alt="l1d_way routed"> <img src="runs/l1d_top_placed.png" width="420" alt="l1d_top placed">
 
-The pictures show the placed partition (SRAM rows north and south, logic band
-between them, spine edge to the east) and the placed top (partitions in two
-columns, tag SRAMs in the spine), both from the trial placement before RTL
-freeze.
+The pictures show the routed partition's GDS at the frozen outline (SRAM rows
+north and south, the logic band between them under its filler, spine edge
+to the east) and the placed top of the trial run before RTL freeze
+(partitions in two columns, tag SRAMs in the spine).
 
 **The design is not signed off.** The RTL is frozen (see below). The
 partition runs from a clean checkout to GDS, and its whole sign-off run
