@@ -226,7 +226,7 @@ scan-check-top: $(TOP_WORK)/final.odb
 # Full sign-off: every level rebuilt to GDS, the command on both power
 # workloads of each, then the project's own checks. Every step runs, and
 # the target fails if any of them did.
-SHIFT_RUN := -D variant=shift -D run=shift -D period=,period_ns=40.0
+SHIFT_RUN := -D variant=shift -D run=shift -D "period= +period_ns=40.0"
 OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-checks-way layout-checks-top \
   flat-timing stagger scan-sim reset-xcheck
 

@@ -1,7 +1,7 @@
 # Top l1d_top
 # Power and IR drop run once for each workload:
 #   signoff run signoff/l1d_top.toml                                 back-to-back loads and stores
-#   signoff run signoff/l1d_top.toml -D variant=shift -D run=shift -D period=,period_ns=40.0
+#   signoff run signoff/l1d_top.toml -D variant=shift -D run=shift -D "period= +period_ns=40.0"
 #                                                                    scan shift at 40 ns, half the flops toggling
 include = "signoff/l1d_top.limits.toml"
 design = "design.json"

@@ -1,7 +1,7 @@
 # Way partition l1d_way
 # Power and IR drop run once for each workload:
 #   signoff run signoff/l1d_way.toml                                 back-to-back loads and stores
-#   signoff run signoff/l1d_way.toml -D variant=shift -D run=shift -D period=,period_ns=40.0
+#   signoff run signoff/l1d_way.toml -D variant=shift -D run=shift -D "period= +period_ns=40.0"
 #                                                                    scan shift at 40 ns, half the flops toggling
 include = "signoff/l1d_way.limits.toml"
 design = "designs/l1d_way.json"

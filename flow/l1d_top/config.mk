@@ -90,6 +90,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # Both are open items, not settings of a finished design.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 4
+# Repair at global routing reroutes with the congestion rounds after every
+# pass, so it is left out until the overflow is gone.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
