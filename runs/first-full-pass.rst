@@ -96,8 +96,25 @@ flow's global routing held at about 50,000 overflows in 13,000 to 17,000
 gcells from round 5 to round 20, along the two spine edges where every
 partition's 300 request and read pins meet the shared request buses and
 the read-data buses that run 900 um north to south. The top's own logic
-adds 2.0 m of wire in a spine 600 um wide. The flow now goes on with the
-congestion and cuts detailed routing at four rounds, only so that sign-off
-can read a layout; the congestion stays open. Widening the spine, or
+adds 2.0 m of wire in a spine 600 um wide.
+
+The last run (commit 4544cc6 settings: congestion allowed, repair at global
+routing skipped) took 35 minutes in global routing and ended with::
+
+   Metal2          168077        149374           88.87%             1 /  8 / 33136
+   Metal3          254316        165449           65.06%             8 /  1 / 9196
+   Metal4          185469        137560           74.17%             1 / 11 / 36084
+   Total           897398        535842           59.71%            17 / 26 / 81336
+   [INFO GRT-0018] Total wirelength: 4891701 um
+
+The overflow is on the vertical layers, where the request and read-data
+buses run north to south. The flow then stopped in the stage's incremental
+route after power recovery, which does not take ``-allow_congestion``::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So no detailed routing and no GDS of the top exist yet, and the top has no
+sign-off run. The flow's settings that let it go on with congestion are
+there only so that a layout can be read; the congestion stays open. Widening the spine, or
 moving the partitions' shared request pins towards the centre line, is the
 next change to judge at global routing.

@@ -34,3 +34,38 @@ l1d_way-func,setup_slack_ns,0.025143
 l1d_way-func,synth_cells,5787
 l1d_way-func,timed_endpoints,5276
 l1d_way-func,wire_length_um,644621
+l1d_way-shift,bench_bist_cycles,5440
+l1d_way-shift,bench_corrected_latency_cycles,7
+l1d_way-shift,bench_fill_accesses_per_kcycle,151
+l1d_way-shift,bench_fill_latency_cycles,2
+l1d_way-shift,bench_hit_accesses_per_kcycle,999
+l1d_way-shift,bench_hit_latency_cycles,4
+l1d_way-shift,bench_random_accesses,6079
+l1d_way-shift,bench_register_write_ns,320
+l1d_way-shift,bench_reset_to_ready_cycles,260
+l1d_way-shift,bench_shift_cycles,2000
+l1d_way-shift,bench_shift_end_ns,86502
+l1d_way-shift,bench_shift_start_ns,6518
+l1d_way-shift,bench_stream_even_accesses_per_kcycle,1000
+l1d_way-shift,bench_stream_hit_latency_cycles,4
+l1d_way-shift,bench_stream_mixed_accesses_per_kcycle,1000
+l1d_way-shift,bench_stream_odd_accesses_per_kcycle,1000
+l1d_way-shift,bench_workload_bus_beats_per_kcycle,102
+l1d_way-shift,bench_workload_end_ns,283334
+l1d_way-shift,bench_workload_fill_lines_per_kcycle,37
+l1d_way-shift,bench_workload_hits_per_kcycle,113
+l1d_way-shift,bench_workload_start_ns,59828
+l1d_way-shift,bench_workload_victim_beats_per_kcycle,27
+l1d_way-shift,cell_area_um2,106436
+l1d_way-shift,core_area_um2,900284
+l1d_way-shift,die_area_um2,916533
+l1d_way-shift,excepted_endpoints,368
+l1d_way-shift,exceptions,4
+l1d_way-shift,hold_slack_ns,0.032066
+l1d_way-shift,max_delays_ns,1.9
+l1d_way-shift,period_ns,8.47
+l1d_way-shift,power_mw,1.05622
+l1d_way-shift,setup_slack_ns,0.025143
+l1d_way-shift,synth_cells,5787
+l1d_way-shift,timed_endpoints,5276
+l1d_way-shift,wire_length_um,644621

@@ -19,8 +19,8 @@ to the east) and the placed top of the trial run before RTL freeze
 partition runs from a clean checkout to GDS, and its whole sign-off run
 passes every check except mutants, which stands open in `signoff/pending`.
 The top reaches clock trees with its scan chains and stagger, but global
-routing leaves about 50,000 gcell overflows along the partitions' spine
-edges and does not converge, so the top has no GDS yet and no sign-off run
+routing leaves 81,336 gcell overflows on the vertical layers along the
+partitions' spine edges and does not converge, so the top has no GDS yet and no sign-off run
 of its own. The flow is set to go on with the congestion and to cut
 detailed routing short, only so that a layout can be read; that is an open
 item, not a finished setting. `runs/first-full-pass.rst` gives the figures
@@ -51,7 +51,7 @@ a review or a failing test.
 | partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
 | top timing, every mode | met at slow and fast | not run: no routed top yet | |
-| top routing | no overflow | about 50,000 gcell overflows after global routing | `make final-top`, commit 0663eff |
+| top routing | no overflow | 81,336 gcell overflows after global routing, which stops there | `make final-top`, commit 4544cc6 |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
 | scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree: chains 1 to 6 fail (fixed in the chain order, not yet rebuilt) | `scripts/scan_shift_sim.sh` |
 | shift stagger | 3 ns at both corners | fails at fast on the top after the tree (1.66 to 2.49 ns between later pairs) | `scripts/stagger.tcl` |
