@@ -84,10 +84,12 @@ export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# Global routing leaves about 50,000 gcell overflows along the partitions'
-# spine edges (no fewer after 20 rounds), so it goes on with congestion and
-# detailed routing is cut short, to give a layout that sign-off can read.
-# Both are open items, not settings of a finished design.
+# Global routing leaves about 81,000 gcell overflows on the vertical layers
+# along the partitions' spine edges (no fewer after 20 rounds). It is let
+# go on with congestion, and detailed routing is cut short, to give a
+# layout that sign-off can read; but the stage's incremental route after
+# power recovery still stops on the congestion (GRT-0116). All three are
+# open items, not settings of a finished design.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 4
 # Repair at global routing reroutes with the congestion rounds after every
