@@ -52,7 +52,14 @@ and STA in shift mode at the fast corner gave -0.47 ns hold where a
 register-port flop shifts into a spine flop, the register port now being
 1.5 ns ahead. The chain order now puts every register-port flop at the tail
 of chain 9, so that no flop clocked later follows one of them (commit
-1f9047b). That layout has not been rebuilt yet. In capture mode the same
+1f9047b). Rebuilt to the tree with that order, every chain shifts at both
+corners::
+
+   fast  chain 9 length 491 inverted 0 compared 516 mismatches 0 unknown 0
+   fast  group clocks rise 0.91 4.77 8.18 12.09 15.78 ns after clk (G0 to G4)
+   scan_shift_sim: PASS slow pass, fast pass, 10 chains, lengths 491-492
+
+In capture mode the same
 skew stands between functional paths, which only a balanced test clock
 will mend.
 

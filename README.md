@@ -53,7 +53,7 @@ a review or a failing test.
 | top timing, every mode | met at slow and fast | not run: no routed top yet | |
 | top routing | no overflow | 81,336 gcell overflows after global routing, which stops there | `make final-top`, commit 4544cc6 |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
-| scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree: chains 1 to 6 fail (fixed in the chain order, not yet rebuilt) | `scripts/scan_shift_sim.sh` |
+| scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
 | shift stagger | 3 ns at both corners | fails at fast on the top after the tree (1.66 to 2.49 ns between later pairs) | `scripts/stagger.tcl` |
 | utilization of the block | 54% | 55.7% after the tree | `scripts/floorplan_metrics.tcl` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
