@@ -62,7 +62,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # partition's final database, where its two segments are counted.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/clock_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
-export PLACE_DENSITY     = 0.62
+export PLACE_DENSITY     = 0.60
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # Port buffers stay out: the south pins' strips hold no rows, and the
 # feedthrough ports reach the partitions' pins directly.

@@ -123,7 +123,9 @@ foreach box $keepouts {
 # pins past the SRAMs, some 600 nets in 170 um. They keep no rows, since
 # each rail's via stack up to a TopMetal1 strap blocks Metal2 to Metal5
 # tracks. The north strips carry only the icache bus outputs and the outer
-# SRAM's nets, and the placer keeps its cells out of them.
+# SRAM's nets, so they keep their rows. Detailed routing of the spine
+# failed at 62% cell density with them empty (Metal2 shorts all over the
+# spine), and they take about 50,000 um2 of its cells.
 set strip_top [expr { $outer_south + 2 * $tag_h + $tag_channel + $tag_halo }]
 set strip_rows 0
 foreach row [$block getRows] {
@@ -143,14 +145,6 @@ foreach row [$block getRows] {
   incr strip_rows
 }
 utl::info FLW 947 "$strip_rows rows beside the south tag SRAMs trimmed"
-set north_strip_bottom [expr { $outer_north - $tag_channel - $tag_h - $tag_halo }]
-foreach box [list [list [expr { $spine_x0 + $partition_halo }] $north_strip_bottom $tag_x $core_y1] \
-  [list $tag_x1 $north_strip_bottom [expr { $spine_x1 - $partition_halo }] $core_y1]] {
-  lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
-  $blockage setSoft
-}
 
 # Channel rows
 # Rows in the channel between the partition rows hold no cells that the

@@ -2,15 +2,14 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 and Metal4 carry the spine's north-south buses and the south pins'
-# wires past the tag SRAMs, where the strips hold no cells and need no room
-# for pin access. With 0.25 and 0.15 kept in reserve the south strips were
-# the last to overflow (64 gcells), and some icache bus wires went round the
-# east partitions in the die's margin. The router's region adjustment was
-# tried for the strips alone and overflowed its capacity count, so the
-# reserve is lowered on the whole layer.
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.15
+# Detailed routing of the spine ends in Metal2 shorts where global routing
+# fills Metal2, since the cells' pins are reached on Metal2 too. Reserves
+# of 0.15 on Metal2 and Metal3 left 27,106 violations after the router's
+# second pass, 0.3 left 17,485 on the same placement, for 166 global
+# overflows instead of 57. Higher reserves overflowed by over a thousand
+# gcells (0.45 on Metal2).
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 foreach layer {Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.1
 }
