@@ -120,6 +120,50 @@ a8de1a6)::
 It was stopped there, since at that rate it would not converge within the
 session; the routing of the south end has to improve first.
 
+Routing the spine
+-----------------
+
+The violations of that run lay all over the spine, not at the south end:
+the router's report after its second pass (same placement, reserves of 0.3)
+put 7,335 of about 15,000 entries on Metal2 shorts between signal nets,
+mostly 0.2 um squares where a Metal2 jog meets another net's wire, and the
+count rose evenly as the router worked through the spine's tiles. The
+spine holds 452,680 um2 of cells after the tree in 727,180 um2 of free
+rows (rows less SRAMs and keep-outs, soft ones included), 62%, and its
+cells reach their pins on Metal2, the layer that global routing had filled
+to 85% of its tracks.
+
+Global routing of the same placement with other reserves on Metal2 and
+Metal3 (Metal4 to TopMetal1 at 0.1 to 0.15), 30 rounds::
+
+   Metal2  Metal3   overflows   wirelength
+   0.15    0.15            57   4.09 m
+   0.3     0.3            166   4.47 m
+   0.45    0.35         1,176   not read
+   0.65    0.5         11,031   after 10 rounds, stopped
+
+With 0.3 the router's first two passes gave 34,416 and 17,485 violations,
+against 40,647 and 27,106. Three changes then went into the flow (commit
+d737287):
+
+- tie cells shared: synthesis gives every flop without a reset its own
+  ``tiehi`` for the reset pin (2,902 in the top); flops within a 40 um
+  square now share one, up to the library's fanout of eight, which removed
+  2,316 cells and their Metal2 pin accesses;
+- the north strips beside the tag SRAMs keep their rows and take cells
+  again, about 50,000 um2 more for the spine's logic;
+- Metal2 and Metal3 reserves of 0.3, and a placement density of 0.60.
+
+After the tree the spine then held 434,870 um2 of cells in 777,238 um2 of
+free rows, 56%. Global routing ended with 76 overflows (Metal2 12, Metal3 11, Metal4
+29, Metal5 13, TopMetal1 11) and 4.43 m of wire, and detailed routing on
+eight threads converged::
+
+   pass    0       1       2      3     4     5    10    15    20
+   viol.  33,340  15,944  15,783  1,801  344  288   154   108    56
+
+The first three passes took 15, 11 and 11 minutes, later ones one to three.
+
 Not done
 --------
 

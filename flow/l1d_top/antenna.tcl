@@ -1,8 +1,25 @@
 # Global-route capacity, which the databases keep from the floorplan
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] margins.tcl]
 
 # Feedthrough ports without port buffers of the top's own
 source [file join [file dirname $::env(FASTROUTE_TCL)] ports.tcl]
+
+# Port nets held from repair at global routing
+# The south pins stand in strips without rows, and the register port's
+# clock, reset and tied read bits reach the east edge along the partition
+# channel, which has rows only in the spine, so a repair buffer on a port
+# net would find no row near its wire. As with DONT_BUFFER_PORTS, the port
+# nets keep their placed drivers and loads.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 969 "$held port nets held from repair"
 
 # Antenna diodes where the partitions drive the top's gates
 
@@ -74,5 +91,21 @@ if { [info commands ::grt_global_route] eq "" } {
       lappend args -congestion_iterations 2
     }
     uplevel 1 [list ::grt_global_route {*}$args]
+  }
+}
+
+# Legalization after repair at global routing
+# Repair at global routing put wire buffers on nets that global routing
+# had sent round the partitions through the die's margins, with no row
+# within the legalizer's default reach (DPL-0036 on 15 and then 8 of them).
+# The margins are now kept out, and a buffer may still move across a
+# partition's width to the spine.
+if { [info commands ::dpl_detailed_placement] eq "" } {
+  rename ::detailed_placement ::dpl_detailed_placement
+  proc ::detailed_placement { args } {
+    if { "-max_displacement" ni $args } {
+      lappend args -max_displacement {1100 400}
+    }
+    uplevel 1 [list ::dpl_detailed_placement {*}$args]
   }
 }

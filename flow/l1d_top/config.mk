@@ -89,21 +89,24 @@ export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# Repair at global routing is left out so that the top reaches detailed
-# routing within a session. Timing after routing is closed by ECO, which is
-# still an open item.
-# Global routing ends with 57 gcell overflows (from 81,336 before the tag
-# SRAMs moved), at the corners of the inner south tag SRAM where the pin
-# strips turn towards its pins. Detailed routing is let go on from there,
-# an open item.
+# Global routing ends with about 100 gcell overflows, spread over the
+# spine's Metal4 and TopMetal1, and detailed routing goes on from there
+# (an open item). Repair at global routing took the worst setup slack
+# from -5.57 ns to -0.20 ns.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
-# Antennas are repaired after detailed routing only. At global routing the
-# repair's incremental routes over the remaining overflows ran for over ten
-# minutes without an end, after inserting 362 diodes.
+# Antennas are not repaired yet. At global routing the repair's incremental
+# routes over the remaining overflows ran for over ten minutes without an
+# end, after inserting 362 diodes, and after detailed routing each round
+# would route the whole top again. An open item.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+# Detailed routing reached 56 violations in its 20th pass, one to three
+# minutes a pass from the fourth on, and then held at 54 to 55 for four
+# passes of two to four minutes each. It stops after pass 20 so that the
+# top reaches its GDS, with the remaining violations an open item.
+export DETAILED_ROUTE_END_ITERATION = 21
 
 # Filler cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
