@@ -334,9 +334,12 @@ database after the tree.
        tracks. Cells packed into the open north strips added 407 of the 490
        nets crossing y = 1560 um.
      - TopMetal1 at a 60 um pitch, and a soft keep-out over the north strips.
+       The keep-out was later taken off, since detailed routing needed
+       the room (commit d737287, run record "Top routing").
      - global route of the top, commit 358cfba: vertical resources up 15%,
        64 overflows in all (81,336 on the first floorplan), then 57 and
-       4.09 m of wire at commit ea2b408.
+       4.09 m of wire at commit ea2b408; with the north strips open, 76
+       overflows and 4.43 m at commit d737287.
    * - F3
      - serious
      - ``rp_wdata[10]`` and ``rp_wdata[29]`` each drove six feedthrough pins,

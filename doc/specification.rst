@@ -414,8 +414,20 @@ in all, alternating between Metal2 and Metal4, with each layer's pins spread
 over the 0.48 um tracks. The strips hold no rows, since every rail's via stack
 up to a TopMetal1 strap would block Metal2 to Metal5 tracks there, and no
 port buffers, so they carry only wires past the SRAMs. The north pins stand in
-the east strip beside the north tag SRAMs, where the placer keeps its cells
-out.
+the east strip beside the north tag SRAMs. The north strips keep their rows,
+because the spine needs their area: with them empty its cells filled 62% of
+the free rows, and detailed routing stalled on Metal2 shorts all over the
+spine (run record "Top routing", section "Routing the spine"). With them,
+and with flops that have no reset sharing one tie cell among up to eight,
+the spine is at 56%.
+
+Routing is kept out of the die's margins and the channel between the
+partition rows outside the spine, on every signal layer but Metal3 east of
+the spine, where the register port's channel pins are. Each partition's
+abstract leaves a 3.56 um band free along its north and south edges, and
+without the keep-outs global routing sent spine nets round the partitions
+through those bands.
+
 A partition's spine edge carries ``acc_`` (174 inputs), ``rd_`` (197
 outputs), ``bist_``, the spine side of the feedthroughs and the clock, reset
 and scan pins. The ``rd_`` flag pins sit at the end nearest the spine centre.

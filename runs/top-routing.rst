@@ -164,6 +164,36 @@ eight threads converged::
 
 The first three passes took 15, 11 and 11 minutes, later ones one to three.
 
+Timing at global routing
+------------------------
+
+Without repair after global routing, the same database read -5.57 ns of
+worst setup slack and -285.6 ns of TNS (global-route parasitics, slow
+corner, functional mode, probe run outside the flow). The worst path ran
+from ``bus_snp_valid`` through a ``nand2_1`` placed in the channel between
+the two south tag SRAMs, driving 0.708 pF. Turning the flow's repair on
+failed twice in legalization (DPL-0036, 15 and then 8 wire buffers). A probe
+printed where they stood: at y = 1795.5 um along the die's north margin
+over ``u_way0`` (x 88 to 544 um) and at y = 132.3 um over the south
+partitions. Global routing had sent spine nets round the partitions, since
+each partition's abstract leaves a 3.56 um band free along its top and
+bottom edges, and the die's margins and the partition channel join those
+bands into a ring. The flow now keeps Metal2 to TopMetal1 out of the bands
+outside the spine (``flow/l1d_top/margins.tcl``), except Metal3 in the
+channel east of the spine, where the register port's clock, reset and tied
+read bits reach their pins. The port nets are held from repair, as they
+have no port buffers.
+
+Global routing and repair of the same placement (commit f156190)::
+
+   repair   overflows   wirelength   WNS (ns)   TNS (ns)   hold (ns)
+   none            76       4.43 m      -5.57     -285.6      -0.11
+   on             103       4.12 m      -0.20      -1.45      -0.04
+
+(probe timing with global-route parasitics at the slow corner, the
+functional mode's SDC and the partition's slow view). The remaining paths
+are the sequencer's ``beat_data`` and tag-correction registers.
+
 Not done
 --------
 

@@ -6,6 +6,8 @@
 include = "signoff/l1d_top.limits.toml"
 design = "design.json"
 name = "l1d_top-$variant"
+# Longer tool time-outs for the top, with its four hardened partitions
+patience = 3
 
 [vars]
 variant = "func"
