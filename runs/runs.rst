@@ -6,29 +6,37 @@ Runs at the slow corner unless noted. Placed rows use the flow SDC
 and their hold is before the clock tree, so it shows only what the tree and
 hold repair have to mend. Each row's record is named in the last column.
 
-==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
-level       commit   stage      WNS (ns)  TNS (ns)    hold slow / fast  overflow  DRC    cell area     record
-==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
-l1d_way     7487c32  placed     -0.17     -0.65       -0.44 / -0.015    not run   none   97,598 um2    trial-place
-l1d_top     7487c32  placed     -4.13     -2,983      n/a / -0.67       not run   none   430,477 um2   trial-place
-l1d_way     833bd4f  placed     -0.17     -0.65       not read          not run   none   97,598 um2    placed-supply-check
-l1d_top     2d00882  placed     -0.72     -22.9       not read          not run   none   not read      top-timing
-l1d_top     1aed343  placed     -0.34     -2.51       not read          not run   none   441,395 um2   top-timing
-l1d_way     235c41b  placed     -0.05     -0.05       -0.44 / -0.014    not run   none   97,511 um2    top-timing
-l1d_top     235c41b  placed     -0.07     -0.07       -0.28 / -0.13     not run   none   433,308 um2   top-timing
-l1d_way     e3cdd6e  final      +0.13     0           0 misses (flow)   0         none   not read      partition-routed
-l1d_way     d4989a4  final      +0.025    0           +0.032 / +0.072   0         0      106,436 um2   partition-routed
-l1d_top     0ade1a7  tree       -0.80     -23.1       -2.27 (slow)      not run   none   not read      first-full-pass
-l1d_top     0663eff  glob. rt.  not read  not read    not read          ~50,000   none   479,531 um2   first-full-pass
-l1d_top     40808bb  tree       +0.022    0           +0.050 (flow)     not run   none   not read      top-routing
-l1d_top     358cfba  glob. rt.  not read  not read    not read          64        none   not read      top-routing
-==========  =======  =========  ========  ==========  ================  ========  =====  ============  ======================
+==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
+level       commit   stage      WNS (ns)  TNS (ns)    hold slow / fast  overflow  DRC     cell area     record
+==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
+l1d_way     7487c32  placed     -0.17     -0.65       -0.44 / -0.015    not run   none    97,598 um2    trial-place
+l1d_top     7487c32  placed     -4.13     -2,983      n/a / -0.67       not run   none    430,477 um2   trial-place
+l1d_way     833bd4f  placed     -0.17     -0.65       not read          not run   none    97,598 um2    placed-supply-check
+l1d_top     2d00882  placed     -0.72     -22.9       not read          not run   none    not read      top-timing
+l1d_top     1aed343  placed     -0.34     -2.51       not read          not run   none    441,395 um2   top-timing
+l1d_way     235c41b  placed     -0.05     -0.05       -0.44 / -0.014    not run   none    97,511 um2    top-timing
+l1d_top     235c41b  placed     -0.07     -0.07       -0.28 / -0.13     not run   none    433,308 um2   top-timing
+l1d_way     e3cdd6e  final      +0.13     0           0 misses (flow)   0         none    not read      partition-routed
+l1d_way     d4989a4  final      +0.025    0           +0.032 / +0.072   0         0       106,436 um2   partition-routed
+l1d_top     0ade1a7  tree       -0.80     -23.1       -2.27 (slow)      not run   none    not read      first-full-pass
+l1d_top     0663eff  glob. rt.  not read  not read    not read          ~50,000   none    479,531 um2   first-full-pass
+l1d_top     40808bb  tree       +0.022    0           +0.050 (flow)     not run   none    not read      top-routing
+l1d_top     358cfba  glob. rt.  not read  not read    not read          64        none    not read      top-routing
+l1d_top     a8de1a6  det. rt.   not read  not read    not read          57        26,004  not read      top-routing
+l1d_top     d737287  det. rt.   -5.57     -285.6      -0.11 (slow)      76        54      434,870 um2   top-routing
+l1d_top     f156190  det. rt.   -0.20     -1.45       -0.04 (slow)      103       280     not read      top-routing
+==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
 parasitics at maximum RC for the slow corner and minimum RC for the fast
 one, 5% OCV), except where the flow is named. The top's rows are the flow's
 own repair tables after the tree, and the overflow is that of the flow's
 global-route congestion reports.
+The last two top rows read timing from a one-off OpenSTA report with
+global-route parasitics (functional mode, slow corner, no repair in the
+d737287 row), and their DRC column is the detailed router's own count:
+d737287 after pass 23 (then stopped), f156190 after pass 16 (not
+finished). The cell area is that of the database after the tree.
 
 The last two rows were timed again in a fresh session from
 ``build/LEVEL/placed.odb`` and its SDC, at the slow corner

@@ -163,6 +163,10 @@ eight threads converged::
    viol.  33,340  15,944  15,783  1,801  344  288   154   108    56
 
 The first three passes took 15, 11 and 11 minutes, later ones one to three.
+Passes 21 to 23 held at 55, 55 and 54 violations, at two to four minutes
+each, and the run was stopped there, since at 64 passes it would not have
+ended within the session. The flow now ends detailed routing after pass 20
+(``DETAILED_ROUTE_END_ITERATION``), with the rest an open item.
 
 Timing at global routing
 ------------------------
@@ -194,22 +198,29 @@ Global routing and repair of the same placement (commit f156190)::
 functional mode's SDC and the partition's slow view). The remaining paths
 are the sequencer's ``beat_data`` and tag-correction registers.
 
+Detailed routing after repair
+-----------------------------
+
+Detailed routing of the repaired database (commit f156190, eight threads)
+converged more slowly than the unrepaired one, and its later passes ran
+mostly on one thread, five to more than ten minutes each::
+
+   pass    0       1       2      3      4    5    10   15   16   17
+   viol.  33,747  17,357  16,166  1,999  816  694  401  299  280  592
+
+It was still in its 18th pass when it was stopped at the end of the
+session, so the top still has no GDS. Its database after pass 20 and the
+sign-off run on it are the next step. A second run cut after pass 4 from the same global route was started
+as a fallback and stopped with it.
+
 Not done
 --------
 
 The top has no finished detailed routing, GDS, sign-off run in any mode,
 routed flat timing, routed stagger, or scan shift simulation, reset check,
 TopMetal2 check or clock-slew check on a final top netlist yet. Global
-routing still leaves 57 overflows, and timing repair at global routing is
-skipped (``SKIP_INCREMENTAL_REPAIR``). The stock metrics after global
-routing (commit a8de1a6 before the metrics were skipped, global-route
-parasitics, no repair) showed 73 setup misses and a worst slack of
--10.29 ns. That path runs from ``bus_snp_valid`` through a ``nor2_1`` that
-drives 0.86 pF, a net the router sent far round the congested south end::
-
-   _33216_/Y (sg13g2_nor2_1)   0.86 pF   slew 10.87 ns   5.95 ns
-   u_sequencer.snoop_addr[5]/D arrival 20.59, required 10.30
-
-So the south end's routing needs more work before timing can close there:
-a wider strip, the bus interface's logic nearer its pins, or repair at
-global routing.
+routing leaves 103 overflows and goes on with ``-allow_congestion``;
+detailed routing stops after pass 20 with violations left; antennas are not
+repaired. The function checks of the sign-off command ran on the top at
+commit f156190 (``--only lock,design,bench,coverage,mutants``): lock,
+design, bench and coverage pass, mutants 25 of 30 as before.

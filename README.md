@@ -19,14 +19,14 @@ left empty), drawn by `scripts/layout_picture.py`.
 **The design is not signed off.** The RTL is frozen (see below). The
 partition runs from a clean checkout to GDS, and its whole sign-off run
 passes every check except mutants, which stands open in `signoff/pending`.
-The top reaches detailed routing with its scan chains, stagger and clock
-trees. With the tag SRAMs moved from the spine's centre to its ends, global
-routing ends with 57 gcell overflows (81,336 before), and the flow lets it go
-on with them, which is an open item. Detailed routing's first three passes went
-from 40,647 violations to 27,106 and 26,004 and had not converged when it
-was stopped, so the top has no GDS or sign-off run of its own yet.
-`runs/top-routing.rst` gives the figures and causes, and `signoff/pending`
-lists the project's own checks that miss.
+The top now routes: with tie cells shared, the north strips open to cells,
+routing kept out of the die's margins and repair at global routing, global
+routing ends with 103 gcell overflows and a worst setup slack of -0.20 ns
+(global-route parasitics), and detailed routing went from 33,747 violations
+to 280 in 16 passes before the run was stopped at the end of the session.
+The flow ends detailed routing after pass 20 and does not repair antennas
+yet, so the top has no GDS or sign-off run of its own. `runs/top-routing.rst` gives the figures and causes, and
+`signoff/pending` lists every miss.
 
 ## RTL freeze
 
@@ -51,12 +51,12 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass | same run |
 | partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | not run on a routed top; functional mode, slow corner, after the tree (placement parasitics, estimate): setup -0.087 ns on 3 endpoints, hold +0.021 ns | `scripts/flat_timing.sh`, commit 40808bb |
-| top routing | no overflow | 57 gcell overflows after global routing (81,336 before the tag SRAMs moved); detailed routing not converged (26,004 violations after three passes) | `make final-top`, commit a8de1a6 |
+| top timing, every mode | met at slow and fast | not run on a routed top; functional mode, slow corner, after global routing and its repair (global-route parasitics, estimate): setup -0.20 ns, TNS -1.45 ns, hold -0.04 ns | one-off OpenSTA report on `5_1_grt.odb`, commit f156190 |
+| top routing | no overflow | global routing 103 gcell overflows (81,336 on the first floorplan); detailed routing from 33,747 violations to 280 after 16 passes, not finished; antennas not repaired | `make final-top`, commit f156190 |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
 | scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
 | shift stagger | 3 ns at both corners | passes on the top after the tree (placement parasitics, estimate): 3.051 ns closest at fast, 4.10 ns to the next period at slow | `scripts/stagger.tcl`, commit 40808bb |
-| utilization of the block | 54% | 55.7% after the tree | `scripts/floorplan_metrics.tcl` |
+| utilization of the block | 54% | 55.7% after the tree (commit 40808bb); the spine's own cells fill 56% of its free rows after the tree (commit d737287) | `scripts/floorplan_metrics.tcl`; one-off row count on `4_cts.odb` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL and on the partition's final netlist | `gatesim`, partition round 4 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | top 25 / 17, partition 24 / 17 (open) | `signoff run --only mutants` |
