@@ -133,6 +133,33 @@ final-top: route-top
 	$(ORFS_TOP) finish
 	for ext in odb gds v sdc spef; do cp -p $(TOP_RESULTS)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
 
+# Timing ECO on the routed top, as a flow variant of its own: repair in
+# each mode with sign-off's parasitics when they exist, route the changed
+# nets, then the flow's finishing steps and GDS. final.* then come from it.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco
+ECO_SPEF_DIR ?= $(BUILD)/signoff/l1d_top-func/parasitics
+ECO_MODES ?= func capture shift mbist
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_DRT_END_ITERATION ?= 10
+ECO_ANTENNA_ITERATIONS ?= 2
+
+eco-top:
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/$(PLATFORM)/l1d_top/eco $(TOP_WORK)/reports/$(PLATFORM)/l1d_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_eco_in.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_eco_in.sdc
+	ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SPEF_DIR)/slow*.spef)) \
+	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
+	ECO_MODES="$(ECO_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
+	  $(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(TOP_ECO_RESULTS)/5_route.odb
+	$(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
+	for ext in odb gds v sdc spef; do cp -p $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
+
+.PHONY: eco-top
+
 check-top: place-top
 	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top openroad -no_init -exit -threads $(NUM_CORES) \
 	  -log $(TOP_WORK)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
@@ -206,6 +233,16 @@ layout-checks-top:
 	klayout -b -r scripts/tm2_spacing.py -rd gds=$(TOP_WORK)/final.gds
 	SLEW_DESIGN=l1d_top SLEW_VIEWS=$(WAY_WORK)/views sta -no_init -no_splash -exit scripts/clock_slew.tcl
 
+# Antennas with the kit's deck made strict (a driver joined only by a higher
+# metal does not count), for nets across the partitions' edges
+antenna-strict-way:
+	$(ROOT)/scripts/antenna_strict.sh $(WAY_WORK)/final.gds l1d_way
+
+antenna-strict-top:
+	ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(TOP_WORK)/final.gds l1d_top
+
+.PHONY: antenna-strict-way antenna-strict-top
+
 scan-chains:
 	SCAN_WAY_ODB=$(WAY_WORK)/final.odb SCAN_TOP_ODB=$(TOP_WORK)/final.odb \
 	  openroad -no_init -exit scripts/scan_chains.tcl
@@ -230,7 +267,7 @@ scan-check-top: $(TOP_WORK)/final.odb
 # the target fails if any of them did.
 SHIFT_RUN := -D variant=shift -D run=shift -D "period= +period_ns=40.0"
 OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-checks-way layout-checks-top \
-  flat-timing stagger scan-sim reset-xcheck
+  flat-timing stagger scan-sim reset-xcheck antenna-strict-way antenna-strict-top
 
 signoff: final-way views-way final-top
 	status=0; \
