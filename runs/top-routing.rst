@@ -213,6 +213,39 @@ session, so the top still has no GDS. Its database after pass 20 and the
 sign-off run on it are the next step. A second run cut after pass 4 from the same global route was started
 as a fallback and stopped with it.
 
+Where global routing overflows
+------------------------------
+
+The congestion report of the main global route (``congestion.rpt`` of the
+stage, commit f156190, 103 overflows before repair) puts every overflowed
+gcell at the south end of the spine, x 1,100 to 1,650 um and y 100 to
+300 um: vertical overflows (83) in the strips beside the south tag SRAMs,
+where some 600 port nets run north past the SRAMs, and horizontal ones (20)
+at the mouths of the 40 um channel between the two south SRAMs. The strips
+hold no rows, so the Metal2 reserve that keeps room for pin access in the
+spine's rows only takes tracks from them there.
+
+Three global routes without repair from the same tree database (four
+threads, 15 minutes each; the last one's capacity script is
+``runs/probes/routing_region_reserves.tcl``, used in place of the flow's
+``routing.tcl``; the reserve of a layer is the share of its tracks held
+back)::
+
+   reserves                                         overflows   wire
+   committed (M2 0.3, M3 0.3, M4 0.1, M5 0.1,           103   4.12 m
+     TM1 0.15 everywhere)
+   vertical layers' reserves only in the spine's         55   4.16 m
+     rows and the south tag channel
+   as above, and no Metal5 reserve                       28   4.13 m
+
+Region reserves on the horizontal layers could not be used: the router
+then warned of capacity underflows (GRT-0114) and read Metal3 at 58 times
+its tracks. The 28 left are horizontal gcells at the corners of the south
+tag channel (Metal5 15, Metal3 8). The next floorplan round takes the
+reserves of the last row and a wider south tag channel, judged again at
+global routing; this database was not routed further, so the figures are
+of global routing only.
+
 Not done
 --------
 
