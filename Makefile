@@ -133,12 +133,12 @@ final-top: route-top
 	$(ORFS_TOP) finish
 	for ext in odb gds v sdc spef; do cp -p $(TOP_RESULTS)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
 
-# Timing ECO on the routed top, as a flow variant of its own: repair in
-# each mode with sign-off's parasitics when they exist, route the changed
-# nets, then the flow's finishing steps and GDS. final.* then come from it.
+# Timing ECO on the routed top, as a flow variant of its own: repair in one
+# mode with sign-off's parasitics when they exist, route the changed nets,
+# then the flow's finishing steps and GDS. final.* then come from it.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco
 ECO_SPEF_DIR ?= $(BUILD)/signoff/l1d_top-func/parasitics
-ECO_MODES ?= func capture shift mbist
+ECO_MODE ?= func
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DRT_END_ITERATION ?= 10
@@ -151,7 +151,7 @@ eco-top:
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_eco_in.sdc
 	ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SPEF_DIR)/slow*.spef)) \
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
-	ECO_MODES="$(ECO_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
 	  $(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_ECO_RESULTS)/5_route.odb

@@ -1,5 +1,6 @@
 # Global-route capacity, which the databases keep from the floorplan
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] routing_regions.tcl]
 source [file join [file dirname $::env(FASTROUTE_TCL)] margins.tcl]
 
 # Feedthrough ports without port buffers of the top's own

@@ -5,18 +5,32 @@
 # fill). It reads the parasitics that sign-off extracted from the final
 # layout, one file a corner, when they exist (ECO_SPEF_SLOW, ECO_SPEF_FAST),
 # and the flow's own extraction of the routed database otherwise. Then, in
-# each mode of the flow SDC in turn (ECO_MODES), it repairs setup and hold,
+# one mode of the flow SDC (ECO_MODE), it repairs setup and hold,
 # legalizes only the cells that the repair added or resized, takes the
 # wires off every net whose pins changed or moved, routes those nets again
 # globally and in detail, and places the filler cells again. The result is
 # the variant's 5_route.odb, from which the flow's finishing steps write the
 # final database, netlist, parasitics and GDS.
 
+# The flow SDC is read once, in the ECO's mode: its port delays with
+# reference pins cannot be replaced later in the same session, so a second
+# mode needs a round of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_eco_in.odb 5_0_eco_in.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_in.odb
+set mode [expr { [info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func" }]
+set ::SIGNOFF_MODE $mode
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set ::clock_tree_built 1
 
 proc eco_read_parasitics { } {
   set files {}
@@ -37,20 +51,10 @@ proc eco_read_parasitics { } {
   }
 }
 
-proc eco_read_mode { mode } {
-  set ::SIGNOFF_MODE $mode
-  set ::env(SIGNOFF_MODE) $mode
-  # The flow SDC names every clock of the mode afresh
-  foreach clock [all_clocks] {
-    catch { delete_clock $clock }
-  }
-  source $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-}
-
 proc eco_report { label } {
   utl::info FLW 982 [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \
-    $label [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
+    $label [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::worst_slack_cmd min] * 1e9 }] \
+    [expr { [sta::total_negative_slack_cmd max] * 1e9 }]]
 }
 
 # Cell places and masters before the repair
@@ -73,15 +77,11 @@ global_route -start_incremental
 
 # Buffers are not removed: a removed buffer joins two routed nets, whose
 # wires would then no longer meet.
-set modes [expr { [info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func" }]
-foreach mode $modes {
-  eco_read_mode $mode
-  eco_report "mode $mode before the ECO"
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
-    -allow_setup_violations
-  eco_report "mode $mode after repair, before routing"
-}
+eco_report "mode $mode before the ECO"
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
+  -allow_setup_violations
+eco_report "mode $mode after repair, before routing"
 
 # Only new and resized cells move: the others are locked while the
 # legalizer runs
@@ -134,6 +134,12 @@ if { $changed == 0 && $removed == 0 } {
   utl::info FLW 984 "ECO: the repair changed nothing"
 }
 
+# A dry run stops here, to judge the repair before routing
+if { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) } {
+  utl::info FLW 986 "ECO: dry run, stopped before routing"
+  exit
+}
+
 global_route -end_incremental -allow_congestion
 global_connect
 
@@ -162,12 +168,9 @@ if { ![design_is_routed] } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
-# Timing after the ECO with the flow's extraction, in each mode
+# Timing after the ECO with the flow's extraction
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach mode $modes {
-  eco_read_mode $mode
-  eco_report "mode $mode after the ECO (flow extraction)"
-}
+eco_report "mode $mode after the ECO (flow extraction)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
