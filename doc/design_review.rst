@@ -323,10 +323,15 @@ database after the tree.
        bits and 146 port-buffer and repair nets. Global routing overflowed
        1,271 gcells there.
      - The strips keep no rows, so no rails, via stacks or cells, and the
-       top has no port buffers (``DONT_BUFFER_PORTS``).
+       top has no port buffers (``DONT_BUFFER_PORTS``). Since they hold no
+       rows, global routing keeps no reserve on the vertical layers there
+       (commit 79da2b8).
      - global route of the top, commit 358cfba: 64 overflows in all, at the
        inner south SRAM's corners where the strips meet its pins; 57 with
-       the lower layer reserves of commit ea2b408.
+       the lower layer reserves of commit ea2b408. At commit f156190, 103
+       before repair, 83 of them in the strips; 28 on the same tree
+       database with the reserves of commit 79da2b8 (run record "Top
+       routing").
    * - F2
      - serious
      - After the move 1,508 nets still cross the centre line, and TopMetal1

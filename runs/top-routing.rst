@@ -209,9 +209,18 @@ mostly on one thread, five to more than ten minutes each::
    viol.  33,747  17,357  16,166  1,999  816  694  401  299  280  592
 
 It was still in its 18th pass when it was stopped at the end of the
-session, so the top still has no GDS. Its database after pass 20 and the
-sign-off run on it are the next step. A second run cut after pass 4 from the same global route was started
+session, so the top still has no GDS. A second run cut after pass 4 from the same global route was started
 as a fallback and stopped with it.
+
+The same run was started again from that global route in the next session
+(``make final-top``, eight threads). It repeated the first run's counts pass
+for pass, as a run at a fixed thread count should, and went on::
+
+   pass   17    18
+   viol.  592   300
+
+Pass 18 took about 70 minutes, almost all of it on one thread, and pass 19
+as long again.
 
 Where global routing overflows
 ------------------------------
@@ -245,6 +254,32 @@ tag channel (Metal5 15, Metal3 8). The next floorplan round takes the
 reserves of the last row and a wider south tag channel, judged again at
 global routing; this database was not routed further, so the figures are
 of global routing only.
+
+Reserves only over rows
+-----------------------
+
+The flow now keeps the vertical layers' reserves only over the spine's rows
+and the south tag channel (``flow/l1d_top/routing_regions.tcl``, read ahead
+of global routing; commit 79da2b8). Floorplan and placement keep the
+earlier reserves, so the tree database is that of commit f156190. Its
+global routing with repair, on eight threads (work folder outside the main
+build, then detailed routing and the finishing steps from there)::
+
+   overflows   M3   M4   M5   TM1   wire     setup after repair   time
+          28    8    4   15     1   4.13 m   +0.004 ns             11 min
+
+Before the repair the worst setup slack was -0.498 ns on 79 endpoints
+(``u_pipeline.acc_odd_wdata`` and the sequencer's ``beat_data`` and
+tag-correction registers); the repair resized 17 cells and added 5 buffers.
+Hold repair inserted 17 buffers and stopped at -0.069 ns with its 0.05 ns
+margin at ``u_sequencer.beat_data[57]`` (RSZ-0064). All figures are the
+flow's own, with global-route parasitics. The stage took 11 minutes (13 at
+commit f156190).
+
+Detailed routing of this database::
+
+   pass    0
+   viol.  34,836
 
 Not done
 --------

@@ -84,6 +84,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make flat-timing`, `make stagger` | flat timing of both levels in every mode at both corners; the shift stagger from the layout |
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
+| `make eco-top` | timing ECO on the routed top as the flow variant `eco`: repair in one mode (`ECO_MODE`) with sign-off's parasitics, the changed nets routed again, then the flow's finishing steps and GDS into `build/l1d_top/final.*`; `ECO_DRY_RUN=1` stops before routing. Not yet run on a routed top |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures` | layout pictures of the placed levels |
