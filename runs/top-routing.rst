@@ -198,6 +198,22 @@ Global routing and repair of the same placement (commit f156190)::
 functional mode's SDC and the partition's slow view). The remaining paths
 are the sequencer's ``beat_data`` and tag-correction registers.
 
+The other modes and the fast corner on the repaired database, one OpenSTA
+session each (global-route parasitics, each corner's cell, SRAM and
+partition views)::
+
+   mode      corner   setup (ns)   hold (ns)
+   func      slow        -0.20       -0.04
+   capture   slow        -0.20       -0.04
+   mbist     slow        -0.20       -0.04
+   shift     slow        +4.25       +0.10
+   func      fast        +2.31       -0.15
+   capture   fast        +2.30       -0.16
+   shift     fast        +6.65       -0.07
+
+Hold at the fast corner is what the ECO stage on the routed database has to
+close; the flow repairs hold at global routing with both corners loaded.
+
 Detailed routing after repair
 -----------------------------
 

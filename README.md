@@ -19,13 +19,16 @@ left empty), drawn by `scripts/layout_picture.py`.
 **The design is not signed off.** The RTL is frozen (see below). The
 partition runs from a clean checkout to GDS, and its whole sign-off run
 passes every check except mutants, which stands open in `signoff/pending`.
-The top now routes: with tie cells shared, the north strips open to cells,
-routing kept out of the die's margins and repair at global routing, global
-routing ends with 103 gcell overflows and a worst setup slack of -0.20 ns
-(global-route parasitics), and detailed routing went from 33,747 violations
-to 280 in 16 passes before the run was stopped at the end of the session.
-The flow ends detailed routing after pass 20 and does not repair antennas
-yet, so the top has no GDS or sign-off run of its own. `runs/top-routing.rst` gives the figures and causes, and
+The top routes, but has no finished detailed routing, GDS or sign-off run
+yet. Global routing of the flow as committed keeps the vertical layers'
+reserves only over the spine's rows and ends with 28 gcell overflows and a
+worst setup slack of +0.004 ns after its repair (global-route parasitics,
+the flow's own report). The earlier reserves left 103 overflows, and
+detailed routing of that database, repeated this session, reached 280
+violations after pass 16 and 300 after pass 18, whose later passes ran for
+over an hour each on one thread. Antennas are not repaired yet, and the
+timing ECO stage on the routed top (`make eco-top`) has run only as a dry
+run. `runs/top-routing.rst` gives the figures and causes, and
 `signoff/pending` lists every miss.
 
 ## RTL freeze
@@ -51,8 +54,8 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass | same run |
 | partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | not run on a routed top; functional mode, slow corner, after global routing and its repair (global-route parasitics, estimate): setup -0.20 ns, TNS -1.45 ns, hold -0.04 ns | one-off OpenSTA report on `5_1_grt.odb`, commit f156190 |
-| top routing | no overflow | global routing 103 gcell overflows (81,336 on the first floorplan); detailed routing from 33,747 violations to 280 after 16 passes, not finished; antennas not repaired | `make final-top`, commit f156190 |
+| top timing, every mode | met at slow and fast | not run on a routed top. After global routing and its repair (global-route parasitics, estimates): setup +0.004 ns and hold -0.069 ns with a 0.05 ns margin (flow's repair report, commit 79da2b8); at commit f156190 setup -0.20 ns in func, capture and mbist at slow, hold -0.15 ns (func), -0.16 ns (capture) and -0.07 ns (shift) at fast | flow log of `5_1_grt`; one-off OpenSTA reports on the `5_1_grt.odb` of commit f156190 |
+| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (commit 79da2b8; 103 at commit f156190, 81,336 on the first floorplan); detailed routing of commit f156190 from 33,747 violations to 280 after pass 16 and 300 after pass 18, not finished; antennas not repaired | global routing with repair in its own work folder, commit 79da2b8; `make final-top`, commit f156190 |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
 | scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
 | shift stagger | 3 ns at both corners | passes on the top after the tree (placement parasitics, estimate): 3.051 ns closest at fast, 4.10 ns to the next period at slow | `scripts/stagger.tcl`, commit 40808bb |
