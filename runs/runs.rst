@@ -26,7 +26,7 @@ l1d_top     a8de1a6  det. rt.   not read  not read    not read          57      
 l1d_top     d737287  det. rt.   -5.57     -285.6      -0.11 (slow)      76        54      434,870 um2   top-routing
 l1d_top     f156190  det. rt.   -0.20     -1.45       -0.04 (slow)      103       280     not read      top-routing
 l1d_top     f156190  det. rt.   -0.20     -1.45       -0.15 (fast)      103       300     not read      top-routing
-l1d_top     79da2b8  glob. rt.  +0.004    0           -0.069 (flow)     28        none    not read      top-routing
+l1d_top     79da2b8  det. rt.   +0.004    0           -0.069 (flow)     28        78      not read      top-routing
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -40,7 +40,8 @@ d737287 row), and their DRC column is the detailed router's own count:
 d737287 after pass 23 (then stopped), f156190 after pass 16 (not
 finished) and, in its second run, after pass 18 with the fast corner's
 hold from a one-off report per corner. The 79da2b8 row is the flow's own
-repair report at global routing (hold with its 0.05 ns margin). The cell
+repair report at global routing (hold with its 0.05 ns margin), with the
+router's count after pass 6 (stopped in pass 7). The cell
 area is that of the database after the tree.
 
 The last two rows were timed again in a fresh session from

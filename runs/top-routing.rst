@@ -292,19 +292,34 @@ margin at ``u_sequencer.beat_data[57]`` (RSZ-0064). All figures are the
 flow's own, with global-route parasitics. The stage took 11 minutes (13 at
 commit f156190).
 
-Detailed routing of this database::
+Detailed routing of this database, on eight threads, converged much faster
+than that of commit f156190 (619 after pass 6)::
 
-   pass    0
-   viol.  34,836
+   pass    0       1       2      3     4    5    6
+   viol.  34,836  17,201  16,185  2,358  492  225  78
+
+Passes 0 to 6 took 75 minutes. Pass 7 then ran on one thread for over
+15 minutes without reaching 40%, and the run was stopped there at the end
+of the session, so this database has no GDS either. The router's report
+after pass 5 places 198 of its 225 violations (shorts on Metal2 to Metal5,
+some spacing) in the south strips beside the inner tag SRAM and at their
+ends, x 1,000 to 1,700 um and y 200 to 400 um, where the south port nets
+turn into the spine: the pins there, not the spine's rows, are now what
+detailed routing has left. Spreading those pins over more of the south
+edge, or moving some to the north edge, is the next floorplan change,
+judged at global routing and by the first detailed passes.
 
 Not done
 --------
 
 The top has no finished detailed routing, GDS, sign-off run in any mode,
 routed flat timing, routed stagger, or scan shift simulation, reset check,
-TopMetal2 check or clock-slew check on a final top netlist yet. Global
-routing leaves 103 overflows and goes on with ``-allow_congestion``;
-detailed routing stops after pass 20 with violations left; antennas are not
-repaired. The function checks of the sign-off command ran on the top at
-commit f156190 (``--only lock,design,bench,coverage,mutants``): lock,
-design, bench and coverage pass, mutants 25 of 30 as before.
+TopMetal2 check, strict antenna check or clock-slew check on a final top
+netlist yet. Global routing leaves 28 overflows and goes on with
+``-allow_congestion``; detailed routing stops after pass 20 with violations
+left; antennas are not repaired; the timing ECO stage (``make eco-top``)
+has run only as a dry run, on a global-route database (333 hold buffers,
+647 nets to route again). The function checks of the sign-off command ran
+on the top at commit f156190 (``--only lock,design,bench,coverage,mutants``):
+lock, design, bench and coverage pass, mutants 25 of 30 as before, and the
+same survivors came back in a run of this session.

@@ -26,7 +26,10 @@ worst setup slack of +0.004 ns after its repair (global-route parasitics,
 the flow's own report). The earlier reserves left 103 overflows, and
 detailed routing of that database, repeated this session, reached 280
 violations after pass 16 and 300 after pass 18, whose later passes ran for
-over an hour each on one thread. Antennas are not repaired yet, and the
+over an hour each on one thread. Detailed routing of the committed flow's
+database fell from 34,836 to 78 violations in six passes (75 minutes), most
+of the rest in the south pin strips, and was stopped in pass 7 at the end
+of the session. Antennas are not repaired yet, and the
 timing ECO stage on the routed top (`make eco-top`) has run only as a dry
 run. `runs/top-routing.rst` gives the figures and causes, and
 `signoff/pending` lists every miss.
@@ -55,7 +58,7 @@ a review or a failing test.
 | partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
 | top timing, every mode | met at slow and fast | not run on a routed top. After global routing and its repair (global-route parasitics, estimates): setup +0.004 ns and hold -0.069 ns with a 0.05 ns margin (flow's repair report, commit 79da2b8); at commit f156190 setup -0.20 ns in func, capture and mbist at slow, hold -0.15 ns (func), -0.16 ns (capture) and -0.07 ns (shift) at fast | flow log of `5_1_grt`; one-off OpenSTA reports on the `5_1_grt.odb` of commit f156190 |
-| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (commit 79da2b8; 103 at commit f156190, 81,336 on the first floorplan); detailed routing of commit f156190 from 33,747 violations to 280 after pass 16 and 300 after pass 18, not finished; antennas not repaired | global routing with repair in its own work folder, commit 79da2b8; `make final-top`, commit f156190 |
+| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (commit 79da2b8; 103 at commit f156190, 81,336 on the first floorplan); detailed routing of commit 79da2b8 from 34,836 violations to 78 after pass 6, of commit f156190 to 280 after pass 16 and 300 after pass 18, neither finished; antennas not repaired | global routing with repair in its own work folder, commit 79da2b8; `make final-top`, commit f156190 |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
 | scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
 | shift stagger | 3 ns at both corners | passes on the top after the tree (placement parasitics, estimate): 3.051 ns closest at fast, 4.10 ns to the next period at slow | `scripts/stagger.tcl`, commit 40808bb |
