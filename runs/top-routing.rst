@@ -293,33 +293,68 @@ flow's own, with global-route parasitics. The stage took 11 minutes (13 at
 commit f156190).
 
 Detailed routing of this database, on eight threads, converged much faster
-than that of commit f156190 (619 after pass 6)::
+than that of commit f156190 (619 after pass 6) and ended clean::
 
-   pass    0       1       2      3     4    5    6
-   viol.  34,836  17,201  16,185  2,358  492  225  78
+   pass    0       1       2      3     4    5    6   7   8   10  11  14  15
+   viol.  34,836  17,201  16,185  2,358  492  225  78  42  12  12   3   3   0
 
-Passes 0 to 6 took 75 minutes. Pass 7 then ran on one thread for over
-15 minutes without reaching 40%, and the run was stopped there at the end
-of the session, so this database has no GDS either. The router's report
-after pass 5 places 198 of its 225 violations (shorts on Metal2 to Metal5,
-some spacing) in the south strips beside the inner tag SRAM and at their
-ends, x 1,000 to 1,700 um and y 200 to 400 um, where the south port nets
-turn into the spine: the pins there, not the spine's rows, are now what
-detailed routing has left. Spreading those pins over more of the south
-edge, or moving some to the north edge, is the next floorplan change,
-judged at global routing and by the first detailed passes.
+It took 1 hour 45 minutes. Pass 7 ran about 20 minutes on one thread,
+later passes one to four minutes. The router's report after pass 5 placed
+198 of its 225 violations in the south strips beside the inner tag SRAM
+and at their ends (x 1,000 to 1,700 um, y 200 to 400 um), where the south
+port nets turn into the spine. The router's own antenna check after
+routing found 350 nets and 405 pins over the limit; antennas are not
+repaired at the top yet.
+
+The final report of the flow then stopped in its drop analysis of VSS
+(PSM-0069: two TopMetal2 VSS shapes along the partition channel, x 10 to
+1,104 um and 1,640 to 2,692 um at y 901 to 911 um, reach nothing). The flow
+now leaves the VSS analysis to sign-off (``GND_NETS_VOLTAGES`` empty; VDD
+read a 0.42% worst drop in the flow's own estimate), and the top's GDS now
+merges the partition's GDS, which it lacked (commit 43bb12e). The top's
+final database, netlist, SDC, SPEF and GDS then came from this work
+folder.
+
+.. image:: l1d_top_routed.png
+   :width: 600
+
+First checks on the routed top
+------------------------------
+
+Run at the end of the session, on the GDS above; only these finished:
+
+- ``scripts/scan_chains.tcl``: pass, ten chains of 491 to 492 flops
+  (0.20%), 4,916 flops;
+- ``scripts/scan_mux_check.tcl``: pass, 3,344 flops, all scan flops on
+  ``scan_en``;
+- ``scripts/reset_xcheck.sh``: pass, ten control outputs known for 400
+  cycles;
+- ``scripts/hold_buffers.tcl``: pass, 0.62% of the cell area (166 of 25,516
+  cells); ``scripts/floorplan_metrics.tcl``: pass, 55.0%, aspect 1.494,
+  channels within 30 um;
+- ``scripts/tm2_spacing.py``: fail, two places where TopMetal2 wider than
+  5 um runs closer than 5 um for over 50 um;
+- ``signoff run signoff/l1d_top.toml --only layout,lvs,timing`` and
+  ``--only gatesim,logic,project``: placement, lock, size and structure
+  pass; grid fails on the two VSS shapes above; antenna fails on 350 nets
+  (worst ratio 360.9 of 200, inputs of the tag SRAMs' pin registers on
+  Metal4); crossings fails once, ``scan_out[9]`` taken from
+  ``u_regs.u_port.hold_wdata``, since chain 9 ends on register-port flops;
+  equiv fails on the partitions' eight ``scan_in`` pins, tied in the
+  synthesized netlist and joined to the chains in the final one. The rest
+  of both runs had not finished when the session ended.
 
 Not done
 --------
 
-The top has no finished detailed routing, GDS, sign-off run in any mode,
-routed flat timing, routed stagger, or scan shift simulation, reset check,
-TopMetal2 check, strict antenna check or clock-slew check on a final top
-netlist yet. Global routing leaves 28 overflows and goes on with
-``-allow_congestion``; detailed routing stops after pass 20 with violations
-left; antennas are not repaired; the timing ECO stage (``make eco-top``)
-has run only as a dry run, on a global-route database (333 hold buffers,
-647 nets to route again). The function checks of the sign-off command ran
-on the top at commit f156190 (``--only lock,design,bench,coverage,mutants``):
-lock, design, bench and coverage pass, mutants 25 of 30 as before, and the
-same survivors came back in a run of this session.
+The top's sign-off run in every mode, its DRC, the power and IR runs of
+both workloads, flat timing, the stagger, the scan shift simulation, the
+strict antenna check and the clock-slew check on the routed top are not
+finished. Global routing leaves 28 overflows and goes on with
+``-allow_congestion``; antennas are not repaired; the timing ECO stage
+(``make eco-top``) has run only as a dry run, on a global-route database
+(333 hold buffers, 647 nets to route again). The function checks of the
+sign-off command ran on the top at commit f156190 (``--only
+lock,design,bench,coverage,mutants``): lock, design, bench and coverage
+pass, mutants 25 of 30 as before, and the same survivors came back in a
+run of this session.

@@ -8,31 +8,26 @@ are corrected and three are detected. It is built in IHP SG13G2 for 118 MHz
 (8.47 ns) at the slow corner, as a top level (`l1d_top`) with four copies of
 one hardened way partition (`l1d_way`) and 20 SRAMs.
 
-<img src="runs/l1d_way_routed.png" width="420" alt="l1d_way routed"> <img src="runs/l1d_top_tree.png" width="420" alt="l1d_top after the clock tree">
+<img src="runs/l1d_way_routed.png" width="420" alt="l1d_way routed"> <img src="runs/l1d_top_routed.png" width="420" alt="l1d_top routed">
 
 The pictures show the routed partition's GDS at the frozen outline (SRAM rows
 north and south, the logic band between them under its filler, spine edge
-to the east) and the top after its clock tree (partitions in two columns,
-two tag SRAMs at each end of the spine, the south pins' strips beside them
-left empty), drawn by `scripts/layout_picture.py`.
+to the east) and the routed top's GDS with the partitions' GDS merged
+(partitions in two columns, two tag SRAMs at each end of the spine),
+drawn by `scripts/layout_picture.py`.
 
 **The design is not signed off.** The RTL is frozen (see below). The
 partition runs from a clean checkout to GDS, and its whole sign-off run
 passes every check except mutants, which stands open in `signoff/pending`.
-The top routes, but has no finished detailed routing, GDS or sign-off run
-yet. Global routing of the flow as committed keeps the vertical layers'
-reserves only over the spine's rows and ends with 28 gcell overflows and a
-worst setup slack of +0.004 ns after its repair (global-route parasitics,
-the flow's own report). The earlier reserves left 103 overflows, and
-detailed routing of that database, repeated this session, reached 280
-violations after pass 16 and 300 after pass 18, whose later passes ran for
-over an hour each on one thread. Detailed routing of the committed flow's
-database fell from 34,836 to 78 violations in six passes (75 minutes), most
-of the rest in the south pin strips, and was stopped in pass 7 at the end
-of the session. Antennas are not repaired yet, and the
-timing ECO stage on the routed top (`make eco-top`) has run only as a dry
-run. `runs/top-routing.rst` gives the figures and causes, and
-`signoff/pending` lists every miss.
+The top now reaches GDS: with the vertical layers' global-route reserves
+only over the spine's rows (commit 79da2b8), global routing ends with 28
+gcell overflows and +0.004 ns of setup after its repair, and detailed
+routing ended with no violation after pass 15 (1 h 45 min on eight
+threads). The first sign-off run on that top was started at the end of the
+session and only its first checks finished: antennas fail on 350 nets (not
+repaired yet), and TM2.bR fails in two places. The timing ECO stage
+(`make eco-top`) has run only as a dry run. `runs/top-routing.rst` gives
+the figures and causes, and `signoff/pending` lists every miss.
 
 ## RTL freeze
 
@@ -58,7 +53,7 @@ a review or a failing test.
 | partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
 | top timing, every mode | met at slow and fast | not run on a routed top. After global routing and its repair (global-route parasitics, estimates): setup +0.004 ns and hold -0.069 ns with a 0.05 ns margin (flow's repair report, commit 79da2b8); at commit f156190 setup -0.20 ns in func, capture and mbist at slow, hold -0.15 ns (func), -0.16 ns (capture) and -0.07 ns (shift) at fast | flow log of `5_1_grt`; one-off OpenSTA reports on the `5_1_grt.odb` of commit f156190 |
-| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (commit 79da2b8; 103 at commit f156190, 81,336 on the first floorplan); detailed routing of commit 79da2b8 from 34,836 violations to 78 after pass 6, of commit f156190 to 280 after pass 16 and 300 after pass 18, neither finished; antennas not repaired | global routing with repair in its own work folder, commit 79da2b8; `make final-top`, commit f156190 |
+| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (103 at commit f156190, 81,336 on the first floorplan); detailed routing from 34,836 violations to 0 after pass 15; antennas not repaired: 350 nets over the limit (sign-off's antenna check) | the flow of commit 43bb12e (global routing from commit 79da2b8), stages run in their own work folder; `signoff run --only layout` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
 | scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
 | shift stagger | 3 ns at both corners | passes on the top after the tree (placement parasitics, estimate): 3.051 ns closest at fast, 4.10 ns to the next period at slow | `scripts/stagger.tcl`, commit 40808bb |
