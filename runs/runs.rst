@@ -27,6 +27,7 @@ l1d_top     d737287  det. rt.   -5.57     -285.6      -0.11 (slow)      76      
 l1d_top     f156190  det. rt.   -0.20     -1.45       -0.04 (slow)      103       280     not read      top-routing
 l1d_top     f156190  det. rt.   -0.20     -1.45       -0.15 (fast)      103       300     not read      top-routing
 l1d_top     79da2b8  det. rt.   +0.004    0           -0.069 (flow)     28        0       not read      top-routing
+l1d_top     43bb12e  final      -1.403    -316.2      not read          28        0       not read      top-routing
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted

@@ -334,15 +334,32 @@ Run at the end of the session, on the GDS above; only these finished:
   channels within 30 um;
 - ``scripts/tm2_spacing.py``: fail, two places where TopMetal2 wider than
   5 um runs closer than 5 um for over 50 um;
+- ``scripts/stagger.tcl``: fail at the fast corner, closest rising edges
+  2.940 ns (groups 0 and 1, 3.0 ns needed); at the slow corner 4.251 ns,
+  widest two steps 18.725 ns of the 20 ns half period;
 - ``signoff run signoff/l1d_top.toml --only layout,lvs,timing`` and
-  ``--only gatesim,logic,project``: placement, lock, size and structure
-  pass; grid fails on the two VSS shapes above; antenna fails on 350 nets
-  (worst ratio 360.9 of 200, inputs of the tag SRAMs' pin registers on
-  Metal4); crossings fails once, ``scan_out[9]`` taken from
-  ``u_regs.u_port.hold_wdata``, since chain 9 ends on register-port flops;
-  equiv fails on the partitions' eight ``scan_in`` pins, tied in the
-  synthesized netlist and joined to the chains in the final one. The rest
-  of both runs had not finished when the session ended.
+  ``--only gatesim,logic,project``: placement, parasitics, corners, macros,
+  routing, power, constrained, clocks, exceptions, sdc, lock, size and
+  structure pass. Slack fails: setup -1.403 ns at the slow corner in func
+  and capture (646 of 7,811 endpoints, TNS -316.2 ns, worst from
+  ``u_way1/rd_corr_ue`` into the store buffer) and output setup -1.54 ns
+  on 17 ``bus_vic_data`` outputs, where the flow's global-route estimate
+  read +0.004 ns. Electrical fails: 76 slew and 112 capacitance misses at
+  slow (worst 3.76 ns of 2.51 and 912.6 fF of 600). Grid fails on the two
+  VSS shapes above; antenna on 350 nets (worst ratio 360.9 of 200, inputs
+  of the tag SRAMs' pin registers on Metal4); crossings once,
+  ``scan_out[9]`` taken from ``u_regs.u_port.hold_wdata``, since chain 9
+  ends on register-port flops; equiv and rtl on the partitions' eight
+  ``scan_in`` pins, tied in the synthesized netlist and joined to the
+  chains in the final one, and rtl also on 72 registers' next states (not
+  yet read); gatesim on ``test=shift`` of the final netlist, where the
+  bench expects ``scan_out`` low as the RTL ties it; levels, since no run
+  of the partition's own has judged its present GDS. LVS, IR, DRC and the
+  shift workload had not finished when the session ended.
+
+The gap between the flow's estimate and sign-off's setup slack, and the
+slew and capacitance misses, are what the ECO stage on this database is
+for; it has not run on it yet.
 
 Not done
 --------
