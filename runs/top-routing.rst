@@ -334,6 +334,8 @@ Run at the end of the session, on the GDS above; only these finished:
   channels within 30 um;
 - ``scripts/tm2_spacing.py``: fail, two places where TopMetal2 wider than
   5 um runs closer than 5 um for over 50 um;
+- ``scripts/scan_shift_sim.sh``: pass, all ten chains shift at the slow and
+  fast corners on the routed top's final netlist;
 - ``scripts/stagger.tcl``: fail at the fast corner, closest rising edges
   2.940 ns (groups 0 and 1, 3.0 ns needed); at the slow corner 4.251 ns,
   widest two steps 18.725 ns of the 20 ns half period;
@@ -365,7 +367,7 @@ Not done
 --------
 
 The top's sign-off run in every mode, its DRC, the power and IR runs of
-both workloads, flat timing, the stagger, the scan shift simulation, the
+both workloads, flat timing, the stagger, the
 strict antenna check and the clock-slew check on the routed top are not
 finished. Global routing leaves 28 overflows and goes on with
 ``-allow_congestion``; antennas are not repaired; the timing ECO stage

@@ -58,7 +58,7 @@ a review or a failing test.
 | top timing, every mode | met at slow and fast | routed top, sign-off's slack: setup -1.403 ns at slow in func and capture (646 of 7,811 endpoints), output setup -1.54 ns; other modes and hold not yet read. After global routing and its repair (global-route parasitics, estimates): setup +0.004 ns and hold -0.069 ns with a 0.05 ns margin (flow's repair report, commit 79da2b8); at commit f156190 setup -0.20 ns in func, capture and mbist at slow, hold -0.15 ns (func), -0.16 ns (capture) and -0.07 ns (shift) at fast | flow log of `5_1_grt`; one-off OpenSTA reports on the `5_1_grt.odb` of commit f156190 |
 | top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (103 at commit f156190, 81,336 on the first floorplan); detailed routing from 34,836 violations to 0 after pass 15; antennas not repaired: 350 nets over the limit (sign-off's antenna check) | the flow of commit 43bb12e (global routing from commit 79da2b8), stages run in their own work folder; `signoff run --only layout` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
-| scan shift simulation | every chain shifts | partition passes at slow and fast; top after the tree (no routed top yet): all ten chains pass at slow and fast | `scripts/scan_shift_sim.sh`, commit 1f9047b |
+| scan shift simulation | every chain shifts | partition and routed top pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists, top from the flow of commit 43bb12e |
 | shift stagger | 3 ns at both corners | routed top: 2.940 ns closest at fast (fails), 4.251 ns at slow; on the top after the tree (placement parasitics) it had passed at 3.051 ns | `scripts/stagger.tcl` on the routed top, flow of commit 43bb12e |
 | utilization of the block | 54% | 55.7% after the tree (commit 40808bb); the spine's own cells fill 56% of its free rows after the tree (commit d737287) | `scripts/floorplan_metrics.tcl`; one-off row count on `4_cts.odb` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
