@@ -2845,7 +2845,53 @@ module l1d_tb;
     #(80.0);
   endtask
 
-  // test=shift, capture and scan shift at 40 ns with scan_in toggling (scan_out is tied low in the RTL)
+  // Scan outputs in shift. The RTL and the synthesized netlist tie scan_out
+  // low; in the final netlist each scan_out is the last flop of a stitched
+  // chain. So each chain's output must stay 0 in every shift cycle, or
+  // repeat the chain's scan_in a fixed number of cycles later in every cycle
+  // once the chain is flushed, or, where the chain passes through a
+  // partition that the simulation takes as its RTL (which ties the
+  // partition's scan_out low), flush to 0 and stay there; anything else
+  // fails. A chain stuck at 0 passes here as tied low; the scan shift
+  // simulation of the final netlist (scripts/scan_shift_sim.sh) checks
+  // chain lengths and contents with the partitions' netlists.
+  logic [9:0] scan_in_sent [2000];
+  logic [9:0] scan_out_seen [2000];
+
+  task automatic check_scan_outputs(int cycles);
+    for (int c = 0; c < 10; c++) begin
+      bit tied = 1;
+      int length = 0;
+      for (int t = 0; t < cycles; t++)
+        if (scan_out_seen[t][c] !== 1'b0)
+          tied = 0;
+      if (tied)
+        continue;
+      for (int l = 1; l < cycles - 200 && length == 0; l++) begin
+        bit same = 1;
+        for (int t = l; t < cycles && same; t++)
+          if (scan_out_seen[t][c] !== scan_in_sent[t - l][c])
+            same = 0;
+        if (same)
+          length = l;
+      end
+      if (length != 0) begin
+        $display("scan chain %0d: scan_out repeats scan_in after %0d shift cycles", c, length);
+        continue;
+      end
+      // a chain through a partition that is simulated as its RTL, whose
+      // scan_out is tied low, flushes to 0 once the top's part of it is shifted out
+      for (int t = 0; t < cycles; t++)
+        if (scan_out_seen[t][c] !== 1'b0)
+          length = t + 1;
+      if (length < cycles - 200)
+        $display("scan chain %0d: scan_out flushes to 0 after %0d shift cycles (its partition segment is RTL)", c, length);
+      else
+        model.fail($sformatf("scan_out[%0d] in shift is neither tied low nor a delayed copy of scan_in[%0d]", c, c));
+    end
+  endtask
+
+  // test=shift, capture and scan shift at 40 ns with scan_in toggling
   task automatic test_shift();
     int     shift_cycles;
     realtime start;
@@ -2881,10 +2927,11 @@ module l1d_tb;
     shift_cycles = 2000;
     for (int i = 0; i < shift_cycles; i++) begin
       @(negedge clk);
-      scan_in <= 10'(rand32());
-      if (scan_out !== 10'd0)
-        model.fail($sformatf("scan_out is 0x%03h in shift; the RTL ties it low", scan_out));
+      scan_out_seen[i] = scan_out;
+      scan_in_sent[i] = 10'(rand32());
+      scan_in <= scan_in_sent[i];
     end
+    check_scan_outputs(shift_cycles);
     figure("shift_cycles", shift_cycles);
     figure("shift_start_ns", longint'(start));
     figure("shift_end_ns", longint'($realtime));
