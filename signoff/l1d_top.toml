@@ -13,11 +13,13 @@ patience = 3
 variant = "func"
 run = "workload"
 period = ""
+# folder of the final layout; -D layout=FOLDER judges a copy kept elsewhere
+layout = "build/l1d_top"
 
 [files]
 synth = "build/l1d_top/synth.v"
-odb = "build/l1d_top/final.odb"
-gds = "build/l1d_top/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -113,6 +115,12 @@ reason = "test mode bypasses the reset synchronizers, and the tester changes the
 scheme = "synchroniser"
 from = ["u_regs.request"]
 reason = "request level from reg_clk to clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.hold_*"]
+to = ["scan_out*"]
+reason = "scan chain 9 ends on a register-port flop; scan_out is read only in shift, where the register port's flops take their clock from clk, and nothing reads it in functional mode"
 
 [[crossing]]
 scheme = "qualified"
