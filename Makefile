@@ -143,6 +143,10 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DRT_END_ITERATION ?= 10
 ECO_ANTENNA_ITERATIONS ?= 2
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
+ECO_SRAM_SLEW ?= 0.55
+ECO_STAGGER_CELLS ?= 1
 
 eco-top:
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/$(PLATFORM)/l1d_top/eco $(TOP_WORK)/reports/$(PLATFORM)/l1d_top/eco
@@ -153,6 +157,7 @@ eco-top:
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
 	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) \
 	  $(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_ECO_RESULTS)/5_route.odb
 	$(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
@@ -270,6 +275,7 @@ OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-chec
   flat-timing stagger scan-sim reset-xcheck antenna-strict-way antenna-strict-top
 
 signoff: final-way views-way final-top
+	$(MAKE) eco-top
 	status=0; \
 	signoff run signoff/l1d_way.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(SIGNOFF_CORES) --record || status=1; \

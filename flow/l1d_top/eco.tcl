@@ -66,6 +66,10 @@ proc eco_snapshot { } {
   return $state
 }
 
+# Supply pins left in the partition channel by earlier grids
+source [file join [file dirname $::env(PDN_TCL)] channel_trim.tcl]
+l1d_trim_channel_tm2
+
 eco_read_parasitics
 
 # Fillers out, so that new and resized cells find room
@@ -75,9 +79,170 @@ set before [eco_snapshot]
 
 global_route -start_incremental
 
-# Buffers are not removed: a removed buffer joins two routed nets, whose
-# wires would then no longer meet.
+# Port buffers
+# The flow leaves ports unbuffered (DONT_BUFFER_PORTS) and holds the port
+# nets from repair, since the south pins stand in strips without rows.
+# Each switching port that reaches logic gets a buffer of its own here,
+# placed at the nearest free row, and its nets are released for repair.
+# Ports whose nets reach only partition pins (the load/store and register
+# feedthrough ports on the west and east edges, where the partitions abut
+# the core's edge) have no row between port and partition and keep the
+# partitions' own port buffers; they stay listed as an open item.
+proc eco_port_buffers { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set buf_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set rows [lmap row [$block getRows] { $row getBBox }]
+  set added 0
+  set feedthrough 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set pins {}
+    set partition_only 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [string match sg13g2_antenna* [$master getName]] } {
+        continue
+      }
+      lappend pins $iterm
+      if { [$master getName] ne "l1d_way" } {
+        set partition_only 0
+      }
+    }
+    if { [llength $pins] == 0 || [llength [$net getBTerms]] != 1 } {
+      continue
+    }
+    if { $partition_only } {
+      incr feedthrough
+      continue
+    }
+    if { [llength $pins] == 1 && [string match sg13g2_buf* [[[[lindex $pins 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    # a tied output does not switch
+    set tied 0
+    foreach iterm $pins {
+      if { [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+    if { $tied } {
+      continue
+    }
+    # the point of the nearest row to the port
+    set box [$bterm getBBox]
+    set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set best -1
+    foreach row $rows {
+      set rx [expr { min(max($px, [$row xMin]), [$row xMax] - 2000) }]
+      set ry [$row yMin]
+      set d [expr { abs($rx - $px) + abs($ry - $py) }]
+      if { $best < 0 || $d < $best } {
+        set best $d
+        set x $rx
+        set y $ry
+      }
+    }
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $buf_master "eco_port_buffer_$added"]
+    set inner [odb::dbNet_create $block "eco_port_net_$added"]
+    if { [$bterm getIoType] eq "INPUT" } {
+      # the port's net keeps the port and feeds the buffer; the loads move
+      # to the buffer's output
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    } else {
+      # the port moves to the buffer's output; driver and loads stay
+      $bterm disconnect
+      $bterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 987 "ECO: $added port buffers added; $feedthrough feedthrough ports reach only partition pins"
+}
+eco_port_buffers
+
+# Shift stagger
+# On the routed top the shift stagger script read group 1's rising edge only
+# 2.940 ns after group 0's at the fast corner (3.0 ns needed), with groups 1
+# to 4 each about 3.0 to 3.1 ns apart. ECO_STAGGER_CELLS more delay cells
+# between group 0's tap and the rest of the line move groups 1 to 4 later
+# together, which widens only that gap and the wrap from group 4 to the next
+# period's group 0 (4.251 ns at the slow corner) shrinks by as much.
+proc eco_stagger_delay { count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set first [$block findInst {u_clocking.g_delay\[0\].u_cell.u_delay}]
+  if { $first eq "NULL" } {
+    utl::error FLW 989 "ECO: the delay line's first cell is missing"
+  }
+  set pin [$first findITerm A]
+  set location [$first getLocation]
+  # the line's cells are dont_touch, held from repair; released for the edit
+  $first setDoNotTouch 0
+  for { set i 0 } { $i < $count } { incr i } {
+    set net [$pin getNet]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set cell [odb::dbInst_create $block $master "eco_stagger_delay_$i"]
+    set inner [odb::dbNet_create $block "eco_stagger_net_$i"]
+    $inner setSigType CLOCK
+    $pin disconnect
+    $pin connect $inner
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $inner
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    $net setDoNotTouch $net_held
+  }
+  $first setDoNotTouch 1
+  utl::info FLW 990 "ECO: $count delay cells added after the stagger's group 0 tap"
+}
+if { $::env(ECO_STAGGER_CELLS) > 0 } {
+  eco_stagger_delay $::env(ECO_STAGGER_CELLS)
+}
+
+# Slew and capacitance: sign-off reads its own extraction, and the tag
+# SRAMs' pins have a limit of 0.476 ns at the typical corner, which the
+# flow does not load; a pin of theirs that is slower than ECO_SRAM_SLEW at
+# the slow corner gets a buffer of its own beside it.
 eco_report "mode $mode before the ECO"
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+proc eco_sram_pins { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { [llength $net] != 1 || [get_property $pin slew_max] <= $limit } {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin -location [list $x $y] \
+        -buffer_name "eco_sram_buffer_$added" -net_name "eco_sram_net_$added"
+      incr added
+    }
+  }
+  utl::info FLW 988 "ECO: $added buffers beside tag SRAM pins slower than $limit ns"
+}
+eco_sram_pins $::env(ECO_SRAM_SLEW)
+
+eco_report "mode $mode after repair_design"
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
   -allow_setup_violations
