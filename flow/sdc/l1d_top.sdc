@@ -148,4 +148,16 @@ if {$group_clocks} {
     }
   }
   set_false_path -hold -from [get_clocks clk_g2] -to [get_pins $later_requests]
+  # Timed flat, with the partitions' netlists linked, those paths end inside u_way2 and u_way3 at
+  # flip-flops' D pins (the BIST collars' fail flags, for one), which scan_en deselects just the same.
+  # At the top alone the partitions are macros and this list is empty.
+  set later_data_pins {}
+  foreach pin $data_pins {
+    if {[string match {u_way[23]/*} [get_full_name $pin]]} {
+      lappend later_data_pins $pin
+    }
+  }
+  if {[llength $later_data_pins] > 0} {
+    set_false_path -hold -from [get_clocks clk_g2] -to $later_data_pins
+  }
 }
