@@ -70,6 +70,18 @@ proc eco_snapshot { } {
 source [file join [file dirname $::env(PDN_TCL)] channel_trim.tcl]
 l1d_trim_channel_tm2
 
+# With ECO_REPAIR=0 the stage keeps every cell and wire and only takes off
+# the channel's pin shapes above, so the routed database goes on as it is.
+if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
+  if { ![design_is_routed] } {
+    utl::error FLW 991 "ECO: the input database has unrouted nets"
+  }
+  utl::info FLW 992 "ECO: no repair (ECO_REPAIR=0); cells and wires kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 eco_read_parasitics
 
 # Fillers out, so that new and resized cells find room
