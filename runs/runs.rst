@@ -28,6 +28,8 @@ l1d_top     f156190  det. rt.   -0.20     -1.45       -0.04 (slow)      103     
 l1d_top     f156190  det. rt.   -0.20     -1.45       -0.15 (fast)      103       300     not read      top-routing
 l1d_top     79da2b8  det. rt.   +0.004    0           -0.069 (flow)     28        0       not read      top-routing
 l1d_top     43bb12e  final      -1.403    -316.2      not read          28        0       not read      top-routing
+l1d_way     d4989a4  final      +0.025    0           +0.032 / +0.072   0         0       106,436 um2   top-eco
+l1d_top     de358e4  final      -1.547    -316.2      +0.137 / -0.0004  28        0       444,770 um2   top-eco
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted

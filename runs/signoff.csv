@@ -1,4 +1,39 @@
 name,figure,value
+l1d_top-func,bench_bist_cycles,5440
+l1d_top-func,bench_corrected_latency_cycles,7
+l1d_top-func,bench_fill_accesses_per_kcycle,151
+l1d_top-func,bench_fill_latency_cycles,2
+l1d_top-func,bench_hit_accesses_per_kcycle,999
+l1d_top-func,bench_hit_latency_cycles,4
+l1d_top-func,bench_random_accesses,6079
+l1d_top-func,bench_register_write_ns,320
+l1d_top-func,bench_reset_to_ready_cycles,260
+l1d_top-func,bench_shift_cycles,2000
+l1d_top-func,bench_shift_end_ns,86502
+l1d_top-func,bench_shift_start_ns,6518
+l1d_top-func,bench_stream_even_accesses_per_kcycle,1000
+l1d_top-func,bench_stream_hit_latency_cycles,4
+l1d_top-func,bench_stream_mixed_accesses_per_kcycle,1000
+l1d_top-func,bench_stream_odd_accesses_per_kcycle,1000
+l1d_top-func,bench_workload_bus_beats_per_kcycle,102
+l1d_top-func,bench_workload_end_ns,283334
+l1d_top-func,bench_workload_fill_lines_per_kcycle,37
+l1d_top-func,bench_workload_hits_per_kcycle,113
+l1d_top-func,bench_workload_start_ns,59828
+l1d_top-func,bench_workload_victim_beats_per_kcycle,27
+l1d_top-func,cell_area_um2,444769
+l1d_top-func,core_area_um2,4.78469e+06
+l1d_top-func,die_area_um2,4.88534e+06
+l1d_top-func,excepted_endpoints,5261
+l1d_top-func,exceptions,10
+l1d_top-func,hold_slack_ns,-0.00039
+l1d_top-func,max_delays_ns,8.47
+l1d_top-func,period_ns,8.47
+l1d_top-func,power_mw,80.4109
+l1d_top-func,setup_slack_ns,-1.54716
+l1d_top-func,synth_cells,22035
+l1d_top-func,timed_endpoints,35252
+l1d_top-func,wire_length_um,3.42085e+06
 l1d_way-func,bench_bist_cycles,5440
 l1d_way-func,bench_corrected_latency_cycles,7
 l1d_way-func,bench_fill_accesses_per_kcycle,151
@@ -29,7 +64,7 @@ l1d_way-func,exceptions,4
 l1d_way-func,hold_slack_ns,0.032066
 l1d_way-func,max_delays_ns,1.9
 l1d_way-func,period_ns,8.47
-l1d_way-func,power_mw,9.31786
+l1d_way-func,power_mw,9.32067
 l1d_way-func,setup_slack_ns,0.025143
 l1d_way-func,synth_cells,5787
 l1d_way-func,timed_endpoints,5276

@@ -89,6 +89,11 @@ remove_fillers
 
 set before [eco_snapshot]
 
+# Global-route capacity as in the flow's own routing: layers, reserves and
+# the region reserves over the spine's rows
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] routing_regions.tcl]
+
 global_route -start_incremental
 
 # Port buffers
@@ -183,7 +188,9 @@ proc eco_port_buffers { } {
   }
   utl::info FLW 987 "ECO: $added port buffers added; $feedthrough feedthrough ports reach only partition pins"
 }
-eco_port_buffers
+if { ![info exists ::env(ECO_PORT_BUFFERS)] || $::env(ECO_PORT_BUFFERS) } {
+  eco_port_buffers
+}
 
 # Shift stagger
 # On the routed top the shift stagger script read group 1's rising edge only
@@ -250,7 +257,7 @@ proc eco_sram_pins { limit } {
       incr added
     }
   }
-  utl::info FLW 988 "ECO: $added buffers beside tag SRAM pins slower than $limit ns"
+  utl::info FLW 993 "ECO: $added buffers beside tag SRAM pins slower than $limit ns"
 }
 eco_sram_pins $::env(ECO_SRAM_SLEW)
 

@@ -16,21 +16,21 @@ to the east) and the routed top's GDS with the partitions' GDS merged
 (partitions in two columns, two tag SRAMs at each end of the spine),
 drawn by `scripts/layout_picture.py`.
 
-**The design is not signed off.** The RTL is frozen (see below). The
-partition runs from a clean checkout to GDS, and its whole sign-off run
-passes every check except mutants, which stands open in `signoff/pending`.
-The top now reaches GDS: with the vertical layers' global-route reserves
-only over the spine's rows (commit 79da2b8), global routing ends with 28
-gcell overflows and +0.004 ns of setup after its repair, and detailed
-routing ended with no violation after pass 15 (1 h 45 min on eight
-threads). The first sign-off run on that top was started at the end of the
-session and partly finished: setup misses by 1.40 ns at the slow corner
-(646 endpoints), with slew, capacitance, grid, antenna (not repaired yet),
-crossings, equivalence of the partitions' scan pins, the bench's shift
-run on the final netlist and the stagger at the fast corner (2.940 ns)
-failing as well. The timing ECO stage
-(`make eco-top`) has run only as a dry run. `runs/top-routing.rst` gives
-the figures and causes, and `signoff/pending` lists every miss.
+**The design is not signed off.** The RTL is frozen (see below). Both
+levels run from a clean checkout to GDS (`make signoff`), and both have a
+whole sign-off run in every mode on their present GDS. The partition's
+run ends SIGNOFF OPEN: every check passes except mutants, which stands in
+`signoff/pending`. The top's run ends SIGNOFF FAIL: DRC, LVS, grid, IR,
+power, routing, clocks, constraints, crossings, gatesim and the bench
+goals pass, while setup (-1.40 ns at the slow corner, 646 endpoints),
+output setup (-1.55 ns), one hold endpoint at the fast corner (-0.0004
+ns), slew, capacitance, port buffers, antennas (not repaired at the top),
+and the equivalence of the partitions' scan pins and of 72 store-buffer
+registers named apart by synthesis fail, each with its row in
+`signoff/pending`. The ECO stage's timing repair reached -0.63 ns on
+sign-off's parasitics, but its detailed routing did not converge, so the
+top keeps its first routing (`runs/top-eco.rst`). The shift stagger is
+2.940 ns at the fast corner against 3 ns (open).
 
 ## RTL freeze
 
@@ -89,7 +89,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top` | timing ECO on the routed top as the flow variant `eco`: repair in one mode (`ECO_MODE`) with sign-off's parasitics, the changed nets routed again, then the flow's finishing steps and GDS into `build/l1d_top/final.*`; `ECO_DRY_RUN=1` stops before routing. Not yet run on a routed top |
+| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell and wire and only takes off the partition channel's supply pin shapes. With `ECO_REPAIR=1` it also adds port buffers, one stagger delay cell, `repair_design`, buffers at slow tag SRAM pins and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, and routes the changed nets again; that routing has not converged yet (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures` | layout pictures of the placed levels |
