@@ -122,4 +122,76 @@ signoff`` runs) keeps every cell and wire, writes the variant's
 two minutes). ``scripts/tm2_spacing.py`` on that GDS passes (60 TopMetal2
 polygons wider than 5 um, none within 5 um over 50 um).
 
-FINAL_RESULTS
+A second ECO run (the ECO stage as committed in 680e362, in its own flow
+variant: global routing with the flow's reserves sourced, no port buffers,
+six threads) changed 238 cells and 562 nets, with the same repair figures
+(setup -0.634 ns, TNS -3.2 ns; hold +0.003 ns) and the SRAM-pin buffers.
+Its detailed routing went 18,070, 1,772, 1,477, 169, 109, 98, 95 and 95
+violations in passes 0 to 7, four minutes a pass from pass 3, all shorts
+and spacing on Metal4 and Metal5 at x 1,524 to 1,578 um, y 170 to 285 um,
+beside the pins of tag SRAM ``g_way[1]``, where the SRAM-pin buffers
+stand in the two rows between that SRAM and the spine's rows. It was
+stopped there. So the reserves, not the repair's size, had held the first
+attempt back, and the SRAM-pin buffers hold this one. A third run without
+them was started; its outcome is in the session's closing note if it
+landed, and not in the layout below.
+
+Sign-off of the final top
+-------------------------
+
+``signoff run signoff/l1d_top.toml -j 8 --record`` on the layout from
+``make eco-top ECO_REPAIR=0``: every check in every mode, 50 minutes
+(DRC 3,049 s). SIGNOFF FAIL: 23 passed; failed equiv, rtl, antenna, slack,
+electrical (each with its row in ``signoff/pending``, which the run read
+before those rows were written); open mutants and levels.
+
+- grid passes, LVS passes (122,938 instances; the partitions through their
+  own run), IR 0.304% on VDD and 0.276% on VSS (functional workload, five
+  feed points a rail), DRC 0 of 862 rules.
+- Timing, figures of the run: setup -1.403 ns (func, capture and mbist at
+  slow), output setup -1.547 ns, hold +0.137 ns at slow, +0.002 ns at fast
+  in func and -0.0004 ns in capture, shift +0.253 ns slow and +0.037 ns
+  fast; clock skew 1.10 ns, port skew 0.19 ns; slew, capacitance, port
+  buffers and antennas as before the trim (the wires did not change).
+- Shift workload: ``signoff run signoff/l1d_top.toml -D variant=shift -D
+  run=shift -D "period= +period_ns=40.0" --only power,ir -j 3 --out
+  build/signoff/top-shift-power``: 12.91 mW, IR 0.062% on VDD and 0.054%
+  on VSS. The partition's shift workload on its present GDS, the same way
+  (``build/signoff/way-shift-power``): 1.06 mW, both checks pass.
+
+Own checks on the final top (``make layout-checks-top scan-chains
+scan-check-top reset-xcheck scan-sim``): hold buffers 0.62% of cell area,
+utilization 55.0% with channels within 30 um, TM2.bR and clock-pin slew
+(12 mode and corner pairs) pass; ten chains of 491 to 492 flops (0.20%);
+every flop a scan flop on ``scan_en``; ten control outputs known after
+reset; the scan shift simulation passes at slow and fast. ``make
+antenna-strict-top`` on the GDS before the trim (same wires): 834 gates
+over the strict deck's limits, 124 of them within a ratio of 220, worst
+5,690.9 through TopMetal1 (1,080 s, four threads).
+
+Flat timing (``make flat-timing``: both levels' final netlists from their
+sign-off runs, sign-off's SPEF per corner, the top's SDC, every mode at
+slow and fast): FAIL, 2 of 8 runs pass.
+
+::
+
+   mode     corner  setup_ns  failing  hold_ns  failing
+   func     slow      -1.530      731    0.116        0
+   func     fast       2.060        0   -0.022       32
+   shift    slow       3.695        0    0.217        0
+   shift    fast       6.656        0    0.016        0
+   capture  slow      -1.533      731    0.116        0
+   capture  fast       2.058        0   -0.024       36
+   mbist    slow      -1.530      731    0.116        0
+   mbist    fast       2.060        0   -0.022       32
+
+By path group at slow in func (setup / hold, ns): ``acc_`` -0.150 / 0.547,
+syndrome flags -1.477 / 1.884, way select 1.494 / 2.069, ``ft_``
+feedthroughs -0.133 / 0.499, scan 1.061 / 0.684. The worst hold at fast is
+``icf_in_bus[79]`` into its pin register, as in sign-off's capture mode.
+In shift the first run read -15.181 ns of hold at slow on eight BIST
+collar flags inside ``u_way2`` and ``u_way3``: the SDC cut functional hold
+paths from the top's group into those partitions only at their macro pins,
+which flat timing does not take as endpoints. The cut now names the
+partitions' flop D pins as well, which ``scan_en`` deselects in shift
+(commit d8123d0); shift then passes at both corners.

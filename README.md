@@ -53,13 +53,14 @@ a review or a failing test.
 | partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,883 placed | `signoff run signoff/l1d_way.toml`, commit d4989a4 |
 | partition timing, every mode | met at slow and fast | setup +0.025 ns slow, hold +0.032 ns slow and +0.072 ns fast | same run |
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass | same run |
-| partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | same run, and `-D variant=shift` |
+| partition static IR drop | 0.8% | 0.033% (workload), 0.0073% (shift) | `signoff run signoff/l1d_way.toml`, and `-D variant=shift` |
 | partition hold buffers | under 10% of cell area | 2.46% (158 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | routed top, sign-off's slack: setup -1.403 ns at slow in func and capture (646 of 7,811 endpoints), output setup -1.54 ns; other modes and hold not yet read. After global routing and its repair (global-route parasitics, estimates): setup +0.004 ns and hold -0.069 ns with a 0.05 ns margin (flow's repair report, commit 79da2b8); at commit f156190 setup -0.20 ns in func, capture and mbist at slow, hold -0.15 ns (func), -0.16 ns (capture) and -0.07 ns (shift) at fast | flow log of `5_1_grt`; one-off OpenSTA reports on the `5_1_grt.odb` of commit f156190 |
-| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (103 at commit f156190, 81,336 on the first floorplan); detailed routing from 34,836 violations to 0 after pass 15; antennas not repaired: 350 nets over the limit (sign-off's antenna check) | the flow of commit 43bb12e (global routing from commit 79da2b8), stages run in their own work folder; `signoff run --only layout` |
+| top timing, every mode | met at slow and fast | setup -1.403 ns at slow in func, capture and mbist (646 of 7,811 endpoints), output setup -1.547 ns (17 `bus_vic_data`), hold +0.137 ns slow, -0.0004 ns fast in capture (one endpoint), shift +0.253 / +0.037 ns; the ECO stage's repair reached -0.634 ns but its routing has not converged | `signoff run signoff/l1d_top.toml`, layout of `make eco-top ECO_REPAIR=0` (this record: `runs/top-eco.rst`) |
+| top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, grid pass; IR 0.304% VDD and 0.276% VSS (workload), 0.062% and 0.054% (shift); antennas: 350 nets over (not repaired) | same run, and `-D variant=shift --only power,ir` |
+| top routing | no overflow | global routing 28 gcell overflows with reserves only over rows (103 at commit f156190, 81,336 on the first floorplan); detailed routing from 34,836 violations to 0 after pass 15 | the flow of commit 43bb12e (global routing from commit 79da2b8); `runs/top-routing.rst` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches | `scripts/scan_chains.tcl` |
-| scan shift simulation | every chain shifts | partition and routed top pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists, top from the flow of commit 43bb12e |
-| shift stagger | 3 ns at both corners | routed top: 2.940 ns closest at fast (fails), 4.251 ns at slow; on the top after the tree (placement parasitics) it had passed at 3.051 ns | `scripts/stagger.tcl` on the routed top, flow of commit 43bb12e |
+| scan shift simulation | every chain shifts | partition and final top pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
+| shift stagger | 3 ns at both corners | final top: 2.940 ns closest at fast (fails), 4.251 ns at slow | `scripts/stagger.tcl` on the final top |
 | utilization of the block | 54% | 55.7% after the tree (commit 40808bb); the spine's own cells fill 56% of its free rows after the tree (commit d737287) | `scripts/floorplan_metrics.tcl`; one-off row count on `4_cts.odb` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL and on the partition's final netlist | `gatesim`, partition round 4 |
