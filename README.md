@@ -90,7 +90,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell and wire and only takes off the partition channel's supply pin shapes. With `ECO_REPAIR=1` it also adds port buffers, one stagger delay cell, `repair_design`, buffers at slow tag SRAM pins and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, and routes the changed nets again; that routing has not converged yet (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell and wire and only takes off the partition channel's supply pin shapes. With `ECO_REPAIR=1` it also adds one stagger delay cell, `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again; that routing has not yet been seen to converge (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures` | layout pictures of the placed levels |
