@@ -377,3 +377,6 @@ sign-off command ran on the top at commit f156190 (``--only
 lock,design,bench,coverage,mutants``): lock, design, bench and coverage
 pass, mutants 25 of 30 as before, and the same survivors came back in a
 run of this session.
+
+The whole sign-off runs of the routed top, the ECO stage and the checks on
+the final layout continue in ``runs/top-eco.rst``.

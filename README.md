@@ -114,3 +114,4 @@ The signoff command has shown no fault of its own so far, so there is no
 - `doc/budgets.rst`: the port budgets of both levels and how they were derived.
 - `doc/design_review.rst`: the review table.
 - `doc/models.rst`: what the Murphi models cover and found.
+- `runs/`: run records (`runs/runs.rst` is the table; `runs/top-eco.rst` has the last sign-off runs of both levels and the ECO stage), figures recorded by `signoff run --record` in `runs/signoff.csv`, and the layout pictures.
