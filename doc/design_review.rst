@@ -126,7 +126,9 @@ Findings of the review
        load and 2.85 ns with 5% OCV, below the 3 ns stagger.
      - The step is sized from the Liberty at both corners with OCV and the
        skew between group trees, 14 cells.
-     - stagger script on the final layout at both corners. Not yet run.
+     - stagger script on the final layout at both corners: fails at the
+       fast corner, 2.940 ns between groups 0 and 1; 4.251 ns at the slow
+       corner (run record "Top sign-off and ECO"). Open.
    * - R10
      - minor
      - The SRAM read margin of 1.4 ns left out the capturing register's
@@ -134,7 +136,9 @@ Findings of the review
        uncertainty.
      - The net figures are about 1.1 ns and 3.98 ns.
      - placed timing at the slow corner, flat timing. Placed timing of
-       both levels has run (``runs/``); flat timing has not.
+       both levels has run (``runs/``). Flat timing on the final layouts:
+       setup -1.530 ns at slow, syndrome flags -1.477 ns (run record "Top
+       sign-off and ECO"). Open.
    * - R11
      - minor
      - Over the tag SRAMs only TopMetal1 is free for vertical wires. The
@@ -145,7 +149,8 @@ Findings of the review
      - global route of the top (congestion), placed timing of the bus. The
        bus met placed timing (1.87 ns or more into its register, and the top's
        outputs 0.82 ns or more); global
-       route has not run.
+       route of the top ends with 28 overflows (run record "Top
+       routing").
    * - R12
      - minor
      - A fill beat, a victim read or a tag write takes the lookup of its
@@ -162,7 +167,9 @@ Findings of the review
        edge of G0.
      - The shift edges are the rising edges. The separation of falling edges
        is reported only.
-     - stagger script. Not yet run.
+     - stagger script on the final layout reports the falling edges
+       (3.003 ns between groups 0 and 1 at the fast corner) and judges
+       only the rising ones.
    * - R14
      - minor
      - In capture the SRAM pin registers load whatever the disabled SRAMs
@@ -369,20 +376,24 @@ database after the tree.
        the top still bind at the slow corner.
      - ``scripts/stagger.tcl`` on the top after the tree (placement
        parasitics): passes, 3.051 ns closest at the fast corner and 4.10 ns
-       to the next period at the slow one. Not yet run on a routed top.
+       to the next period at the slow one. On the final top 2.940 ns at
+       the fast corner (fails) and 4.251 ns at the slow one; one more delay
+       cell after group 0's tap is in the ECO stage, not in the layout.
    * - F5
      - minor
      - The clocks of ``u_way2`` and ``u_way3`` have one sink each, so the
        tree builder skips them, and 750 um of wire from the mux gave a
        0.73 ns slew at the partition pin.
      - Two buffers on each single-sink group clock after the tree.
-     - ``scripts/clock_slew.tcl`` on the routed top; not yet run.
+     - ``scripts/clock_slew.tcl`` on the final top: passes in every mode
+       at slow, typical and fast.
    * - F6
      - minor
      - Trimming the channel rows did not remove the grid generator's extra
        VSS strap on TopMetal2 in the partition channel, 4.66 um from the
        regular VDD strap (TM2.bR).
      - The strap is removed after the grid is built.
-     - The top's floorplan database holds only the regular TopMetal2
-       straps in the channel. ``scripts/tm2_spacing.py`` on the top's GDS
-       has not run, since there is no GDS yet.
+     - The strap's port pin shapes stayed and failed TM2.bR, grid and LVS
+       on the routed top; they are removed too (``channel_trim.tcl``).
+       ``scripts/tm2_spacing.py`` on the final GDS passes, as do sign-off's
+       grid and LVS.
