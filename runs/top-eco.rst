@@ -135,9 +135,10 @@ stopped there. So the reserves, not the repair's size, had held the first
 attempt back, and the SRAM-pin buffers hold this one. A third run without
 them (``ECO_SRAM_SLEW=100``, ten threads; 206 cells and 502 nets, the
 same repair figures) went 18,657, 1,626, 1,364, 145 and 50 violations in
-passes 0 to 4 (31 shorts on Metal5), and was still routing, with its
-antenna round and finishing steps ahead, when this record was written.
-Its layout is not the one below, and no sign-off run has judged it.
+passes 0 to 4 (31 shorts on Metal5); pass 5 reached 70% with 44 and then
+ran on for over 30 minutes without finishing, on three to four threads,
+and the run was stopped there. Its layout is not the one below, and no
+sign-off run has judged it.
 
 Sign-off of the final top
 -------------------------
