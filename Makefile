@@ -114,7 +114,9 @@ $(TOP_WORK)/clock_only.sdc:
 	  'set_timing_derate -early 0.95' \
 	  'set_timing_derate -late 1.05' > $@
 
-synth-top: $(TOP_SDC) views-way
+# A caller that has built the partition's views passes TOP_DEPS empty
+TOP_DEPS ?= views-way
+synth-top: $(TOP_SDC) $(TOP_DEPS)
 	$(ORFS_TOP) synth
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
@@ -278,20 +280,40 @@ scan-check-top: $(TOP_WORK)/final.odb
 
 # Full sign-off: every level rebuilt to GDS, the command on both power
 # workloads of each, then the project's own checks. Every step runs, and
-# the target fails if any of them did.
+# the target fails if any of them did. The partition's two runs go on while
+# the top is built, the top's two side by side, and the own checks four at
+# a time, each at a fixed thread count.
 SHIFT_RUN := -D variant=shift -D run=shift -D "period= +period_ns=40.0"
 OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-checks-way layout-checks-top \
   flat-timing stagger scan-sim reset-xcheck bist-sim ir-scaled antenna-strict-way antenna-strict-top
+WAY_SIGNOFF_CORES := 3
+TOP_SIGNOFF_CORES := 6
+SIGNOFF_RUNS := signoff-way-func signoff-way-shift signoff-top-func signoff-top-shift
 
-signoff: final-way views-way final-top
-	$(MAKE) eco-top
+signoff:
 	status=0; \
-	signoff run signoff/l1d_way.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/l1d_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/l1d_top.toml $(SHIFT_RUN) -j $(SIGNOFF_CORES) --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) -k -j 4 $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) -k -j 4 $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+signoff-way-func: views-way
+	signoff run signoff/l1d_way.toml -j $(WAY_SIGNOFF_CORES) --record
+
+signoff-way-shift: views-way
+	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(WAY_SIGNOFF_CORES) --record
+
+# The top's final layout: the flow to GDS, then the scripted ECO stage
+top-final: views-way
+	$(MAKE) final-top TOP_DEPS=
+	$(MAKE) eco-top
+
+signoff-top-func: top-final
+	signoff run signoff/l1d_top.toml -j $(TOP_SIGNOFF_CORES) --record
+
+signoff-top-shift: top-final
+	signoff run signoff/l1d_top.toml $(SHIFT_RUN) -j $(TOP_SIGNOFF_CORES) --record
+
+.PHONY: signoff top-final $(SIGNOFF_RUNS)
 
 # Scan shift through every chain, and the four-state reset check, on the final netlists
 scan-sim:
