@@ -8,16 +8,16 @@
 # database of commit 0aab6ea, the estimate read a worst setup slack of
 # +0.004 ns at the slow corner with the platform's values and -1.380 ns
 # with 1.30 of its capacitance and 1.10 of its resistance, where sign-off
-# read -1.403 ns on the same design routed. The typical corner takes the
-# same detour factor on sign-off's nominal capacitance (1.16). The fast
-# corner keeps 0.88, since more capacitance there would only hide hold
-# misses.
+# read -1.403 ns on the same design routed. The fast corner keeps 0.88,
+# since more capacitance there would only hide hold misses. The typical
+# corner keeps the platform's values: the top's layout of run E was built
+# so (a typical scale of 1.16 was written after its tree and never run).
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives TopMetal1 no values, so the estimates counted its
 # wires as free. It takes them from the technology LEF: sheet resistance,
 # area and edge capacitance at the default width.
-set rc_scales {slow {1.30 1.10} typ {1.16 1.10} fast {0.88 1.00}}
+set rc_scales {slow {1.30 1.10} fast {0.88 1.00}}
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {
   if { [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 } {

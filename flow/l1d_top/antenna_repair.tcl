@@ -1,10 +1,10 @@
-# Antenna repair after global routing
+# Antenna diodes from the global routes, then global routing again
 
 # The port nets that the pre-route step held from timing repair are
-# released first: their gates need diodes as much as any, and the
-# repair stops on a held net (ODB-0373), here and after detailed routing.
+# released first: their gates need diodes as much as any.
+set block [ord::get_db_block]
 set released 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch] } {
     $net setDoNotTouch 0
@@ -13,12 +13,56 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 972 "$released port nets released for antenna repair"
 
-# The router's incremental update after the diodes did not end within 20
-# minutes over the remaining overflows (the maze router rerouting the
-# changed nets), so the repair here is optional and detailed routing's own
-# repair does the work.
-if { $::env(TOP_ANTENNA_ITERATIONS) > 0 } {
-  repair_antennas -iterations $::env(TOP_ANTENNA_ITERATIONS)
-  check_placement -verbose
+# The flow's repair_antennas here reroutes the changed nets incrementally,
+# and over the remaining overflows that did not end (three runs, 20 to 25
+# minutes each), while after detailed routing each round routes the whole
+# top again (13,029 violations after its first pass, an hour in all). So
+# the diodes go in here, each beside an input pin of a net that the
+# antenna check finds over the ratio on the global routes, the cells are
+# legalized, and the whole top is routed globally again, not incrementally.
+set report $::env(REPORTS_DIR)/grt_antennas_before.log
+check_antennas -report_file $report
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set count 0
+set nets 0
+set chan [open $report r]
+while { [gets $chan line] >= 0 } {
+  if { [regexp {^Net: (.*)$} $line -> name] } {
+    set net [$block findNet $name]
+    incr nets
+    continue
+  }
+  if { ![regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin] } {
+    continue
+  }
+  set iterm [$block findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 997 "Antenna report names pin $pin, which the database lacks"
+  }
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$diode getWidth], ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$diode getHeight], ([$box yMin] + [$box yMax]) / 2)) }]
+  set inst [odb::dbInst_create $block $diode "route_diode_[incr count]"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
 }
+close $chan
+utl::info FLW 998 "$count diodes at input pins of $nets nets over the antenna ratio on the global routes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# The whole top routed again, with the diodes; the guides that detailed
+# routing reads come from this route
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -109,19 +109,23 @@ export HOLD_SLACK_MARGIN = 0.08
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
-# Antennas are repaired after detailed routing, three rounds. At global
-# routing, where the repair would run in a hook of its own after timing
-# repair (the port nets held from timing repair must be released for it),
-# its incremental reroute after 250 to 368 diodes ran for over 20 minutes
-# over 17 to 76 remaining overflows without an end, in two runs.
+# Antennas. The flow's repair at global routing reroutes the changed nets
+# incrementally, and over the remaining overflows that did not end in three
+# runs; each round after detailed routing routes the whole top again. So
+# the hook after global routing (antenna_repair.tcl) puts a diode beside
+# each input pin that the antenna check names on the global routes, and
+# routes the whole top globally again; one round after detailed routing
+# takes the rest (run E: 140 nets found there, 7 left; runs/closure.rst).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export TOP_ANTENNA_ITERATIONS = 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_repair.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Detailed routing reached 56 violations in its 20th pass, one to three
 # minutes a pass from the fourth on, and then held at 54 to 55 for four
 # passes of two to four minutes each. It stops after pass 20 so that the
-# top reaches its GDS, with the remaining violations an open item.
+# top reaches its GDS, with the remaining violations an open item. Each
+# routing that follows an antenna round stops there too: in run B2 that
+# left 58 violations at the inner south tag SRAM's corners.
 export DETAILED_ROUTE_END_ITERATION = 21
 
 # Filler cells
