@@ -297,6 +297,157 @@ therefore not run. The top's signed layout stays the one of commit 0aab6ea
 (``runs/top-eco.rst``), and its rows in ``signoff/pending`` describe that
 layout with what this round changed in the flow.
 
+Global routing before detailed routing: three trials
+----------------------------------------------------
+
+The 17 overflows of run B come from the flow's repair at global routing,
+which routes only the nets that it changed, incrementally. Three trials on
+run B's databases, none of them in the landed flow:
+
+- The repaired database (``5_1_grt.odb`` of run B) routed afresh with the
+  same layers and reserves (a script outside the flow, two threads):
+  3 overflows (Metal3 1, Metal5 1, the third at the same corner), all at
+  the inner south tag SRAM's west corner. With the Metal3 reserve at 0.2
+  instead of 0.3: 2. With TopMetal2 added as a signal layer: none, using
+  496 of its 16,882 tracks; not taken, since the technology LEF gives
+  TopMetal2 only a plain 2 um spacing and the kit's deck wants more beside
+  the 10 um supply straps (TM2.bR), which detailed routing would not see.
+- Run C (tree database of run B, the flow's global routing with a full
+  second route in the hook after the repair, and the flow's antenna repair
+  at global routing, six threads): the second route ended with 13
+  overflows; the antenna repair then put in 251 diodes and its incremental
+  reroute of 817 nets ran 13 rounds of about two minutes each without an
+  end, as in the two runs before. Stopped after 25 minutes.
+- Run E (the same tree database; in the hook after the repair, a diode
+  beside each input pin that ``check_antennas`` names on the global
+  routes, 534 diodes on 337 nets, then the cells legalized and the whole
+  top routed again, not incrementally): 3 overflows (1 horizontal, 1
+  vertical), and 161 nets still over the ratio on the global routes. But
+  the second route, with no repair after it, left setup at -0.498 ns at the
+  slow corner on the estimates (TNS -7.97 ns), where run B's repair had
+  reached +0.064 ns: ``_26230_`` (``sg13g2_nand4_1``) now drives 189 fF at
+  3.36 ns of slew on the store buffer's ``dfix_active`` path. A flow with
+  this step needs the repair after the second route. Its detailed routing
+  is recorded below.
+
+Top routed to GDS: runs B2 and E
+--------------------------------
+
+Both runs start from run B's tree database (flow of commit 9c20625, RTL of
+commit 145ced1; ``4_cts.odb`` in ``/var/cache/shuozhou/build/l1d_top_b``),
+so they share its synthesis, placement, port buffers and clock tree.
+
+Run B2 is run B's detailed routing again, with one antenna round instead
+of three (eight threads). It went pass for pass as run B: 36,862
+violations after pass 0, 0 after pass 21, 2 h 29 min. The antenna round
+then found 272 nets and put in 408 diodes, and the routing after it went
+from 13,029 violations to 45 to 68 over passes 11 to 21 (1 h 45 min), where
+the flow's ``DETAILED_ROUTE_END_ITERATION`` of 21 stopped it with 58
+violations (31 shorts, 23 spacing, 4 cut spacing on Metal3 to Metal5), 56
+of them at x 1,300 to 1,400 um, y 200 to 300 um, over the inner south tag
+SRAM's pin edge. 17 nets were still over the antenna ratio. Its GDS was
+written, but with those shorts it was not signed off.
+
+Run E changes only the hook after global routing
+(``flow/l1d_top/antenna_repair.tcl``, six threads for global and detailed
+routing). After the flow's repair the hook runs ``check_antennas`` on the
+global routes, puts a diode beside each input pin that it names (534
+diodes on 337 nets), legalizes, and routes the whole top again, not
+incrementally:
+
+==========================================  ===================  ===================
+figure                                      run B2               run E
+==========================================  ===================  ===================
+global-route overflows before detailed      17                   3 (1 H, 1 V)
+  routing
+nets over the antenna ratio on the global   337 (not repaired)   161 after the 534
+  routes                                                         diodes
+setup at slow on the global-route           +0.064 ns            -0.498 ns (TNS
+  estimates                                                      -7.97 ns)
+detailed routing to 0 violations            21 passes,           12 passes,
+                                            2 h 29 min (8 thr.)  1 h 46 min (6 thr.)
+antenna round after detailed routing        272 nets, 408        140 nets, 191
+                                            diodes               diodes
+routing after the antenna round             58 violations left   0 after pass 10,
+                                            after pass 21,       44 min
+                                            1 h 45 min
+nets over the ratio at the end              17                   7
+==========================================  ===================  ===================
+
+Run E's second global route came with no repair after it, and it lost the
+repair's setup slack on the estimates: ``_26230_`` (``sg13g2_nand4_1``) on
+the store buffer's ``dfix_active`` path now drives 189 fF at 3.36 ns of
+slew. The repair belongs after the second route (the next run), where it
+will change few nets. Run E's layout is the top's layout now
+(``build/l1d_top`` points at it), and its sign-off figures are below.
+
+Sign-off of run E's layout
+--------------------------
+
+``signoff run signoff/l1d_top.toml -j 9 --record`` on run E's GDS (whole
+run, 41 min, DRC 2,429 s), recorded in ``runs/signoff.csv``: SIGNOFF FAIL,
+27 checks pass, ``sdc`` fails, and ``slack``, ``electrical`` and
+``antenna`` are open. DRC finds nothing; LVS, routing, grid, equivalence
+(the partitions' ``scan_in`` pins and the store buffer's registers now pair
+one to one), ``rtl``, crossings, clocks, gatesim 24 of 24, power and IR
+pass.
+
+=====================================  ============================  ============================
+figure                                 layout of commit 0aab6ea      run E
+=====================================  ============================  ============================
+setup, slow corner                     -1.403 ns, 646 endpoints      -1.048 ns, 18 endpoints
+output setup, slow corner              -1.547 ns (17 bus_vic_data)   -0.172 ns (2 of 440)
+hold, worst mode and corner            -0.0004 ns (capture, fast)    +0.031 ns (shift, fast)
+slew / capacitance pins over (slow)    76 / 112                      12 / 0
+tag SRAM address slew at typical       0.640 ns of 0.476             within its limit
+ports without a buffer of the top's    497                           238 (the feedthroughs)
+nets over the antenna ratio            350                           7
+equiv and rtl                          fail (scan_in, 72 registers)  pass
+clock skew / port skew                 1.10 / 0.19 ns                0.864 / 0.173 ns
+power (workload) / IR                  80.41 mW / 0.304%             81.71 mW / 0.325%
+shift power (``--only power,ir``)      12.91 mW                      10.10 mW, IR passes
+=====================================  ============================  ============================
+
+The worst setup path is the net that the hook's second global route made
+long, with no repair after it (``_26230_``, 189 fF); the 12 slew pins sit
+on the same nets. The ``sdc`` check failed on the shift budgets of
+``scan_in[0]`` and ``scan_in[1]``: the flow SDC timed the scan inputs of
+chains 0 to 7 from their partition's clock pin, which the tree brings in
+0.37 ns before the group's mean arrival, so the budget read 19.63 ns of
+20. The SDC now counts them from the group's mean arrival
+(``at_mean_arrival``), as every other budget; ``signoff run --only sdc``
+on the same layout is below. The same reference pins had made both shift
+runs of the flat timing crash (segmentation fault in ``sta``): in the flat
+netlist a partition's clock pin is hierarchical. With the SDC change both
+shift runs pass.
+
+Own checks on run E's layout (logs in ``/var/cache/shuozhou/build/logs``):
+
+- stagger: PASS, closest rising edges 3.114 ns at fast (G1-G2; G0-G1 now
+  3.235 ns, against 2.940 before) and 3.275 ns at slow (G4 to G0's next
+  edge), widest two-step offset 19.306 ns of 20 at slow.
+- flat timing: 5 of 8 runs pass; setup -1.195 ns at slow in func, capture
+  and mbist (the same path); hold passes everywhere (worst +0.010 ns).
+- scan chains (10 of 491 to 492 flops, 0.20%), scan mux check, scan shift
+  simulation at slow and fast, reset X-check: pass.
+- hold buffers 0.53% (150 cells), utilization 55.9% with channels within
+  30 um, TM2.bR, clock-pin slew in 12 mode and corner pairs: pass.
+- strict antenna deck: 26 gates over (834 before), 11 within the ratio of
+  220 that may stand, worst 1,079.6.
+
+ECO on run E's layout
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-top ECO_REPAIR=1 ECO_HOLD_MARGIN=0.02`` with run E's sign-off
+parasitics, into a copy of its folder (``l1d_top_e2``, four threads): no
+port or SRAM-pin buffers, no stagger cell. In mode func the repair went
+from -1.048 ns setup (TNS -14.88 ns) to +0.054 ns and hold +0.024 ns on
+its own timing, changing 113 cells; 195 nets lost their wires. Detailed
+routing of them went 2,912, 489, 20, 7, 7 to 0 violations in five passes;
+its antenna round then found 11 nets and put in 15 diodes, and the routing
+after it was at 40 violations after its fourth pass when this record was
+written.
+
 Partition sign-off
 ------------------
 
@@ -384,26 +535,23 @@ without fillers (``make pictures-final``).
 Not done in this round
 ----------------------
 
-- The top routed from commit 9c20625 did not reach its GDS before the
-  session stopped, so its sign-off in every mode, the stagger, flat timing,
-  the scan and BIST simulations on it and the scaled IR on it are owed.
-  The global-route database of that run
-  (``/var/cache/shuozhou/build/l1d_top_b``, ``5_1_grt.odb``) is where the
-  next run starts; the overflow at the inner south tag SRAM's corners is to
-  be taken out first, since detailed routing holds there. All 17 overflows
-  lie at y 273 to 317 um beside that SRAM's west and east edges, where the
-  bus nets from the south strips (``bus_vic_data``, ``bus_fill_data``,
-  ``bus_snp_addr``, ``icf_in_bus``) turn into the spine, and the gcells
-  that the SRAM partly covers keep 2 to 3 tracks (``congestion.rpt`` of
-  that run). A partial placement blockage above those corners, or the
-  south ports' registers moved into the strips with the rows of P1, are the
-  candidates.
-- The store buffer still takes the syndrome flags into its data registers
-  (``u_way1/rd_corr_ue`` to ``u_pipeline.u_store_buffer.data[3][27]``).
-  The partition now drives those pins for the top's loads, and the top
-  repairs on correlated estimates; whether that closes the path is read on
-  the routed top. A cancel bit per entry was not written.
-- The west and east feedthrough ports have no buffer of the top's own
-  (``l1d_top:electrical``).
-- The design's own bench catches 20 and 25 of 30 mutants; the upset benches
-  count only outside a release (``mutants-release``).
+- The top is not signed off. Run E's layout misses setup by 1.048 ns on
+  18 endpoints and output setup by 0.172 ns on 2, has 12 slew pins and 7
+  antenna nets over, and its 238 feedthrough ports have no buffer of the
+  top's own (rows in ``signoff/pending``). The repair after the hook's
+  second global route, and the ECO result above, are the next steps.
+- No overflow before detailed routing is not met (3 overflows).
+- The first attempt at the partition's strict antenna deck (2 gates at a
+  ratio of 230.8) has not been made; a repair margin in its flow would
+  rebuild and re-sign the partition.
+- The store buffer still takes the syndrome flags into its data registers;
+  in flat timing that group reads -0.281 ns at slow on run E's layout.
+- The design's own bench catches 27 of 30 mutants at the top (90%) and
+  20 of 30 at the partition; the upset benches count only outside a
+  release (``mutants-release``).
+- Release 1.0 (``signoff run --release`` and a timed ``make signoff`` from
+  a clean checkout) waits for both levels to pass. The top's flow from an
+  empty build now needs about 3 h 20 min to its GDS (run B's synthesis to
+  tree 13 min, run E's global routing 30 min and detailed routing 2 h 37
+  min on six threads), so ``make signoff`` runs the partition's
+  sign-off beside it and the top's two workloads side by side.

@@ -32,6 +32,8 @@ l1d_way     d4989a4  final      +0.025    0           +0.032 / +0.072   0       
 l1d_top     de358e4  final      -1.547    -316.2      +0.137 / -0.0004  28        0       444,770 um2   top-eco
 l1d_way     2cf30f8  final      +0.108    0           +0.076 / +0.142   0         0       110,063 um2   closure
 l1d_top     9c20625  glob. rt.  +0.064    not read    +0.080 (flow)     17        none    not read      closure
+l1d_top     9c20625  det. rt.   not read  not read    not read          17        58      not read      closure
+l1d_top     6cbec8e  final      -1.048    -14.78      +0.222 / +0.031   3         0       474,152 um2   closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -40,7 +42,9 @@ one, 5% OCV), except where the flow is named. The top's rows are the flow's
 own repair tables after the tree, and the overflow is that of the flow's
 global-route congestion reports. The top's row of commit 9c20625 is the
 flow's estimate after repair at global routing with the wire values that
-correlate with sign-off (``runs/closure.rst``).
+correlate with sign-off (``runs/closure.rst``). Its detailed-routing row is
+run B2 (58 violations left after the antenna round's routing stopped at pass
+21); the row of commit 6cbec8e is run E's layout, read by sign-off.
 The top rows from d737287 on read timing from a one-off OpenSTA report with
 global-route parasitics (functional mode, slow corner, no repair in the
 d737287 row), and their DRC column is the detailed router's own count:

@@ -15,25 +15,31 @@ l1d_top-func,bench_stream_even_accesses_per_kcycle,1000
 l1d_top-func,bench_stream_hit_latency_cycles,4
 l1d_top-func,bench_stream_mixed_accesses_per_kcycle,1000
 l1d_top-func,bench_stream_odd_accesses_per_kcycle,1000
+l1d_top-func,bench_stream_partial_even_accesses_per_kcycle,501
+l1d_top-func,bench_stream_partial_even_completions_per_kcycle,499
+l1d_top-func,bench_stream_partial_odd_accesses_per_kcycle,501
+l1d_top-func,bench_stream_partial_odd_completions_per_kcycle,499
+l1d_top-func,bench_stream_partial_one_word_accesses_per_kcycle,334
+l1d_top-func,bench_stream_partial_one_word_completions_per_kcycle,333
 l1d_top-func,bench_workload_bus_beats_per_kcycle,102
 l1d_top-func,bench_workload_end_ns,283334
 l1d_top-func,bench_workload_fill_lines_per_kcycle,37
 l1d_top-func,bench_workload_hits_per_kcycle,113
 l1d_top-func,bench_workload_start_ns,59828
 l1d_top-func,bench_workload_victim_beats_per_kcycle,27
-l1d_top-func,cell_area_um2,444769
+l1d_top-func,cell_area_um2,474152
 l1d_top-func,core_area_um2,4.78469e+06
 l1d_top-func,die_area_um2,4.88534e+06
-l1d_top-func,excepted_endpoints,5261
+l1d_top-func,excepted_endpoints,5277
 l1d_top-func,exceptions,10
-l1d_top-func,hold_slack_ns,-0.00039
+l1d_top-func,hold_slack_ns,0.030782
 l1d_top-func,max_delays_ns,8.47
 l1d_top-func,period_ns,8.47
-l1d_top-func,power_mw,80.4109
-l1d_top-func,setup_slack_ns,-1.54716
-l1d_top-func,synth_cells,22035
-l1d_top-func,timed_endpoints,35252
-l1d_top-func,wire_length_um,3.42085e+06
+l1d_top-func,power_mw,81.712
+l1d_top-func,setup_slack_ns,-1.04777
+l1d_top-func,synth_cells,22952
+l1d_top-func,timed_endpoints,35244
+l1d_top-func,wire_length_um,3.38613e+06
 l1d_way-func,bench_bist_cycles,5440
 l1d_way-func,bench_corrected_latency_cycles,7
 l1d_way-func,bench_fill_accesses_per_kcycle,151

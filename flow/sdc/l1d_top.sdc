@@ -114,11 +114,14 @@ set_input_delay {*}$core -max [expr {0.20 * $period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 
 # Chains 0 to 7 begin in a partition segment. In shift their scan inputs are timed against that partition's
-# group clock, counted from its clock pin, so that a later group needs no lockup latch at its input.
+# group clock, so that a later group needs no lockup latch at its input, counted from the group's mean
+# clock arrival like every other budget. Counted from the partition's clock pin instead, which the tree
+# brings in early by the partition's insertion delay, sign-off's sdc check read the budget of scan_in[0]
+# and scan_in[1] as 19.63 ns of 20 (run E).
 if {$group_clocks} {
   foreach {way group chains} {u_way0 0 {4 5} u_way1 1 {0 1} u_way2 3 {6 7} u_way3 4 {2 3}} {
     set way_inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
-    set way_clock [list -clock clk_g$group -reference_pin [get_pins $way/clk]]
+    set way_clock [at_mean_arrival clk_g$group]
     set_input_delay {*}$way_clock -max [expr {0.50 * $period}] $way_inputs
     set_input_delay {*}$way_clock -min 0.0 $way_inputs
   }

@@ -11,30 +11,26 @@ one hardened way partition (`l1d_way`) and 20 SRAMs.
 <img src="runs/l1d_way_final.png" width="420" alt="l1d_way final layout"> <img src="runs/l1d_top_final.png" width="420" alt="l1d_top final layout">
 
 The pictures show the final layouts without their filler cells, drawn by
-`make pictures-final`: the partition rebuilt in this round (SRAM rows north
-and south in beige, its cells in blue with the spine edge to the east,
-Metal5 and TopMetal1 straps), and the top's present layout (commit 0aab6ea)
-with the four partitions in two columns, two tag SRAMs at each end of the
-spine, and the TopMetal1 and TopMetal2 straps.
+`make pictures-final`: the partition (SRAM rows north and south in beige,
+its cells in blue with the spine edge to the east, Metal5 and TopMetal1
+straps), and the top's layout of run E (flow of commit 6cbec8e) with the
+four partitions in two columns, two tag SRAMs at each end of the spine, and
+the TopMetal1 and TopMetal2 straps.
 
 **The design is not signed off.** The partition is: its whole sign-off
 run in every mode ends SIGNOFF PASS (setup +0.108 ns, hold +0.076 ns, DRC 0,
 IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The top is not. Its
-present GDS (commit 0aab6ea) had a whole sign-off run that ends SIGNOFF FAIL:
-DRC, LVS, grid, IR, power, routing, clocks, constraints, crossings, gatesim
-and the bench goals pass, while setup (-1.40 ns at the slow corner),
-output setup (-1.55 ns), one hold endpoint at the fast corner (-0.0004 ns),
-slew, capacitance, port buffers, antennas, and the equivalence of the
-partitions' scan pins and of 72 store-buffer registers fail, each with its
-row in `signoff/pending`. Since then the RTL carries the scan connections
-and register names (commit 145ced1), and the top's flow repairs before
-detailed routing on estimates correlated with sign-off, buffers its ports,
-repairs antennas after detailed routing and adds the stagger cell before the
-tree (commit 9c20625). That top reached +0.064 ns at global routing and 0
-violations in detailed routing, but the antenna round's reroute after it had
-not ended when this round stopped, so it has no final database and none of
-it is signed off yet (`runs/closure.rst`). The shift stagger on the present top
-is 2.940 ns at the fast corner against 3 ns (open).
+layout of run E had a whole sign-off run, recorded, that ends SIGNOFF FAIL:
+DRC, LVS, routing, grid, equivalence and `rtl`, crossings, clocks, gatesim,
+power, IR and the bench goals pass (27 checks); setup misses by 1.048 ns at
+the slow corner on 18 endpoints and output setup by 0.172 ns on 2, 12 slew
+pins and 7 antenna nets are over, and the 238 west and east feedthrough
+ports have no buffer of the top's own, each with its row in
+`signoff/pending`. Its `sdc` check failed on two scan inputs' shift budgets,
+which the SDC now counts from the group's mean clock arrival. The shift
+stagger passes at both corners on that layout (3.114 ns closest at fast).
+The ECO stage's repair of the setup misses is routed but not yet signed off
+(`runs/closure.rst`).
 
 ## RTL freeze
 
@@ -59,14 +55,14 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck finds 2 gates at ratio 230.8 (open) | same run; `make antenna-strict-way` |
 | partition static IR drop | 0.8% | 0.034% at 9.79 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup -1.403 ns at slow in func, capture and mbist (646 of 7,811 endpoints), output setup -1.547 ns (17 `bus_vic_data`), hold +0.137 ns slow, -0.0004 ns fast in capture (one endpoint), shift +0.253 / +0.037 ns; the ECO stage's repair reached -0.634 ns but its routing has not converged | `signoff run signoff/l1d_top.toml`, layout of `make eco-top ECO_REPAIR=0` (this record: `runs/top-eco.rst`) |
-| top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, grid pass; IR 0.304% VDD and 0.276% VSS (workload), 0.062% and 0.054% (shift); antennas: 350 nets over (not repaired) | same run, and `-D variant=shift --only power,ir` |
+| top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repair reaches +0.054 ns on its own timing (routed, not signed off) | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
+| top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, routing, grid pass; IR 0.325% VDD and 0.275% VSS at 81.71 mW (workload), 0.056% and 0.044% at 10.10 mW (shift); antennas: 7 nets over | same run, and `-D variant=shift --only power,ir` |
 | static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.07%, VSS 1.53% (partition 0.55%, top 0.98%); shift: 0.25% and 0.39% (estimates, typical corner, bench activity; top layout of commit 0aab6ea, partition rebuilt) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | present top: global routing 28 gcell overflows, detailed routing 34,836 violations to 0 after pass 15 (flow of commit 43bb12e); flow of commit 9c20625: 17 overflows, detailed routing 36,862 violations to 0 after pass 21, then the antenna round's reroute not ended (open) | `runs/top-routing.rst`, `runs/closure.rst` |
-| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 8 lockup latches on the present top; 4 with chains 0 to 7 starting at their partition segment (placed top of commit 145ced1) | `scripts/scan_chains.tcl` |
-| scan shift simulation | every chain shifts | partition and final top pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
-| shift stagger | 3 ns at both corners | final top: 2.940 ns closest at fast (fails), 4.251 ns at slow | `scripts/stagger.tcl` on the final top |
-| utilization of the block | 54% | 55.7% after the tree (commit 40808bb); the spine's own cells fill 56% of its free rows after the tree (commit d737287) | `scripts/floorplan_metrics.tcl`; one-off row count on `4_cts.odb` |
+| top routing | no overflow | run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
+| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run E's layout | `make scan-chains` |
+| scan shift simulation | every chain shifts | partition and the top of run E pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
+| shift stagger | 3 ns at both corners | run E's layout: 3.114 ns closest at fast (G1-G2), 3.275 ns at slow (G4 to G0's next edge); widest two-step offset 19.306 ns of 20 | `make stagger` on sign-off's parasitics |
+| utilization of the block | 54% | 55.9% on run E's layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of commit 0aab6ea, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
