@@ -416,7 +416,7 @@ chains 0 to 7 from their partition's clock pin, which the tree brings in
 0.37 ns before the group's mean arrival, so the budget read 19.63 ns of
 20. The SDC now counts them from the group's mean arrival
 (``at_mean_arrival``), as every other budget; ``signoff run --only sdc``
-on the same layout is below. The same reference pins had made both shift
+on the same layout then passed (39 of 39 items, ``--out build/signoff/top-sdc-e``). The same reference pins had made both shift
 runs of the flat timing crash (segmentation fault in ``sta``): in the flat
 netlist a partition's clock pin is hierarchical. With the SDC change both
 shift runs pass.
@@ -434,6 +434,10 @@ Own checks on run E's layout (logs in ``/var/cache/shuozhou/build/logs``):
   30 um, TM2.bR, clock-pin slew in 12 mode and corner pairs: pass.
 - strict antenna deck: 26 gates over (834 before), 11 within the ratio of
   220 that may stand, worst 1,079.6.
+- scaled static IR (``make ir-scaled``, estimates at the typical corner
+  on the bench's activity, 1.25 times the required rates): function VDD
+  1.01% and VSS 1.32% for both levels together (top 0.83% and 0.76%,
+  partition 0.19% and 0.55%), shift 0.18% and 0.28%; PASS.
 
 ECO on run E's layout
 ~~~~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ a review or a failing test.
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
 | top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repair reaches +0.054 ns on its own timing (routed, not signed off) | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
 | top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, routing, grid pass; IR 0.325% VDD and 0.275% VSS at 81.71 mW (workload), 0.056% and 0.044% at 10.10 mW (shift); antennas: 7 nets over | same run, and `-D variant=shift --only power,ir` |
-| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.07%, VSS 1.53% (partition 0.55%, top 0.98%); shift: 0.25% and 0.39% (estimates, typical corner, bench activity; top layout of commit 0aab6ea, partition rebuilt) | `make ir-scaled`, `runs/closure.rst` |
+| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.32% (partition 0.19% and 0.55%, top 0.83% and 0.76%); shift: 0.18% and 0.28% (estimates, typical corner, bench activity; top layout of run E) | `make ir-scaled`, `runs/closure.rst` |
 | top routing | no overflow | run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run E's layout | `make scan-chains` |
 | scan shift simulation | every chain shifts | partition and the top of run E pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
