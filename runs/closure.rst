@@ -379,7 +379,14 @@ repair's setup slack on the estimates: ``_26230_`` (``sg13g2_nand4_1``) on
 the store buffer's ``dfix_active`` path now drives 189 fF at 3.36 ns of
 slew. The repair belongs after the second route (the next run), where it
 will change few nets. Run E's layout is the top's layout now
-(``build/l1d_top`` points at it), and its sign-off figures are below.
+(``build/l1d_top`` points at it), and its sign-off figures are below. Its
+synthesis, placement and tree ran on eight threads (run B) and its global
+and detailed routing on six; ``make final-top`` runs on eight throughout,
+and whether detailed routing repeats run E's result at eight threads has
+not been tried. The committed flow (commit 6cbec8e) is run E's in content;
+it differs from the worktrees that ran it only in comments, message
+numbers and the SDC's shift budgets of the scan inputs, which the flow's
+own runs do not read (they time the SDC's mode ``flow``).
 
 Sign-off of run E's layout
 --------------------------
@@ -434,6 +441,9 @@ Own checks on run E's layout (logs in ``/var/cache/shuozhou/build/logs``):
   30 um, TM2.bR, clock-pin slew in 12 mode and corner pairs: pass.
 - strict antenna deck: 26 gates over (834 before), 11 within the ratio of
   220 that may stand, worst 1,079.6.
+- memory BIST on the final netlists (``make bist-sim``: run E's top
+  netlist with the partitions' final netlists, SDF at slow and fast): all
+  20 SRAMs pass at both corners.
 - scaled static IR (``make ir-scaled``, estimates at the typical corner
   on the bench's activity, 1.25 times the required rates): function VDD
   1.01% and VSS 1.32% for both levels together (top 0.83% and 0.76%,
@@ -448,9 +458,36 @@ port or SRAM-pin buffers, no stagger cell. In mode func the repair went
 from -1.048 ns setup (TNS -14.88 ns) to +0.054 ns and hold +0.024 ns on
 its own timing, changing 113 cells; 195 nets lost their wires. Detailed
 routing of them went 2,912, 489, 20, 7, 7 to 0 violations in five passes;
-its antenna round then found 11 nets and put in 15 diodes, and the routing
-after it was at 40 violations after its fourth pass when this record was
-written.
+its antenna round found 11 nets and put in 15 diodes, and the routing
+after it went 912, 72, 60, 40 to 0 (the stage took 1 h 20 min in all), with
+no net over the antenna ratio left. The flow's extraction of the result
+read +0.054 ns setup and +0.024 ns hold.
+
+Sign-off on that layout, every check but DRC
+(``signoff run signoff/l1d_top.toml -D layout=.../l1d_top_e2 --only ...
+--out build/signoff/top-e2-nodrc``, not recorded):
+
+=====================================  ====================  =========================
+figure                                 run E                 run E with the ECO
+=====================================  ====================  =========================
+setup, slow corner                     -1.048 ns, 18 ends    -0.434 ns, 17 ends (TNS
+                                                             -3.38 ns), worst
+                                                             ``u_pipeline.s3[31]`` to
+                                                             ``store_buffer.data[156]``
+output setup, slow corner              -0.172 ns, 2          -0.005 ns, 1
+slew pins over (slow)                  12                    37 (worst ``_26233_/A``
+                                                             3.841 ns)
+capacitance pins over                  0                     3 (``fanout15505`` 532 fF
+                                                             of 300), every corner
+nets over the antenna ratio            7                     0
+=====================================  ====================  =========================
+
+So the ECO took setup and antennas most of the way, but sign-off's
+extraction of the rerouted nets reads 0.49 ns worse than the stage's own
+(the new ``fanout`` buffers drive wires that detour round the inner south
+tag SRAM's corner), and slew and capacitance got worse. It is not the top's
+layout; the ECO stage's defaults are unchanged. The repair belongs before
+detailed routing, after the hook's second global route.
 
 Partition sign-off
 ------------------

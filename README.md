@@ -29,7 +29,8 @@ ports have no buffer of the top's own, each with its row in
 `signoff/pending`. Its `sdc` check failed on two scan inputs' shift budgets,
 which the SDC now counts from the group's mean clock arrival. The shift
 stagger passes at both corners on that layout (3.114 ns closest at fast).
-The ECO stage's repair of the setup misses is routed but not yet signed off
+The ECO stage's repair took setup to -0.434 ns at sign-off but left more
+slew and capacitance pins over, so the top keeps run E's layout
 (`runs/closure.rst`).
 
 ## RTL freeze
@@ -55,7 +56,7 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck finds 2 gates at ratio 230.8 (open) | same run; `make antenna-strict-way` |
 | partition static IR drop | 0.8% | 0.034% at 9.79 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repair reaches +0.054 ns on its own timing (routed, not signed off) | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
+| top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repaired and rerouted layout reads -0.434 ns at sign-off (every check but DRC) with more slew pins over, so it was not taken | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
 | top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, routing, grid pass; IR 0.325% VDD and 0.275% VSS at 81.71 mW (workload), 0.056% and 0.044% at 10.10 mW (shift); antennas: 7 nets over | same run, and `-D variant=shift --only power,ir` |
 | static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.32% (partition 0.19% and 0.55%, top 0.83% and 0.76%); shift: 0.18% and 0.28% (estimates, typical corner, bench activity; top layout of run E) | `make ir-scaled`, `runs/closure.rst` |
 | top routing | no overflow | run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
@@ -64,7 +65,7 @@ a review or a failing test.
 | shift stagger | 3 ns at both corners | run E's layout: 3.114 ns closest at fast (G1-G2), 3.275 ns at slow (G4 to G0's next edge); widest two-step offset 19.306 ns of 20 | `make stagger` on sign-off's parasitics |
 | utilization of the block | 54% | 55.9% on run E's layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of commit 0aab6ea, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
+| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of run E, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
 | coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
