@@ -1,4 +1,5 @@
-# Antenna diodes from the global routes, then global routing again
+# Antenna diodes from the global routes, global routing again, and repair
+# on the new routes
 
 # The port nets that the pre-route step held from timing repair are
 # released first: their gates need diodes as much as any.
@@ -62,7 +63,49 @@ check_placement -verbose
 # routing reads come from this route
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the routes that detailed routing follows. The new route gives
+# nets other paths than the one that the flow's repair saw: in run E,
+# without this repair, a nand4_1 at the head of the store buffer's data
+# path drove 170 fF here and 249 fF once routed (4.39 ns slew at sign-off,
+# the worst setup path at -1.048 ns), and the estimate read -0.498 ns
+# after the new route where the repair had left +0.064 ns. The port nets
+# are held again, as for the flow's repair (routing.tcl).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    $net setDoNotTouch 1
+  }
+}
+# The diodes left their nets marked for new estimates, which neither the
+# new route nor its estimate clears, and the repair stops on them
+# (EST-0104). An estimate from placement clears the marks.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design_helper
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_reroute_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_reroute_repair_timing.rpt
+check_placement -verbose
+# Released again for the antenna round after detailed routing
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    $net setDoNotTouch 0
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators

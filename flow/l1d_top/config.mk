@@ -113,9 +113,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 # incrementally, and over the remaining overflows that did not end in three
 # runs; each round after detailed routing routes the whole top again. So
 # the hook after global routing (antenna_repair.tcl) puts a diode beside
-# each input pin that the antenna check names on the global routes, and
-# routes the whole top globally again; one round after detailed routing
-# takes the rest (run E: 140 nets found there, 7 left; runs/closure.rst).
+# each input pin that the antenna check names on the global routes, routes
+# the whole top globally again and repairs design rules and timing on the
+# new routes; one round after detailed routing takes the rest (run E: 140
+# nets found there, 7 left; runs/closure.rst).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export TOP_ANTENNA_ITERATIONS = 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_repair.tcl
