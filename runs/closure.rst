@@ -489,6 +489,78 @@ tag SRAM's corner), and slew and capacitance got worse. It is not the top's
 layout; the ECO stage's defaults are unchanged. The repair belongs before
 detailed routing, after the hook's second global route.
 
+Repair after the second global route (runs F and G)
+---------------------------------------------------
+
+Run E's worst setup path started at a net that the hook's second global
+route had made long. ``_26502_`` (``sg13g2_nand4_1``) and its load
+``_26504_`` stand about 320 um apart. The flow's repair saw the first
+route, and the hook then routed the whole top again with its diodes and
+did no repair after it. Read on run E's global-route database with the
+flow's wire values, the net carried 170 fF there, and sign-off extracted
+249 fF from the routed layout (4.39 ns of slew, and the 12 slew pins sat on
+such nets):
+
+.. code-block:: text
+
+   _26499_/Y (sg13g2_a221oi_1)       4.0 fF   0.200 ns   5.990
+   _26502_/Y (sg13g2_nand4_1)      248.8 fF   4.394 ns   9.496
+   _26504_/Y (sg13g2_nand3_1)        3.6 fF   0.558 ns   9.999
+   ...
+   u_pipeline.u_store_buffer.data[226]$_DFFE_PP_/D          11.240
+   slack (VIOLATED)                                         -1.048
+
+The hook (``flow/l1d_top/antenna_repair.tcl``) now repairs design rules
+and timing on the new routes, as the flow does after its first route:
+``repair_design``, legalization with an incremental route, then
+``repair_timing`` with the flow's margins and another incremental route.
+The port nets are held from this repair as from the first one and released
+again for the antenna round after detailed routing. The first two runs of
+the new hook stopped in ``repair_design`` with ``[ERROR EST-0104]
+inconsistent parasitics state``: the diodes, added after the flow's last
+estimate, leave their nets marked for a new estimate, and neither the new
+global route, its estimate nor an incremental route clears the marks. A
+trial on run E's global-route database with one diode added showed the
+error after an incremental route and none after an estimate from placement,
+so the hook estimates from placement and then from the global routes
+before the repair.
+
+Runs F and G both started from synthesis at the committed flow, on eight
+threads to the tree. Their tree database (``4_cts.odb``) is identical byte
+for byte to run E's, whose stages to the tree ran in run B, so the stages
+to the tree repeat exactly at eight threads. Run F keeps the flow's margins
+(30% slew and capacitance, 0.2 ns setup, 0.08 ns hold). Run G, from a copy
+of run F's tree on six threads, took 50% slew and capacitance margins and
+0.35 ns of setup margin at global routing.
+
+=======================================  ==================  ==================  ==================
+after the hook (flow's estimate, slow)   run E               run F               run G
+=======================================  ==================  ==================  ==================
+worst setup slack                        -0.498 ns           +0.124 ns           +0.190 ns
+worst hold slack                         -0.012 ns           +0.081 ns           +0.081 ns
+buffers added by ``repair_design``       none                65 in 52 nets       82 in 81 nets
+setup repair (buffers, resized)          none                2, 10               7, 10
+hold buffers                             none                23                  26
+largest legalization move                none                23.9 um             237.7 um
+overflow after the second route          3                   3                   14
+=======================================  ==================  ==================  ==================
+
+Run G's wider margins moved a repair buffer 237.7 um and left 14 overflows,
+and its detailed routing ran a pass behind run F's (16,857 violations after
+pass 2, against run F's 17,499). Run G was stopped there once run F's
+routing converged as run E's had, to give run F's routing and sign-off the
+machine.
+
+Run F's detailed routing on eight threads went from 36,742 violations after
+pass 0 to 752 after pass 4, as run E's had, but then more slowly (294, 182,
+143, 143, 118, 36, 6, 5, 5, 1, 1) and reached 0 after pass 16, in 2 h 20 min
+(run E: pass 12 on six threads, 1 h 46 min). The slow passes worked on
+shorts among the south port nets (``bus_vic_addr``, ``bus_snp_addr``) and
+the supply straps beside the inner south tag SRAMs, where 126 of the 294
+violations of pass 5 lay, and on two spots in the spine. The antenna round
+after it found 135 nets and put in 173 diodes (run E: 140 and 191), and its
+routing went 6,911, 711, 646 in its first three passes.
+
 Partition sign-off
 ------------------
 
@@ -579,8 +651,9 @@ Not done in this round
 - The top is not signed off. Run E's layout misses setup by 1.048 ns on
   18 endpoints and output setup by 0.172 ns on 2, has 12 slew pins and 7
   antenna nets over, and its 238 feedthrough ports have no buffer of the
-  top's own (rows in ``signoff/pending``). The repair after the hook's
-  second global route, and the ECO result above, are the next steps.
+  top's own (rows in ``signoff/pending``). The flow now repairs after the
+  hook's second global route (run F above), and run F's layout still needs
+  its antenna round's routing, the ECO stage and a whole sign-off run.
 - No overflow before detailed routing is not met (3 overflows).
 - The first attempt at the partition's strict antenna deck (2 gates at a
   ratio of 230.8) has not been made; a repair margin in its flow would

@@ -31,7 +31,12 @@ which the SDC now counts from the group's mean clock arrival. The shift
 stagger passes at both corners on that layout (3.114 ns closest at fast).
 The ECO stage's repair took setup to -0.434 ns at sign-off but left more
 slew and capacitance pins over, so the top keeps run E's layout
-(`runs/closure.rst`).
+(`runs/closure.rst`). Run E's worst path sat on a net that the flow's
+second global route had lengthened with no repair after it. The flow now
+repairs on those routes (commit 82af57d). Run F of that flow read +0.124 ns
+setup and +0.081 ns hold in the flow's estimate at global routing, and its
+detailed routing reached 0 violations after pass 16, but its layout has
+not yet had a sign-off run.
 
 ## RTL freeze
 
@@ -59,7 +64,7 @@ a review or a failing test.
 | top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repaired and rerouted layout reads -0.434 ns at sign-off (every check but DRC) with more slew pins over, so it was not taken | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
 | top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, routing, grid pass; IR 0.325% VDD and 0.275% VSS at 81.71 mW (workload), 0.056% and 0.044% at 10.10 mW (shift); antennas: 7 nets over | same run, and `-D variant=shift --only power,ir` |
 | static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.32% (partition 0.19% and 0.55%, top 0.83% and 0.76%); shift: 0.18% and 0.28% (estimates, typical corner, bench activity; top layout of run E) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
+| top routing | no overflow | run F (commit 82af57d): 3 gcell overflows at global routing, detailed routing 36,742 violations to 0 after pass 16 (2 h 20 min on eight threads); run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run E's layout | `make scan-chains` |
 | scan shift simulation | every chain shifts | partition and the top of run E pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
 | shift stagger | 3 ns at both corners | run E's layout: 3.114 ns closest at fast (G1-G2), 3.275 ns at slow (G4 to G0's next edge); widest two-step offset 19.306 ns of 20 | `make stagger` on sign-off's parasitics |
