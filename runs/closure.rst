@@ -559,7 +559,13 @@ shorts among the south port nets (``bus_vic_addr``, ``bus_snp_addr``) and
 the supply straps beside the inner south tag SRAMs, where 126 of the 294
 violations of pass 5 lay, and on two spots in the spine. The antenna round
 after it found 135 nets and put in 173 diodes (run E: 140 and 191), and its
-routing went 6,911, 711, 646 in its first three passes.
+routing went 6,911, 711, 646, 155, 79, 49 and 49 in its first seven passes,
+slower than run E's (0 after pass 10). Its pass 7 had run for more than
+five minutes on the 49 shorts (15 on Metal5, 12 on Metal2, 11 on Metal3)
+when the run was stopped to close this round, so run F has no final layout
+and no sign-off run yet. Its global-route database stands, and the
+next run starts there with the same flow: detailed routing to the end, the
+ECO stage, a whole recorded sign-off run and the own checks.
 
 Partition sign-off
 ------------------

@@ -36,6 +36,7 @@ l1d_top     9c20625  det. rt.   not read  not read    not read          17      
 l1d_top     6cbec8e  final      -1.048    -14.78      +0.222 / +0.031   3         0       474,152 um2   closure
 l1d_top     82af57d  glob. rt.  +0.124    not read    +0.081 (flow)     3         none    not read      closure
 l1d_top     82af57d  glob. rt.  +0.190    not read    +0.081 (flow)     14        none    not read      closure
+l1d_top     82af57d  det. rt.   not read  not read    not read          3         49      not read      closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -49,6 +50,8 @@ run B2 (58 violations left after the antenna round's routing stopped at pass
 21); the row of commit 6cbec8e is run E's layout, read by sign-off.
 The two rows of commit 82af57d are runs F and G (wider repair margins),
 the flow's estimate after the repair on the hook's second global route.
+Its detailed-routing row is run F's routing after the antenna round,
+stopped in pass 7.
 The top rows from d737287 on read timing from a one-off OpenSTA report with
 global-route parasitics (functional mode, slow corner, no repair in the
 d737287 row), and their DRC column is the detailed router's own count:

@@ -35,8 +35,9 @@ slew and capacitance pins over, so the top keeps run E's layout
 second global route had lengthened with no repair after it. The flow now
 repairs on those routes (commit 82af57d). Run F of that flow read +0.124 ns
 setup and +0.081 ns hold in the flow's estimate at global routing, and its
-detailed routing reached 0 violations after pass 16, but its layout has
-not yet had a sign-off run.
+detailed routing reached 0 violations after pass 16, but the routing after
+its antenna round was stopped in pass 7 at 49 violations, so it has no final layout
+or sign-off run yet.
 
 ## RTL freeze
 
