@@ -150,8 +150,9 @@ ECO_HOLD_MARGIN ?= 0.05
 # and no SRAM-pin buffers (a limit of 100 ns takes none). The first run's
 # routing lacked the flow's global-route reserves, and the second's held at
 # 95 violations beside the SRAM-pin buffers.
-ECO_DRT_END_ITERATION ?= 12
-ECO_ANTENNA_ITERATIONS ?= 1
+# Detailed routing in the stage stops after pass 20, as in the base flow.
+ECO_DRT_END_ITERATION ?= 21
+ECO_ANTENNA_ITERATIONS ?= 3
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
 ECO_SRAM_SLEW ?= 100

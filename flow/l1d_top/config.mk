@@ -116,11 +116,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 # each input pin that the antenna check names on the global routes, routes
 # the whole top globally again and repairs design rules and timing on the
 # new routes; one round after detailed routing takes the rest (run E: 140
-# nets found there, 7 left; runs/closure.rst).
+# nets found there, 7 left; runs/closure.rst). That round runs in the ECO
+# stage (make eco-top), not in the flow's detailed-routing step, so that the
+# detailed routes before any diode are saved (5_2_route.odb) and the round
+# can start again from them: in run F it took 2 h 20 min to reach them, and
+# the routing after the round's 173 diodes was stopped at 49 violations.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export TOP_ANTENNA_ITERATIONS = 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing reached 56 violations in its 20th pass, one to three
 # minutes a pass from the fourth on, and then held at 54 to 55 for four
 # passes of two to four minutes each. It stops after pass 20 so that the

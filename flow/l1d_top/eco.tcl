@@ -10,7 +10,9 @@
 # wires off every net whose pins changed or moved, routes those nets again
 # globally and in detail, and places the filler cells again. The result is
 # the variant's 5_route.odb, from which the flow's finishing steps write the
-# final database, netlist, parasitics and GDS.
+# final database, netlist, parasitics and GDS. Both with and without repair
+# (ECO_REPAIR) the stage runs the antenna rounds after detailed routing,
+# which the base flow leaves to it.
 
 # The flow SDC is read once, in the ECO's mode: its port delays with
 # reference pins cannot be replaced later in the same session, so a second
@@ -70,13 +72,45 @@ proc eco_snapshot { } {
 source [file join [file dirname $::env(PDN_TCL)] channel_trim.tcl]
 l1d_trim_channel_tm2
 
-# With ECO_REPAIR=0 the stage keeps every cell and wire and only takes off
-# the channel's pin shapes above, so the routed database goes on as it is.
+# Detailed routing with the flow's settings, for the nets that a round
+# below has changed
+proc eco_drt_args { } {
+  return [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
+    -droute_end_iter $::env(ECO_DRT_END_ITERATION) -drc_report_iter_step 5]
+}
+
+# Antenna rounds on the routed wires (ECO_ANTENNA_ITERATIONS of them at
+# most): a diode beside each gate that the check names, and detailed
+# routing again. The fillers must be out.
+proc eco_antenna_rounds { } {
+  set rounds 0
+  while { $rounds < $::env(ECO_ANTENNA_ITERATIONS) && [check_antennas] } {
+    incr rounds
+    if { ![repair_antennas] } {
+      break
+    }
+    log_cmd detailed_route {*}[eco_drt_args]
+  }
+  utl::info FLW 993 "ECO: $rounds antenna rounds"
+}
+
+# With ECO_REPAIR=0 the stage keeps every cell, takes off the channel's pin
+# shapes above and runs the antenna rounds that the base flow leaves to it
+# (SKIP_ANTENNA_REPAIR_POST_DRT in the flow's configuration).
 if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
   if { ![design_is_routed] } {
     utl::error FLW 991 "ECO: the input database has unrouted nets"
   }
-  utl::info FLW 992 "ECO: no repair (ECO_REPAIR=0); cells and wires kept"
+  utl::info FLW 992 "ECO: no timing repair (ECO_REPAIR=0)"
+  remove_fillers
+  eco_antenna_rounds
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  if { ![design_is_routed] } {
+    utl::error FLW 994 "ECO: the design has unrouted nets after the antenna rounds"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -327,20 +361,10 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # Detailed routing of the changed nets, with the flow's settings
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
-  -droute_end_iter $::env(ECO_DRT_END_ITERATION) -drc_report_iter_step 5]
-log_cmd detailed_route {*}$drt_args
+log_cmd detailed_route {*}[eco_drt_args]
 
 # Antennas on the routed wires, each round routed again
-set antenna_rounds 0
-while { $antenna_rounds < $::env(ECO_ANTENNA_ITERATIONS) && [check_antennas] } {
-  incr antenna_rounds
-  if { ![repair_antennas] } {
-    break
-  }
-  log_cmd detailed_route {*}$drt_args
-}
+eco_antenna_rounds
 
 # Filler cells again
 log_cmd filler_placement $::env(FILL_CELLS)
