@@ -491,3 +491,126 @@ floorplan.
      - None yet: ``reg_rst_n``'s net is to be held with the other channel
        pins in ``floorplan.tcl``.
      - Open (with P1).
+
+Review of the edge-strip change (trial H)
+-----------------------------------------
+
+Sign-off asks for a buffer or pad of the block's own at each switching
+port, and the 238 load/store and register feedthrough ports had none: the
+partitions stood at the core's west and east edges, so no row lay between
+a pin and its partition. Trial H (branch ``edge-strips``, not in the flow
+of ``main``) moves the top's west and east core edges to 0.96 um from the
+die's edge and the partitions 0.96 um further in, so that a strip of rows
+about 7.7 um wide lies between the die's edge and each partition column.
+The feedthrough ports keep the flow's port buffers, which are put in the
+strips at their pins' heights before legalization; a TopMetal1 pair 2 um
+wide feeds each strip's rows; the spine's straps keep their places. The
+die outline is unchanged. A reviewer with no part in the change read the
+change and the specification before the trial was placed (the change then
+had the partitions 2.88 um further in and the spine's straps moved with
+them); rows E9 and E10 were found in the trial's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - fault
+     - With the port buffers kept, nothing checked any longer that each
+       feedthrough port reaches one buffer of its own beside its partition
+       and that the buffer drives only partition pins (the check
+       FLW-0948 lived in ``ports.tcl``, which the change no longer runs).
+     - ``scripts/check_floorplan.tcl`` (``make check-top``) walks each
+       port's buffer tree: one buffer on the port net, every buffer of the
+       tree in the port's strip, and only partition pins and antenna diodes
+       at its ends.
+     - Fails on run F's placed top (238 ports without a buffer) and passes
+       on trial H's (238 ports, 264 buffers, the first at most 108.1 um
+       from its pin).
+   * - E2
+     - risk
+     - With the partitions 2.88 um further in, the spine's TopMetal1 strap
+       at x 1642.08 um would stand 2.64 um from the east partitions, where
+       the grid generator drops straps.
+     - Seen in the first trial grid: a spine strap 1.68 um from a
+       partition was drawn only in the channel. The partitions now move
+       0.96 um and the spine's straps stay where they were (3.6 um and
+       6.36 um from the partitions).
+     - TopMetal1 shapes of trial H's grid read from its database: the
+       straps at the spine's edges run the full height, as in run F.
+       Sign-off's grid and IR checks have not run on it.
+   * - E3
+     - risk
+     - The routing keep-outs of ``margins.tcl`` (the partitions' free bands
+       and the channel between them) cover strip rows with no placement
+       keep-out, where a cell could not reach its pins.
+     - The strips' parts under those keep-outs stay closed to placement.
+     - Trial placement h2: the seven tie cells of ``rp_rdata[31:25]``,
+       which the first trial put in the east strip's channel band, stand
+       beside it; no cell stands in a band.
+   * - E4
+     - risk
+     - The Metal5 straps and the strip pair's via stacks lie on the
+       feedthrough wires' layers in the strips, and the die-edge pins on
+       Metal3 and Metal5 reach to the core's edge.
+     - The west pair keeps 1.9 um from the die's edge (a strap 1.26 um from
+       it lost its via stacks to the pins).
+     - Detailed routing and DRC of the strips: not run.
+   * - E5
+     - risk
+     - The narrower spine takes room from the strips beside the south tag
+       SRAMs, where global routing overflowed before.
+     - The spine loses 1.92 um, not 5.76 um.
+     - Global routing of trial H (see *Shuozhou-L1D top closure*, section
+       "Edge strips for the feedthrough ports' buffers").
+   * - E6
+     - note
+     - The added buffer fits the load/store port's budgets (the budgets
+       page gives the top's share a 0.25 ns port buffer with 0.42 ns
+       spare); ``rp_`` has over 20 ns.
+     - None needed.
+     - Flat timing's feedthrough group and sign-off's port budgets on a
+       routed trial: not run.
+   * - E7
+     - fault
+     - The specification's "Floorplan" and "Sizes and margins" sections
+       (core width, spine width, margins, "The top has no rows beside a
+       partition's outer edge", layers), the integration page's strap and
+       pin positions and several flow comments describe the old floorplan.
+     - To be changed with the change, when it is taken into the flow.
+     - Open.
+   * - E8
+     - risk
+     - For the integrator: the TopMetal2 supply pins now reach 0.96 um from
+       the west and east edges, cells 0.96 um, and the ``ls_`` and ``rp_``
+       pins see a buffer's gate instead of a partition pin with its diode.
+     - To be stated on the integration page (keep-out and antenna figures
+       of the edge pins) with the change.
+     - Open.
+   * - E9
+     - fault
+     - With the strips open during global placement, spine cells followed
+       the port buffers to the east edge and a register-port flop was left
+       over a partition, 1,000 um from any free row (DPL-0036).
+     - The strips are placement keep-outs until the port buffers are put
+       there before legalization.
+     - Trial H's placement legalizes; 238 port buffers and 26 tree
+       buffers stand in the strips.
+   * - E10
+     - fault
+     - With the partitions 0.96 um further in, the east partitions cover
+       5.76 um of the gcell column at their spine edge, and the region
+       reserves of ``routing_regions.tcl``, taken from a gcell's whole
+       tracks, drove those gcells below zero: 616 of them read 65,535
+       tracks (GRT-0114), and global routing sent spine nets across the
+       partitions (6,294 overflows, against 17 in run F).
+     - The region reserves start and end on whole gcells clear of the
+       partitions.
+     - A capacity probe of trial H's tree database (resources table of
+       global routing): Metal2 155,630 tracks after reserves (run F
+       160,911), where it read 13,460,420 before.

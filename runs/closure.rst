@@ -675,3 +675,131 @@ Not done in this round
   tree 13 min, run E's global routing 30 min and detailed routing 2 h 37
   min on six threads), so ``make signoff`` runs the partition's
   sign-off beside it and the top's two workloads side by side.
+
+Edge strips for the feedthrough ports' buffers (trial H)
+--------------------------------------------------------
+
+Sign-off's electrical check asks for a buffer of the block's own at each
+switching port, and the 238 ``ls_`` and ``rp_`` feedthrough ports have
+none, because the partitions stand at the core's west and east edges. Trial
+H (branch ``edge-strips`` of the repository, commits 084ee9f to 1c3168f;
+not in the flow of ``main``) moves the core's west and east edges to
+0.96 um from the die's edge and the partitions 0.96 um further in, so that
+a strip of rows about 7.7 um wide lies between the die's edge and each
+partition column, and keeps the flow's port buffers on those ports. It
+started from run F's synthesis, on six threads, and its changes were read
+by a reviewer with no part in them (*Shuozhou-L1D design review*, section
+"Review of the edge-strip change (trial H)", rows E1 to E10).
+
+What the trials showed, step by step:
+
+- The grid generator drew no supply strap pair at the east strip at first.
+  It takes an offset beyond one pitch modulo the pitch, draws a repeat only
+  where the whole pair fits in the core, and dropped a TopMetal1 strap
+  2.7 um from a partition's obstruction (kept at 3.4 um); a strap 1.26 um
+  from the die's edge failed to join the rails level with the load/store
+  pins (PDN-0178 over the pins' heights). A TopMetal1 pair 2 um wide, with
+  the pitch set to the core's width, then fed both strips.
+- With the partitions 2.88 um further in (the first trial), a spine strap
+  stood 1.68 um from a partition and was drawn only in the channel; the
+  partitions now move 0.96 um and the spine's straps stay where run F has
+  them.
+- With the strips open during global placement, spine cells followed the
+  port buffers to the east edge, and legalization failed on a register-port
+  flop left over a partition (DPL-0036). The strips are now placement
+  keep-outs until the port buffers are put there before legalization.
+  ``make check-top``'s new feedthrough check then passes on the placed top
+  (238 ports, 264 buffers in the strips, the first buffer at most 108.1 um
+  from its pin) and fails on run F's (238 ports without a buffer).
+- Global routing of the tree database read 13,460,420 Metal2 tracks where
+  run F reads 160,911: the partitions' new place left 1.44 um of a gcell
+  column free at the east partitions' spine edge, and the region reserves,
+  taken from whole gcells, drove 616 gcells below zero (GRT-0114), so that
+  routes crossed the partitions. With the reserves on whole gcells clear of
+  the partitions the tracks read 155,630.
+- The first global route still ended with 6,958 overflows (run F: 17), on
+  gcells of no capacity over the south partitions, in the south margin and
+  in the strips. The port buffers stand up to 108 um from their pins'
+  heights, since the outer-edge pins are 0.42 um apart and a strip row holds
+  four ``sg13g2_buf_1``, and the TopMetal1 pair's via stack at every rail
+  leaves the strips no vertical track on Metal2 and Metal4, so those nets
+  (``net3814`` from its buffer at y 326.6 um to its partition pin at
+  y 242.6 um) and south port nets that followed them were sent across the
+  partitions.
+- A Metal2 pair joined to the rails by Via1 alone was drawn in both strips
+  with no grid error, but legalization then failed on 22 ``sg13g2_buf_8``
+  repair buffers of the feedthrough trees (6.24 um wide, the whole free
+  span of a strip row beside the straps).
+
+The trial is not taken into the flow, and run F keeps no buffers on those
+ports. What it leaves for the next attempt: the strips need more width for
+vertical wires and for the trees' repair buffers (or the trees another
+driver than a repair chain of ``sg13g2_buf_8``), and the port buffers
+should be placed in pin order with the load/store pins spread over their
+partition's edge.
+
+Run F to its layout
+-------------------
+
+Run F's global-route database (flow of commit 82af57d, repair after the
+hook's second global route) was routed in detail again on eight threads,
+with the flow's antenna round left to the ECO stage (commit eae04f3,
+``SKIP_ANTENNA_REPAIR_POST_DRT``), so that the detailed routes before any
+diode are saved. The routing repeated the first attempt's pass by pass
+(36,742, 18,531, 17,499, 2,773, 752, 294, 182, 143, 143, 118, 36, 6, 5, 5,
+1, 1 and 0 violations after pass 16) in 2 h 25 min. The ECO stage without
+timing repair (``make eco-top ECO_REPAIR=0``, now with up to three antenna
+rounds) then took 34 min:
+
+=====  ==============  ======  ==============================================
+round  nets over       diodes  detailed routing, violations after each pass
+=====  ==============  ======  ==============================================
+1      135             173     4,523, 306, 242, 42, 14, 12, 12, 0 (19 min)
+2      2               17      433, 37, 31, 0 (5 min)
+3      1               1       317, 37, 19, 0 (7 min)
+end    0               191
+=====  ==============  ======  ==============================================
+
+Sign-off's layout checks without DRC on that layout
+(``--only parasitics,slack,electrical,antenna``, not recorded, 2 min) read
+setup +0.097 ns and hold +0.036 ns over every mode and corner and no
+antenna net; they failed only on the rows ``l1d_top:slack`` and
+``l1d_top:antenna`` that ``signoff/pending`` still held, which were then
+removed. Electrical stays open: 4 slew pins over at slow in every mode on
+two nets (``_24956_/Y`` to ``_24959_/B1`` at 2.634 ns and ``_24950_/Y`` to
+``_24952_/B1`` at 2.525 ns, of 2.507 ns) and the 238 feedthrough ports
+without a buffer of the top's own.
+
+=====================================  ====================  ====================
+figure                                 run E                 run F
+=====================================  ====================  ====================
+setup, worst over modes and corners    -1.048 ns             +0.097 ns
+hold, worst                            +0.031 ns             +0.036 ns
+slew pins over (slow)                  12                    4
+nets over the antenna ratio            7                     0
+feedthrough ports without a buffer     238                   238
+flat timing (runs passing of 8)        5, setup -1.195 ns    5, setup -0.279 ns
+=====================================  ====================  ====================
+
+A second ECO, to mend the two slew nets on sign-off's parasitics of run F
+(``ECO_REPAIR=1`` with no margins, on a copy of the layout), was stopped
+before routing: its own timing read hold -0.231 ns in mode func where
+sign-off reads +0.036 ns in every mode, so its hold repair added 37 buffers
+that sign-off does not ask for, and ``repair_design`` found 4 fanout
+violations that sign-off does not count (antenna diodes are not fanout
+there). The stage's timing and sign-off's disagree on hold, which is open
+(row ``eco-repair``).
+
+Own checks on run F's layout, with the parasitics of the sign-off run
+above for flat timing:
+
+- stagger: PASS, closest rising edges 3.114 ns at fast (G1 to G2) and
+  3.308 ns at slow.
+- flat timing: FAIL, 5 of 8 runs pass. Setup -0.279 ns at slow in func,
+  capture and mbist, 5 endpoints in the syndrome-flag group (scan group
+  -0.025 ns); hold passes everywhere (worst +0.015 ns, capture and shift at
+  fast); shift passes at both corners.
+- scan chains (10 of 491 to 492 flops, 0.20%), scan-mux check, scan shift
+  simulation at slow and fast, reset X-check: PASS.
+- hold buffers 0.62% (173 cells), utilization 56.0% with channels within
+  30 um, TM2.bR, clock-pin slew in 12 mode and corner pairs: PASS.

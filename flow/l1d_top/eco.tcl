@@ -92,7 +92,7 @@ proc eco_antenna_rounds { } {
     }
     log_cmd detailed_route {*}[eco_drt_args]
   }
-  utl::info FLW 993 "ECO: $rounds antenna rounds"
+  utl::info FLW 997 "ECO: $rounds antenna rounds"
 }
 
 # With ECO_REPAIR=0 the stage keeps every cell, takes off the channel's pin

@@ -20,24 +20,18 @@ the TopMetal1 and TopMetal2 straps.
 **The design is not signed off.** The partition is: its whole sign-off
 run in every mode ends SIGNOFF PASS (setup +0.108 ns, hold +0.076 ns, DRC 0,
 IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The top is not. Its
-layout of run E had a whole sign-off run, recorded, that ends SIGNOFF FAIL:
-DRC, LVS, routing, grid, equivalence and `rtl`, crossings, clocks, gatesim,
-power, IR and the bench goals pass (27 checks); setup misses by 1.048 ns at
-the slow corner on 18 endpoints and output setup by 0.172 ns on 2, 12 slew
-pins and 7 antenna nets are over, and the 238 west and east feedthrough
-ports have no buffer of the top's own, each with its row in
-`signoff/pending`. Its `sdc` check failed on two scan inputs' shift budgets,
-which the SDC now counts from the group's mean clock arrival. The shift
-stagger passes at both corners on that layout (3.114 ns closest at fast).
-The ECO stage's repair took setup to -0.434 ns at sign-off but left more
-slew and capacitance pins over, so the top keeps run E's layout
-(`runs/closure.rst`). Run E's worst path sat on a net that the flow's
-second global route had lengthened with no repair after it. The flow now
-repairs on those routes (commit 82af57d). Run F of that flow read +0.124 ns
-setup and +0.081 ns hold in the flow's estimate at global routing, and its
-detailed routing reached 0 violations after pass 16, but the routing after
-its antenna round was stopped in pass 7 at 49 violations, so it has no final layout
-or sign-off run yet.
+layout of run F (flow of commit eae04f3, which repairs after the hook's
+second global route and runs the antenna rounds in the ECO stage) had a
+whole sign-off run, recorded, that ends SIGNOFF OPEN: 30 checks pass, among
+them slack in every mode and corner (setup +0.097 ns, hold +0.036 ns), DRC
+0, LVS, antennas, grid, IR 0.325% at 81.74 mW, clocks, equivalence, `rtl`,
+gatesim, mutants and the bench goals. Electrical stays open, in
+`signoff/pending`: 4 slew pins over at the slow corner on two nets
+(2.634 ns of 2.507 ns), and the 238 west and east feedthrough ports have no
+buffer of the top's own, since the partitions stand at the core's edges. A
+trial that opens strips of rows for those buffers (trial H, branch
+`edge-strips`) has not converged. Flat timing of both levels still misses
+setup by 0.279 ns on the syndrome flags into the store buffer.
 
 ## RTL freeze
 
@@ -62,14 +56,15 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck finds 2 gates at ratio 230.8 (open) | same run; `make antenna-strict-way` |
 | partition static IR drop | 0.8% | 0.034% at 9.79 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup -1.048 ns at slow in func, capture and mbist (18 of 7,809 endpoints), output setup -0.172 ns (2 of 440), hold +0.222 ns slow, +0.031 ns fast (shift), shift setup +4.88 ns; the ECO stage's repaired and rerouted layout reads -0.434 ns at sign-off (every check but DRC) with more slew pins over, so it was not taken | `signoff run signoff/l1d_top.toml -j 9 --record` on run E's layout, flow of commit 6cbec8e (`runs/closure.rst`) |
-| top DRC, LVS, grid, IR | clean, 0.8% | DRC 0, LVS, routing, grid pass; IR 0.325% VDD and 0.275% VSS at 81.71 mW (workload), 0.056% and 0.044% at 10.10 mW (shift); antennas: 7 nets over | same run, and `-D variant=shift --only power,ir` |
+| top timing, every mode | met at slow and fast | setup +0.097 ns at slow (func, capture, mbist), +2.554 ns at fast, shift +4.847 ns; hold +0.036 ns at fast (capture and shift), +0.242 ns at slow | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout, flow of commit eae04f3, SIGNOFF OPEN (`runs/closure.rst`) |
+| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.279 ns at slow in func, capture and mbist (syndrome flags into the store buffer), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on run F's final netlists and sign-off's parasitics |
+| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% at 81.74 mW (workload); slew 4 pins over on two nets (open) | same run |
 | static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.32% (partition 0.19% and 0.55%, top 0.83% and 0.76%); shift: 0.18% and 0.28% (estimates, typical corner, bench activity; top layout of run E) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d): 3 gcell overflows at global routing, detailed routing 36,742 violations to 0 after pass 16 (2 h 20 min on eight threads); run E: 3 gcell overflows at global routing, detailed routing 35,988 violations to 0 after pass 12 (1 h 46 min on six threads), then one antenna round to 0; run B2 of the previous flow: 17 overflows, 58 violations left after its antenna round (open) | `runs/closure.rst` |
-| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run E's layout | `make scan-chains` |
-| scan shift simulation | every chain shifts | partition and the top of run E pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
-| shift stagger | 3 ns at both corners | run E's layout: 3.114 ns closest at fast (G1-G2), 3.275 ns at slow (G4 to G0's next edge); widest two-step offset 19.306 ns of 20 | `make stagger` on sign-off's parasitics |
-| utilization of the block | 54% | 55.9% on run E's layout | `make layout-checks-top` |
+| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads, the same pass by pass as the first attempt), then three antenna rounds (135, 2 and 1 nets, 191 diodes) routed to 0 in the ECO stage (34 min) | `runs/closure.rst` |
+| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run F's layout | `make scan-chains` |
+| scan shift simulation | every chain shifts | partition and the top of run F pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
+| shift stagger | 3 ns at both corners | run F's layout: 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.313 ns of 20 | `make stagger` on sign-off's parasitics |
+| utilization of the block | 54% | 56.0% on run F's layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of run E, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
@@ -98,7 +93,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell and wire and only takes off the partition channel's supply pin shapes. With `ECO_REPAIR=1` it also adds one stagger delay cell, `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again; that routing has not yet been seen to converge (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds (`ECO_ANTENNA_ITERATIONS`), each a diode at every gate that the check names and detailed routing again, which the base flow leaves to it. With `ECO_REPAIR=1` it also adds one stagger delay cell, `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again; that routing has not yet been seen to converge (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
