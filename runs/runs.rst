@@ -37,6 +37,8 @@ l1d_top     6cbec8e  final      -1.048    -14.78      +0.222 / +0.031   3       
 l1d_top     82af57d  glob. rt.  +0.124    not read    +0.081 (flow)     3         none    not read      closure
 l1d_top     82af57d  glob. rt.  +0.190    not read    +0.081 (flow)     14        none    not read      closure
 l1d_top     82af57d  det. rt.   not read  not read    not read          3         49      not read      closure
+l1d_top     eae04f3  final      +0.097    0           +0.242 / +0.036   3         0       475,571 um2   closure
+l1d_top     084ee9f  glob. rt.  not read  not read    not read          6,958     none    not read      closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -51,7 +53,10 @@ run B2 (58 violations left after the antenna round's routing stopped at pass
 The two rows of commit 82af57d are runs F and G (wider repair margins),
 the flow's estimate after the repair on the hook's second global route.
 Its detailed-routing row is run F's routing after the antenna round,
-stopped in pass 7.
+stopped in pass 7. The row of commit eae04f3 is run F's layout routed again
+with the antenna rounds in the ECO stage, read by sign-off (recorded). The
+row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
+route of the edge strips with the region reserves mended, before the hook.
 The top rows from d737287 on read timing from a one-off OpenSTA report with
 global-route parasitics (functional mode, slow corner, no repair in the
 d737287 row), and their DRC column is the detailed router's own count:

@@ -13,7 +13,7 @@ one hardened way partition (`l1d_way`) and 20 SRAMs.
 The pictures show the final layouts without their filler cells, drawn by
 `make pictures-final`: the partition (SRAM rows north and south in beige,
 its cells in blue with the spine edge to the east, Metal5 and TopMetal1
-straps), and the top's layout of run E (flow of commit 6cbec8e) with the
+straps), and the top's layout of run F (flow of commit eae04f3) with the
 four partitions in two columns, two tag SRAMs at each end of the spine, and
 the TopMetal1 and TopMetal2 straps.
 
@@ -66,7 +66,7 @@ a review or a failing test.
 | shift stagger | 3 ns at both corners | run F's layout: 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.313 ns of 20 | `make stagger` on sign-off's parasitics |
 | utilization of the block | 54% | 56.0% on run F's layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of run E, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
+| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of run F, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
 | coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
