@@ -10,10 +10,10 @@ feed it and time it. The ports and registers themselves are specified in
 
 The block is not signed off (see the README's status and
 ``signoff/pending``). Figures on this page come from the final layout that the
-top's last whole sign-off run judged (``signoff run signoff/l1d_top.toml -j 8
---record`` on the layout of ``make eco-top ECO_REPAIR=0``, recorded at commit
-725c8b7 in the run record "Top ECO", section "Sign-off of the final top"),
-unless the text names another run.
+top's last whole sign-off run judged (``signoff run signoff/l1d_top.toml -j 9
+--record`` on run F's layout, flow of commit eae04f3, SIGNOFF OPEN, in the run
+record *Shuozhou-L1D top closure*, section "Run F to its layout"), unless the
+text names another run.
 
 Hand-off files
 --------------
@@ -110,27 +110,28 @@ these points. The drop figures hold for that feed and no other.
 
 The currents were summed by ``scripts/tap_currents.tcl`` from the grid
 currents of sign-off's IR runs at the typical corner (1.20 V), for the
-functional workload of the run above (80.41 mW, drop 0.304% on VDD and 0.276%
+functional workload of the run above (81.74 mW, drop 0.325% on VDD and 0.275%
 on VSS) and for the shift workload of ``signoff run signoff/l1d_top.toml -D
 variant=shift -D run=shift -D "period= +period_ns=40.0" --only power,ir
---out build/signoff/top-shift-power`` (12.91 mW, drop 0.062% and 0.054%).
+--out build/signoff/l1d_top-shift`` on the same layout (10.11 mW, drop 0.056%
+and 0.044%).
 The specification's limit is 0.8% a level.
 
 ====  ==========  ==================  ===============  ==========
 rail  tap         position (um)       functional (mA)  shift (mA)
 ====  ==========  ==================  ===============  ==========
-VDD   north-west  675.48, 1791.34     12.034           1.913
-VDD   north-east  2026.44, 1791.34    12.060           1.906
-VDD   south-west  675.48, 51.34       11.780           1.725
-VDD   south-east  2026.44, 51.34      11.721           1.694
-VDD   centre      1350.96, 891.34     19.420           3.519
-VDD   total                           67.015           10.757
-VSS   north-west  675.48, 1761.34     12.104           1.904
-VSS   north-east  2026.44, 1761.34    12.167           1.920
-VSS   south-west  675.48, 21.34       12.072           1.760
-VSS   south-east  2026.44, 21.34      12.100           1.758
-VSS   centre      1350.96, 921.34     18.569           3.415
-VSS   total                           67.012           10.757
+VDD   north-west  675.48, 1791.34     12.670           1.596
+VDD   north-east  2026.44, 1791.34    12.783           1.610
+VDD   south-west  675.48, 51.34       11.670           1.305
+VDD   south-east  2026.44, 51.34      11.509           1.276
+VDD   centre      1350.96, 891.34     19.493           2.642
+VDD   total                           68.125           8.428
+VSS   north-west  675.48, 1761.34     12.709           1.585
+VSS   north-east  2026.44, 1761.34    12.881           1.626
+VSS   south-west  675.48, 21.34       11.913           1.321
+VSS   south-east  2026.44, 21.34      11.832           1.315
+VSS   centre      1350.96, 921.34     18.787           2.582
+VSS   total                           68.122           8.428
 ====  ==========  ==================  ===============  ==========
 
 The functional power is the sign-off bench's workload at its own access
@@ -162,12 +163,12 @@ sign-off's clock check measured in the functional mode.
 =============  ==============================  =========  =========  =========
 clock          period                          slow (ns)  typ (ns)   fast (ns)
 =============  ==============================  =========  =========  =========
-``clk``        8.47 ns, 40 ns in shift         2.526      1.606      1.096
-``reg_clk``    40 ns (``func`` and ``mbist``)  1.510      0.931      0.604
+``clk``        8.47 ns, 40 ns in shift         2.299      1.440      0.962
+``reg_clk``    40 ns (``func`` and ``mbist``)  1.596      0.983      0.633
 =============  ==============================  =========  =========  =========
 
-The spread of those arrivals over the port registers was at most 0.100 ns
-for ``clk`` and 0.013 ns for ``reg_clk`` in the functional mode. In test
+The farthest port register stood 0.137 ns from the mean arrival for ``clk``
+and 0.011 ns for ``reg_clk`` in the functional mode at the slow corner. In test
 mode the register port takes the top's group clock, and ``reg_clk`` need not
 stop. ``rst_n`` (south) and ``reg_rst_n`` (east) are asserted asynchronously
 and bounded to 8.47 ns from their pins, with no hold check. Their minimum
