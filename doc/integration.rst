@@ -136,7 +136,9 @@ VSS   total                           68.122           8.428
 
 The functional power is the sign-off bench's workload at its own access
 rate, not the scaled rate that the specification's "Power workloads"
-describes, which has not been run.
+describes. ``make ir-scaled`` runs that scaled case on the same layout (an
+estimate at the typical corner from the bench's activity): 1.01% on VDD and
+1.36% on VSS for both levels together, against 2%.
 
 Keep-outs
 ---------

@@ -803,3 +803,12 @@ above for flat timing:
   simulation at slow and fast, reset X-check: PASS.
 - hold buffers 0.62% (173 cells), utilization 56.0% with channels within
   30 um, TM2.bR, clock-pin slew in 12 mode and corner pairs: PASS.
+- memory BIST on the final netlists (``make bist-sim``: run F's top
+  netlist with the partitions' final netlists, SDF at slow and fast): all
+  20 SRAMs pass at both corners.
+- scaled static IR (``make ir-scaled``, estimates at the typical corner on
+  the bench's activity, 1.25 times the required rates): function VDD 1.01%
+  and VSS 1.36% for both levels together (top 0.82% and 0.81%, partition
+  0.19% and 0.55%), shift 0.18% and 0.29%; PASS.
+- shift workload (``--only power,ir``, ``build/signoff/l1d_top-shift``):
+  10.11 mW, IR 0.056% on VDD and 0.044% on VSS.

@@ -59,7 +59,7 @@ a review or a failing test.
 | top timing, every mode | met at slow and fast | setup +0.097 ns at slow (func, capture, mbist), +2.554 ns at fast, shift +4.847 ns; hold +0.036 ns at fast (capture and shift), +0.242 ns at slow | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout, flow of commit eae04f3, SIGNOFF OPEN (`runs/closure.rst`) |
 | flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.279 ns at slow in func, capture and mbist (syndrome flags into the store buffer), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on run F's final netlists and sign-off's parasitics |
 | top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% at 81.74 mW (workload); slew 4 pins over on two nets (open) | same run |
-| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.32% (partition 0.19% and 0.55%, top 0.83% and 0.76%); shift: 0.18% and 0.28% (estimates, typical corner, bench activity; top layout of run E) | `make ir-scaled`, `runs/closure.rst` |
+| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; top layout of run F) | `make ir-scaled`, `runs/closure.rst` |
 | top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads, the same pass by pass as the first attempt), then three antenna rounds (135, 2 and 1 nets, 191 diodes) routed to 0 in the ECO stage (34 min) | `runs/closure.rst` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run F's layout | `make scan-chains` |
 | scan shift simulation | every chain shifts | partition and the top of run F pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
