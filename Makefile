@@ -166,6 +166,7 @@ eco-top:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_eco_in.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_eco_in.sdc
 	ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SPEF_DIR)/slow*.spef)) \
+	ECO_SPEF_TYP=$(firstword $(wildcard $(ECO_SPEF_DIR)/typ*.spef)) \
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
 	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \

@@ -3,7 +3,8 @@
 # Run by 'make eco-top' in the flow variant "eco", on a copy of the base
 # variant's routed database (5_route.odb and 5_route.sdc, before metal
 # fill). It reads the parasitics that sign-off extracted from the final
-# layout, one file a corner, when they exist (ECO_SPEF_SLOW, ECO_SPEF_FAST),
+# layout, one file a corner, when they exist (ECO_SPEF_SLOW, ECO_SPEF_TYP,
+# ECO_SPEF_FAST),
 # and the flow's own extraction of the routed database otherwise. Then, in
 # one mode of the flow SDC (ECO_MODE), it repairs setup and hold,
 # legalizes only the cells that the repair added or resized, takes the
@@ -34,15 +35,24 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# Every corner that the flow loads takes sign-off's file: with the typical
+# corner left without parasitics, the stage read hold -0.231 ns at a tag
+# SRAM's data pin on run F's layout, where sign-off's worst hold at that
+# corner in func is +0.183 ns, and its hold repair added 37 buffers that
+# sign-off does not ask for.
 proc eco_read_parasitics { } {
   set files {}
-  foreach corner {slow fast} {
+  set corners [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast} }]
+  foreach corner $corners {
     set var "ECO_SPEF_[string toupper $corner]"
     if { [info exists ::env($var)] && [file exists $::env($var)] } {
       lappend files $corner $::env($var)
     }
   }
-  if { [llength $files] == 4 } {
+  if { [llength $files] > 0 && [llength $files] != 2 * [llength $corners] } {
+    utl::error FLW 998 "ECO: sign-off's parasitics cover [expr { [llength $files] / 2 }] of the corners $corners"
+  }
+  if { [llength $files] == 2 * [llength $corners] } {
     foreach {corner file} $files {
       log_cmd read_spef -corner $corner $file
     }
