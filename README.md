@@ -93,7 +93,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds (`ECO_ANTENNA_ITERATIONS`), each a diode at every gate that the check names and detailed routing again, which the base flow leaves to it. With `ECO_REPAIR=1` it also adds one stagger delay cell, `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again; that routing has not yet been seen to converge (`runs/top-eco.rst`). `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds (`ECO_ANTENNA_ITERATIONS`), each a diode at every gate that the check names and detailed routing again, which the base flow leaves to it. With `ECO_REPAIR=1` it also reads sign-off's parasitics for every corner, adds stagger delay cells (`ECO_STAGGER_CELLS`), `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again. On run F's layout that routing converged, but sign-off read the result worse than its input (setup -0.769 ns; `runs/closure.rst`), so the top keeps run F's layout. `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
