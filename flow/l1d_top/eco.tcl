@@ -57,6 +57,7 @@ proc eco_read_parasitics { } {
       log_cmd read_spef -corner $corner $file
     }
     utl::info FLW 980 "Parasitics from sign-off's extraction: [dict values $files]"
+    set ::eco_signoff_parasitics 1
   } else {
     log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
     utl::info FLW 981 "Parasitics from the flow's extraction of the routed database"
@@ -385,9 +386,16 @@ if { ![design_is_routed] } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
-# Timing after the ECO with the flow's extraction
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_report "mode $mode after the ECO (flow extraction)"
+# Timing after the ECO with the flow's extraction. Sign-off's parasitics,
+# once read, stay on the nets that were routed again (on run F's layout the
+# closing report read setup +0.097 ns where sign-off read -0.769 ns), so
+# then the result is left to sign-off.
+if { [info exists ::eco_signoff_parasitics] } {
+  utl::warn FLW 999 "ECO: sign-off's parasitics stay on the rerouted nets; judge the result with sign-off"
+} else {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  eco_report "mode $mode after the ECO (flow extraction)"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
