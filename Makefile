@@ -72,19 +72,36 @@ final-way: route-way
 
 # Timing views are written one corner a session: with several corners
 # loaded, the fast view takes the slow corner's clock-to-output. They come
-# from the routed partition, with its extracted parasitics; CI, which
-# stops at placement, takes them from the placed one.
+# from the routed partition with sign-off's extraction of it, one file a
+# corner, under the stem 6_signoff (a copy of 6_final): from the flow's own
+# extraction (6_final.spef) the slow view's clock to rd_odd_nz was 0.22 ns
+# shorter than with sign-off's, and the top's sign-off read the flag paths
+# +0.097 ns where flat timing of both levels read -0.279 ns. CI, which
+# stops at placement, takes them from the placed partition.
 VIEW_SOURCE ?= 6_final
+WAY_VIEW_PARASITICS := $(BUILD)/signoff/l1d_way-views
 
 # A view is copied only when its content changes, since ORFS reruns every
 # stage of the top from synthesis when a library file is newer.
 update_view = cmp -s $(1) $(2) || cp $(1) $(2) || exit 1
 views-way: $(if $(filter 6_final,$(VIEW_SOURCE)),final-way,place-way)
 	mkdir -p $(WAY_WORK)/views
+ifeq ($(VIEW_SOURCE),6_final)
+	signoff run signoff/l1d_way.toml --only parasitics -j $(WAY_SIGNOFF_CORES) --out $(WAY_VIEW_PARASITICS)
+	cp -p $(WAY_RESULTS)/6_final.odb $(WAY_RESULTS)/6_signoff.odb
+	cp -p $(WAY_RESULTS)/6_final.sdc $(WAY_RESULTS)/6_signoff.sdc
+	for corner in $(CORNERS_VIEWS); do \
+	  spef=$$(ls $(WAY_VIEW_PARASITICS)/parasitics/$${corner}_*.spef) && test -s "$$spef" || exit 1; \
+	  cp "$$spef" $(WAY_RESULTS)/6_signoff.spef || exit 1; \
+	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=6_signoff CORNERS=$$corner || exit 1; \
+	  $(call update_view,$(WAY_RESULTS)/l1d_way_$$corner.lib,$(WAY_WORK)/views/l1d_way_$$corner.lib); \
+	done
+else
 	for corner in $(CORNERS_VIEWS); do \
 	  $(ORFS_WAY) do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=$$corner || exit 1; \
 	  $(call update_view,$(WAY_RESULTS)/l1d_way_$$corner.lib,$(WAY_WORK)/views/l1d_way_$$corner.lib); \
 	done
+endif
 	ANTENNA_ODB=$(WAY_RESULTS)/$(VIEW_SOURCE).odb ANTENNA_LEF_IN=$(WAY_RESULTS)/l1d_way.lef \
 	  ANTENNA_LEF_OUT=$(WAY_RESULTS)/l1d_way_antenna.lef ANTENNA_CELL_LEFS="$(WAY_CELL_LEFS)" \
 	  openroad -no_init -exit $(ROOT)/scripts/abstract_antenna.tcl
@@ -141,7 +158,6 @@ final-top: route-top
 # Timing ECO on the routed top, as a flow variant of its own: repair in one
 # mode with sign-off's parasitics when they exist, route the changed nets,
 # then the flow's finishing steps and GDS. final.* then come from it.
-TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco
 ECO_SPEF_DIR ?= $(BUILD)/signoff/l1d_top-func/parasitics
 ECO_MODE ?= func
 ECO_SETUP_MARGIN ?= 0.05
@@ -159,24 +175,59 @@ ECO_SRAM_SLEW ?= 100
 ECO_STAGGER_CELLS ?= 0
 ECO_PORT_BUFFERS ?= 0
 ECO_REPAIR ?= 0
+ECO_DRY_RUN ?= 0
+# ECO_REPAIR=slew: a buffer beside the driver of each net whose load slew
+# exceeds ECO_SLEW_LIMIT ns with sign-off's parasitics, nothing else
+ECO_SLEW_LIMIT ?= 2.0
+ECO_SLEW_CELL ?= sg13g2_buf_4
+# The stage's input: the base flow's routed database, or a later one
+ECO_INPUT ?= $(TOP_RESULTS)/5_route.odb
+# With ECO_REPAIR=slew: top-level load pins whose gates fail the strict
+# antenna deck, each to get a diode (scripts/antenna_strict_nets.py)
+ECO_DIODE_FILE ?=
+ECO_VARIANT ?= eco
 
 eco-top:
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/$(PLATFORM)/l1d_top/eco $(TOP_WORK)/reports/$(PLATFORM)/l1d_top/eco
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_eco_in.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_eco_in.sdc
+	test -f $(ECO_INPUT)
+	rm -rf $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT) $(TOP_WORK)/logs/$(PLATFORM)/l1d_top/$(ECO_VARIANT) $(TOP_WORK)/reports/$(PLATFORM)/l1d_top/$(ECO_VARIANT)
+	mkdir -p $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)
+	cp $(ECO_INPUT) $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_0_eco_in.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_0_eco_in.sdc
 	ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SPEF_DIR)/slow*.spef)) \
 	ECO_SPEF_TYP=$(firstword $(wildcard $(ECO_SPEF_DIR)/typ*.spef)) \
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
 	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
-	  $(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(TOP_ECO_RESULTS)/5_route.odb
-	$(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
-	for ext in odb gds v sdc spef; do cp -p $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
+	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
+	  $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_route.odb
+	$(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	for ext in odb gds v sdc spef; do cp -p $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
 
-.PHONY: eco-top
+# Second ECO round on the first round's layout: sign-off's extraction of
+# it and the strict antenna deck on its GDS, then a buffer beside the
+# driver of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside
+# each top-level pin whose gate fails the strict deck, and no other change
+# (ECO_REPAIR=slew). The final layout then comes from the variant eco2.
+ECO1_ANTENNA := $(BUILD)/antenna-eco1
+eco-slew-top:
+	signoff run signoff/l1d_top.toml -D layout=$(TOP_WORK) --only parasitics -j $(TOP_SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/top-eco-parasitics
+	rm -rf $(ECO1_ANTENNA)
+	if ANTENNA_OUT=$(ECO1_ANTENNA) ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(TOP_WORK)/final.gds l1d_top; then \
+	  printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO1_ANTENNA)/top_diodes.tsv; \
+	else \
+	  $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict_nets.py --report $(ECO1_ANTENNA)/l1d_top.lyrdb \
+	    --gds $(TOP_WORK)/final.gds --top-odb $(TOP_WORK)/final.odb --partition-odb $(WAY_WORK)/final.odb \
+	    --allow-partition-internal --out $(ECO1_ANTENNA)/top_diodes.tsv || exit 1; \
+	fi
+	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 \
+	  ECO_INPUT=$(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco/5_route.odb \
+	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco-parasitics/parasitics \
+	  ECO_DIODE_FILE=$(ECO1_ANTENNA)/top_diodes.tsv
+
+.PHONY: eco-top eco-slew-top
 
 check-top: place-top
 	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top openroad -no_init -exit -threads $(NUM_CORES) \
@@ -421,7 +472,7 @@ views-copy: $(addprefix $(VIEWS_FROM)/,$(WAY_VIEW_FILES))
 	mkdir -p $(ROOT)/views
 	cp $(VIEWS_FROM)/l1d_way.lef $(ROOT)/views/l1d_way.lef
 	for corner in $(CORNERS_VIEWS); do \
-	  { echo "/* Generated by make views-way (OpenROAD write_timing_model, $$corner corner), copied by make views-copy */"; \
+	  { echo "/* Generated by make views-way (OpenROAD write_timing_model on sign-off's extraction, $$corner corner), copied by make views-copy */"; \
 	    cat $(VIEWS_FROM)/l1d_way_$$corner.lib; } > $(ROOT)/views/l1d_way_$$corner.lib || exit 1; \
 	done
 

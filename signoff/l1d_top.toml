@@ -15,6 +15,8 @@ run = "workload"
 period = ""
 # folder of the final layout; -D layout=FOLDER judges a copy kept elsewhere
 layout = "build/l1d_top"
+# folder of the partition's timing views; -D way_views=FOLDER judges other views
+way_views = "build/l1d_way/views"
 
 [files]
 synth = "build/l1d_top/synth.v"
@@ -87,7 +89,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "l1d_way"
 lef = "build/l1d_way/views/l1d_way.lef"
 gds = "build/l1d_way/final.gds"
-lib = { slow = "build/l1d_way/views/l1d_way_slow.lib", typical = "build/l1d_way/views/l1d_way_typ.lib", fast = "build/l1d_way/views/l1d_way_fast.lib" }
+lib = { slow = "$way_views/l1d_way_slow.lib", typical = "$way_views/l1d_way_typ.lib", fast = "$way_views/l1d_way_fast.lib" }
 report = "build/signoff/l1d_way-$variant/report.json"
 
 # The partition's views as committed for the hand-off (make views-copy)

@@ -118,8 +118,14 @@ for {set index 0} {$index < $delay_count} {incr index} {
 # The cells take their supplies before they are held, since global
 # connection skips held cells.
 global_connect
+# insert_buffer may append a number to the name given, so the cells are
+# found by prefix; each must be found once.
 for {set index 0} {$index < $delay_count} {incr index} {
-  [$block findInst "reg_test_clock_delay_$index"] setDoNotTouch 1
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "reg_test_clock_delay_${index}*"]
+  if { [llength $found] != 1 } {
+    utl::error FLW 916 "Register port test clock delay cell $index: found [llength $found] cells named reg_test_clock_delay_${index}*"
+  }
+  [$block findInst [lindex $found 0]] setDoNotTouch 1
 }
 utl::info FLW 964 [format "Register port test clock: group 2 tree %.3f ns, register tree with its mux %.3f ns, %d delay cells" \
   $group_tree $register_tree $delay_count]

@@ -109,7 +109,7 @@ proc eco_antenna_rounds { } {
 # With ECO_REPAIR=0 the stage keeps every cell, takes off the channel's pin
 # shapes above and runs the antenna rounds that the base flow leaves to it
 # (SKIP_ANTENNA_REPAIR_POST_DRT in the flow's configuration).
-if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
+if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0" } {
   if { ![design_is_routed] } {
     utl::error FLW 991 "ECO: the input database has unrouted nets"
   }
@@ -133,6 +133,129 @@ eco_read_parasitics
 remove_fillers
 
 set before [eco_snapshot]
+
+# Slew repair by buffers alone (ECO_REPAIR=slew, after setup repair by
+# resizing alone and before the strict deck's diodes)
+# Each signal net with a load pin slower than ECO_SLEW_LIMIT at any loaded
+# corner, driven by a cell of the top, gets one buffer beside its driver,
+# which then drives every load (antenna diodes included) and the long wire.
+# No other cell changes. On run F's layout repair_design in this stage
+# took the antenna diodes for fanout, split four such nets with
+# sg13g2_buf_1 chosen against unannotated new nets (one drove 302 fF at
+# 1.91 ns after routing) and left the two slow nets as they were; sign-off
+# then read setup -0.769 ns. Here the new nets are few and short, and the
+# rest keep sign-off's parasitics.
+proc eco_slew_buffers { limit cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if { $master eq "NULL" } {
+    utl::error FLW 974 "ECO: no buffer cell $cell"
+  }
+  set chosen {}
+  set checked 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] eq "output" } {
+        set driver $pin
+      } elseif { [get_property $pin direction] eq "input" } {
+        lappend loads $pin
+      }
+    }
+    if { $driver eq "" || [llength $loads] == 0 } {
+      continue
+    }
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+    if { ![string match sg13g2_* $driver_cell] } {
+      continue
+    }
+    incr checked
+    set worst 0.0
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst > $limit } {
+      lappend chosen [list $net $driver $loads $worst]
+    }
+  }
+  set added 0
+  foreach item $chosen {
+    lassign $item net driver loads worst
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net isDoNotTouch] } {
+      utl::warn FLW 975 "ECO: net [get_full_name $net] ([format %.3f $worst] ns) is held (dont_touch); left as it is"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name "eco_slew_buffer_$added" -net_name "eco_slew_net_$added"
+    utl::info FLW 976 [format "ECO: net %s, driver %s (%s), %d loads, worst load slew %.3f ns: buffer eco_slew_buffer_%d" \
+      [get_full_name $net] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] \
+      [llength $loads] $worst $added]
+    incr added
+  }
+  utl::info FLW 977 "ECO: $checked nets checked, $added buffers for load slews over $limit ns"
+  return $added
+}
+
+# Diodes for the strict antenna deck (ECO_DIODE_FILE)
+# The kit's deck and the flow count a diode that only a higher metal joins
+# to a gate; the strict deck (scripts/antenna_strict.sh) does not. The file,
+# written by scripts/antenna_strict_nets.py from the strict deck's report on
+# the layout that this stage starts from, names each top-level load pin
+# whose gate fails (top_net, load_instance, load_pin, pin_x_um, pin_y_um,
+# ...). Each gets a diode at the pin's place, joined to the pin's net, so
+# that the router joins it on the lower layers next to the pin; the net is
+# routed again.
+proc eco_strict_diodes { file } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { ![file exists $file] } {
+    utl::error FLW 978 "ECO: diode file $file is missing"
+  }
+  set stream [open $file r]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  if { [lindex [split [lindex $lines 0] "\t"] 0] ne "top_net" } {
+    utl::error FLW 979 "ECO: $file has no header line starting with top_net"
+  }
+  set added 0
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if { [llength $fields] < 5 } {
+      utl::error FLW 979 "ECO: unparsed line in $file: $line"
+    }
+    lassign $fields net_name inst_name pin_name x y
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if { $net eq "NULL" || $inst eq "NULL" } {
+      utl::error FLW 979 "ECO: $file names net $net_name or instance $inst_name, which the design lacks"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] ne $net } {
+      utl::error FLW 979 "ECO: $inst_name/$pin_name is not on net $net_name"
+    }
+    set diode [odb::dbInst_create $block $master "eco_strict_diode_$added"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $diode setPlacementStatus PLACED
+    utl::info FLW 939 "ECO: diode eco_strict_diode_$added beside $inst_name/$pin_name on $net_name"
+    incr added
+  }
+  utl::info FLW 915 "ECO: $added diodes for the strict antenna deck from $file"
+}
 
 # Global-route capacity as in the flow's own routing: layers, reserves and
 # the region reserves over the spine's rows
@@ -282,33 +405,46 @@ if { $::env(ECO_STAGGER_CELLS) > 0 } {
 # flow does not load; a pin of theirs that is slower than ECO_SRAM_SLEW at
 # the slow corner gets a buffer of its own beside it.
 eco_report "mode $mode before the ECO"
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-proc eco_sram_pins { limit } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if { [llength $net] != 1 || [get_property $pin slew_max] <= $limit } {
-        continue
-      }
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin -location [list $x $y] \
-        -buffer_name "eco_sram_buffer_$added" -net_name "eco_sram_net_$added"
-      incr added
-    }
+if { $::env(ECO_REPAIR) eq "slew" } {
+  # Setup repair by resizing alone, ahead of the buffers, while every net
+  # still carries sign-off's parasitics: no net is added, so the repair
+  # reads the wires that sign-off extracted.
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+  eco_report "mode $mode after resizing"
+  eco_slew_buffers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_CELL)
+  if { [info exists ::env(ECO_DIODE_FILE)] && $::env(ECO_DIODE_FILE) ne "" } {
+    eco_strict_diodes $::env(ECO_DIODE_FILE)
   }
-  utl::info FLW 993 "ECO: $added buffers beside tag SRAM pins slower than $limit ns"
-}
-eco_sram_pins $::env(ECO_SRAM_SLEW)
+} else {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  proc eco_sram_pins { limit } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if { [llength $net] != 1 || [get_property $pin slew_max] <= $limit } {
+          continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin -location [list $x $y] \
+          -buffer_name "eco_sram_buffer_$added" -net_name "eco_sram_net_$added"
+        incr added
+      }
+    }
+    utl::info FLW 993 "ECO: $added buffers beside tag SRAM pins slower than $limit ns"
+  }
+  eco_sram_pins $::env(ECO_SRAM_SLEW)
 
-eco_report "mode $mode after repair_design"
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
-  -allow_setup_violations
+  eco_report "mode $mode after repair_design"
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
+    -allow_setup_violations
+}
 eco_report "mode $mode after repair, before routing"
 
 # Only new and resized cells move: the others are locked while the
