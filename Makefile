@@ -180,6 +180,11 @@ ECO_DRY_RUN ?= 0
 # exceeds ECO_SLEW_LIMIT ns with sign-off's parasitics, nothing else
 ECO_SLEW_LIMIT ?= 2.0
 ECO_SLEW_CELL ?= sg13g2_buf_4
+# ECO_REPAIR=slew: a capture register still short of ECO_SETUP_MARGIN after
+# resizing gets the first of ECO_SKEW_CELLS in front of its clock pin that
+# brings it there while its data pins keep ECO_SKEW_HOLD ns of hold slack
+ECO_SKEW_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1
+ECO_SKEW_HOLD ?= 0.1
 # The stage's input: the base flow's routed database, or a later one
 ECO_INPUT ?= $(TOP_RESULTS)/5_route.odb
 # With ECO_REPAIR=slew: top-level load pins whose gates fail the strict
@@ -200,16 +205,20 @@ eco-top:
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
+	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_HOLD=$(ECO_SKEW_HOLD) \
 	  $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_route.odb
 	$(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 	for ext in odb gds v sdc spef; do cp -p $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
 
 # Second ECO round on the first round's layout: sign-off's extraction of
-# it and the strict antenna deck on its GDS, then a buffer beside the
-# driver of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside
-# each top-level pin whose gate fails the strict deck, and no other change
-# (ECO_REPAIR=slew). The final layout then comes from the variant eco2.
+# it and the strict antenna deck on its GDS, then setup repair by resizing
+# and by clock buffers in front of registers that resizing left short, with
+# a margin of 0.1 ns for the wires routed again, a buffer beside the driver
+# of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside each
+# partition or macro pin of each net whose gate fails the strict deck, and
+# no other change (ECO_REPAIR=slew). The final layout then comes from the
+# variant eco2.
 ECO1_ANTENNA := $(BUILD)/antenna-eco1
 eco-slew-top:
 	signoff run signoff/l1d_top.toml -D layout=$(TOP_WORK) --only parasitics -j $(TOP_SIGNOFF_CORES) \
@@ -222,7 +231,7 @@ eco-slew-top:
 	    --gds $(TOP_WORK)/final.gds --top-odb $(TOP_WORK)/final.odb --partition-odb $(WAY_WORK)/final.odb \
 	    --allow-partition-internal --out $(ECO1_ANTENNA)/top_diodes.tsv || exit 1; \
 	fi
-	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 \
+	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.1 \
 	  ECO_INPUT=$(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco/5_route.odb \
 	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco-parasitics/parasitics \
 	  ECO_DIODE_FILE=$(ECO1_ANTENNA)/top_diodes.tsv

@@ -134,6 +134,151 @@ remove_fillers
 
 set before [eco_snapshot]
 
+# Setup repair by resizing the worst path's cells one at a time
+# (ECO_REPAIR=slew). repair_timing, with sign-off's parasitics read and none
+# estimated, swapped one cell's pins on run F's layout and resized none,
+# which left the flag path at -0.020 ns. Here each cell of the top on the
+# worst path is tried at every other drive strength of its kind, and a new
+# size is kept only where the worst setup slack of the mode improves by a
+# picosecond or more; no net is added, so the timing stays on sign-off's
+# wires.
+proc eco_size_worst_path { margin rounds } {
+  set kept 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    if { [sta::worst_slack_cmd max] >= $margin * 1e-9 } {
+      break
+    }
+    # the path's driver cells by name, taken before any timing update,
+    # which frees the path objects
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $ends] == 0 } {
+      break
+    }
+    set names {}
+    foreach pin [[[lindex $ends 0] path] pins] {
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      # the clock tree stays as built: only cells on the data path
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
+      if { $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" } {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { [string match clk* $name] || [string match u_clocking.* $name] } {
+        continue
+      }
+      lappend names $name
+    }
+    set improved 0
+    foreach name $names {
+      set cell [get_cells $name]
+      set ref [get_property $cell ref_name]
+      if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $ref -> kind drive] || [string match *dly* $kind]
+           || [string match *antenna* $kind] } {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $cell]
+      if { [$db_inst isDoNotTouch] } {
+        continue
+      }
+      set best_ref $ref
+      set best_slack [sta::worst_slack_cmd max]
+      foreach candidate [get_lib_cells -quiet */${kind}_*] {
+        set name [get_property $candidate name]
+        if { $name eq $ref || ![regexp "^${kind}_\[0-9\]+\$" $name] } {
+          continue
+        }
+        replace_cell $cell $candidate
+        set slack [sta::worst_slack_cmd max]
+        if { $slack > $best_slack + 1e-12 } {
+          set best_slack $slack
+          set best_ref $name
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$best_ref] 0]
+      if { $best_ref ne $ref } {
+        utl::info FLW 917 [format "ECO: %s %s to %s, worst setup slack %.3f ns" \
+          [get_full_name $cell] $ref $best_ref [expr { $best_slack * 1e9 }]]
+        incr kept
+        set improved 1
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  utl::info FLW 918 "ECO: $kept cells resized on the worst paths"
+}
+
+# Useful skew at capture registers that sizing left short (ECO_REPAIR=slew)
+# On run F's layout the flag paths from u_way1 to u_pipeline.any_event,
+# rsp_data_replay and data_error stayed 0.020 ns short after resizing, with
+# no cell on them left to size, while those registers' data pins held at
+# least 0.178 ns at the fast corner (sign-off's parasitics, func, capture
+# and shift alike) and the paths they launch had 1.76 ns of setup slack.
+# Each register whose setup slack is under the margin gets a buffer in
+# front of its clock pin, the first of ECO_SKEW_CELLS that brings it to the
+# margin while every data pin of the register keeps ECO_SKEW_HOLD of hold
+# slack; if none does, the buffer is taken out again.
+proc eco_skew_buffers { margin hold_keep cells } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regs {}
+  foreach pe [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $margin] {
+    set pin [[$pe vertex] pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    lappend regs [get_full_name [get_cells -of_objects $pin]]
+  }
+  set added 0
+  foreach name [lsort -unique $regs] {
+    set cell [get_cells $name]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if { [llength $clock_pin] != 1 } {
+      utl::warn FLW 919 "ECO: $name has no single clock pin; left as it is"
+      continue
+    }
+    set data_pins [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
+    set inst [sta::sta_to_db_inst $cell]
+    set net [get_nets -of_objects $clock_pin]
+    lassign [$inst getLocation] x y
+    set buffer "eco_skew_buffer_$added"
+    set kept ""
+    foreach master $cells {
+      if { $kept eq "" && [$block findInst $buffer] eq "NULL" } {
+        insert_buffer -buffer_cell $master -net $net -load_pins $clock_pin \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name $buffer -net_name "eco_skew_net_$added"
+      } else {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$master] 0]
+      }
+      set setup 1.0
+      foreach pin $data_pins {
+        set setup [expr { min($setup, [get_property $pin slack_max]) }]
+      }
+      set hold 1.0
+      foreach pin $data_pins {
+        set hold [expr { min($hold, [get_property $pin slack_min]) }]
+      }
+      utl::info FLW 920 [format "ECO: %s behind %s: setup %.3f ns, hold %.3f ns" $name $master $setup $hold]
+      if { $hold >= $hold_keep && $setup >= $margin } {
+        set kept $master
+        break
+      }
+    }
+    if { $kept eq "" } {
+      remove_buffers $buffer
+      utl::warn FLW 921 "ECO: no clock buffer brings $name to $margin ns with $hold_keep ns of hold; none kept"
+      continue
+    }
+    incr added
+  }
+  utl::info FLW 922 "ECO: $added clock buffers for useful skew"
+}
+
 # Slew repair by buffers alone (ECO_REPAIR=slew, after setup repair by
 # resizing alone and before the strict deck's diodes)
 # Each signal net with a load pin slower than ECO_SLEW_LIMIT at any loaded
@@ -237,7 +382,7 @@ proc eco_strict_diodes { file } {
     if { [llength $fields] < 5 } {
       utl::error FLW 979 "ECO: unparsed line in $file: $line"
     }
-    lassign $fields net_name inst_name pin_name x y
+    lassign $fields net_name inst_name pin_name
     set net [$block findNet $net_name]
     set inst [$block findInst $inst_name]
     if { $net eq "NULL" || $inst eq "NULL" } {
@@ -247,12 +392,30 @@ proc eco_strict_diodes { file } {
     if { $iterm eq "NULL" || [$iterm getNet] ne $net } {
       utl::error FLW 979 "ECO: $inst_name/$pin_name is not on net $net_name"
     }
-    set diode [odb::dbInst_create $block $master "eco_strict_diode_$added"]
-    [$diode findITerm A] connect $net
-    $diode setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-    $diode setPlacementStatus PLACED
-    utl::info FLW 939 "ECO: diode eco_strict_diode_$added beside $inst_name/$pin_name on $net_name"
-    incr added
+    # Every partition or macro input on the net gets a diode, since the
+    # net is routed again and its long wire may then reach another one (on
+    # run F's layout a diode beside u_way1's pin alone left u_way3's pin on
+    # the same net at a ratio of 299.7)
+    set loads [list $iterm]
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [[[$load getInst] getMaster] isBlock] } {
+        lappend loads $load
+      }
+    }
+    foreach load $loads {
+      set key "[$net getName] [[$load getInst] getName]/[[$load getMTerm] getName]"
+      if { [info exists done($key)] } {
+        continue
+      }
+      set done($key) 1
+      set box [$load getBBox]
+      set diode [odb::dbInst_create $block $master "eco_strict_diode_$added"]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      $diode setPlacementStatus PLACED
+      utl::info FLW 939 "ECO: diode eco_strict_diode_$added beside $key"
+      incr added
+    }
   }
   utl::info FLW 915 "ECO: $added diodes for the strict antenna deck from $file"
 }
@@ -411,7 +574,10 @@ if { $::env(ECO_REPAIR) eq "slew" } {
   # reads the wires that sign-off extracted.
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
+  eco_size_worst_path $::env(ECO_SETUP_MARGIN) 20
   eco_report "mode $mode after resizing"
+  eco_skew_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_SKEW_HOLD) $::env(ECO_SKEW_CELLS)
+  eco_report "mode $mode after clock buffers"
   eco_slew_buffers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_CELL)
   if { [info exists ::env(ECO_DIODE_FILE)] && $::env(ECO_DIODE_FILE) ne "" } {
     eco_strict_diodes $::env(ECO_DIODE_FILE)
