@@ -218,21 +218,27 @@ eco-top:
 # of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside each
 # partition or macro pin of each net whose gate fails the strict deck, and
 # no other change (ECO_REPAIR=slew). The final layout then comes from the
-# variant eco2.
+# variant eco2. The round's inputs (sign-off's extraction, the strict deck)
+# are taken from a copy of the first round's final files, so that a second
+# call reads the same ones.
 ECO1_ANTENNA := $(BUILD)/antenna-eco1
+ECO1_LAYOUT := $(TOP_WORK)/round1
+ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco
 eco-slew-top:
-	signoff run signoff/l1d_top.toml -D layout=$(TOP_WORK) --only parasitics -j $(TOP_SIGNOFF_CORES) \
+	rm -rf $(ECO1_LAYOUT) $(ECO1_ANTENNA)
+	mkdir -p $(ECO1_LAYOUT)
+	for ext in odb gds v sdc spef; do cp -p $(ECO1_RESULTS)/6_final.$$ext $(ECO1_LAYOUT)/final.$$ext || exit 1; done
+	signoff run signoff/l1d_top.toml -D layout=$(ECO1_LAYOUT) --only parasitics -j $(TOP_SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/top-eco-parasitics
-	rm -rf $(ECO1_ANTENNA)
-	if ANTENNA_OUT=$(ECO1_ANTENNA) ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(TOP_WORK)/final.gds l1d_top; then \
+	if ANTENNA_OUT=$(ECO1_ANTENNA) ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(ECO1_LAYOUT)/final.gds l1d_top; then \
 	  printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO1_ANTENNA)/top_diodes.tsv; \
 	else \
 	  $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict_nets.py --report $(ECO1_ANTENNA)/l1d_top.lyrdb \
-	    --gds $(TOP_WORK)/final.gds --top-odb $(TOP_WORK)/final.odb --partition-odb $(WAY_WORK)/final.odb \
+	    --gds $(ECO1_LAYOUT)/final.gds --top-odb $(ECO1_LAYOUT)/final.odb --partition-odb $(WAY_WORK)/final.odb \
 	    --allow-partition-internal --out $(ECO1_ANTENNA)/top_diodes.tsv || exit 1; \
 	fi
 	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.1 \
-	  ECO_INPUT=$(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco/5_route.odb \
+	  ECO_INPUT=$(ECO1_RESULTS)/5_route.odb \
 	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco-parasitics/parasitics \
 	  ECO_DIODE_FILE=$(ECO1_ANTENNA)/top_diodes.tsv
 
@@ -364,10 +370,11 @@ signoff-way-func: views-way
 signoff-way-shift: views-way
 	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(WAY_SIGNOFF_CORES) --record
 
-# The top's final layout: the flow to GDS, then the scripted ECO stage
+# The top's final layout: the flow to GDS, then the scripted ECO stage's two rounds
 top-final: views-way
 	$(MAKE) final-top TOP_DEPS=
 	$(MAKE) eco-top
+	$(MAKE) eco-slew-top
 
 signoff-top-func: top-final
 	signoff run signoff/l1d_top.toml -j $(TOP_SIGNOFF_CORES) --record

@@ -614,3 +614,112 @@ them); rows E9 and E10 were found in the trial's runs.
      - A capacity probe of trial H's tree database (resources table of
        global routing): Metal2 155,630 tracks after reserves (run F
        160,911), where it read 13,460,420 before.
+
+Review of the second ECO round and the views from sign-off's extraction
+-----------------------------------------------------------------------
+
+Two changes of the top's closure flow (commits 7bff36e and 4dc7d2a): the
+partition's timing views are written from sign-off's extraction of the
+final partition, one corner a session, instead of the flow's own; and the
+ECO stage gains a second round (``ECO_REPAIR=slew``, ``make
+eco-slew-top``) that resizes the worst path's cells, puts clock buffers in
+front of capture registers for useful skew, buffers slow nets beside their
+drivers and puts diodes beside the pins whose gates fail the strict antenna
+deck. A reviewer with no part in the change read both commits, the ORFS
+scripts they call, the dry-run log on run F's layout and the specification's
+clocking section, and ran small OpenROAD probes on a five-cell netlist; no
+flow or sign-off run. The fixes went into the flow before the round's run on
+run F's layout (commit listed with each row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - fault
+     - ``insert_buffer`` appends digits to the name it is given, so the
+       clock buffer was not found by its name: a second cell went in behind
+       the first instead of replacing it, and if no cell passed,
+       ``remove_buffers`` would have been called with no name, which removes
+       every buffer of the design.
+     - The inserted cell is found by its name's prefix and must be the only
+       one; it is replaced by ``replace_cell``; it is taken out by its own
+       name and the stage stops if it is still there.
+     - The round's log on run F's layout (FLW-0920 lines, one cell per
+       register); sign-off's slack and clocks checks on the result.
+   * - C2
+     - fault
+     - The sizing took the first path that ``find_timing_paths`` returned,
+       one per path group with the asynchronous group first, so it sized
+       cells of a reset path and none of the flag path.
+     - Paths sorted by slack over every group; a size is kept on the worst
+       slack, or at equal worst slack on the total negative slack.
+     - The round's log (FLW-0917 and FLW-0918).
+   * - C3
+     - risk
+     - A worst path ending at an output port would stop the stage on a
+       null database pin; sizes were judged on setup alone and could go
+       down.
+     - Ports and pins without a database pin are skipped; only larger drive
+       strengths are tried, and a size is kept only where the worst hold
+       slack stays at the hold margin or above.
+     - The round's log; sign-off's slack check in every mode and corner.
+   * - C4
+     - fault
+     - Only signal nets lost their wires, so a leaf clock net whose register
+       moved behind a new clock buffer would keep its old wire to the clock
+       pin, and the new net was a signal net.
+     - Clock nets that a change touches lose their wires too, and the new
+       net is a clock net.
+     - Sign-off's DRC, LVS and routing checks on the result.
+   * - C5
+     - risk
+     - The useful skew is judged in func alone, on the moved register's own
+       pins: paths it launches, port registers (held within 2% of the period
+       of the tree's mean), the stagger and the other modes are not read.
+     - Registers on a path from an input port or to an output port are left
+       out; the paths a register launches must keep the margin. The other
+       modes, the clocks check and the stagger are left to sign-off and
+       ``make stagger``.
+     - Sign-off's full run (slack, clocks) and ``make stagger`` on the
+       result.
+   * - C6
+     - risk
+     - A partition input under the margin would have put a buffer in front
+       of the whole partition's clock.
+     - Only standard cells of the top are taken.
+     - The round's log (FLW-0924).
+   * - C7
+     - fault
+     - ``make signoff`` never ran the second round, and the round read the
+       parasitics and strict deck of whatever ``final.*`` stood in the work
+       folder, so a second call would read the second round's files.
+     - ``top-final`` runs ``eco-slew-top``; the round copies the first
+       round's final files to ``round1/`` and reads those.
+     - ``make -n top-final``.
+   * - C8
+     - risk
+     - ``way_views`` moved only the Liberty files, so a judge with other
+       views compared and read the LEF of the default folder.
+     - The LEF and the ``[[rebuilt]]`` entries take the same variable.
+     - ``signoff validate signoff/l1d_top.toml``.
+   * - C9
+     - note
+     - The views come from ``6_final.sdc`` (the flow's mode, test inputs
+       free, with its derates), and the top's SDC derates the partition's
+       arcs again. This predates the change.
+     - Not changed; flat timing of both levels, which derates every cell
+       once, is the check that covers it.
+     - ``make flat-timing``.
+   * - C10
+     - note
+     - The diode master was not checked, and the round does not read the
+       strict deck or the tag SRAMs' typical-corner slew limit again.
+     - The master is checked; the strict deck runs again on the final GDS
+       (``make antenna-strict-top``) and sign-off reads every corner's slew.
+     - ``make antenna-strict-top``; sign-off's electrical check.

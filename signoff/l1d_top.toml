@@ -87,7 +87,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "l1d_way"
-lef = "build/l1d_way/views/l1d_way.lef"
+lef = "$way_views/l1d_way.lef"
 gds = "build/l1d_way/final.gds"
 lib = { slow = "$way_views/l1d_way_slow.lib", typical = "$way_views/l1d_way_typ.lib", fast = "$way_views/l1d_way_fast.lib" }
 report = "build/signoff/l1d_way-$variant/report.json"
@@ -95,11 +95,11 @@ report = "build/signoff/l1d_way-$variant/report.json"
 # The partition's views as committed for the hand-off (make views-copy)
 [[rebuilt]]
 committed = "views/l1d_way.lef"
-built = "build/l1d_way/views/l1d_way.lef"
+built = "$way_views/l1d_way.lef"
 
 [[rebuilt]]
 committed = "views/l1d_way_*.lib"
-built = "build/l1d_way/views/l1d_way_*.lib"
+built = "$way_views/l1d_way_*.lib"
 
 # Resets
 # In test mode both synchronizers are bypassed, so those modes have entries of their own.

@@ -137,69 +137,83 @@ set before [eco_snapshot]
 # Setup repair by resizing the worst path's cells one at a time
 # (ECO_REPAIR=slew). repair_timing, with sign-off's parasitics read and none
 # estimated, swapped one cell's pins on run F's layout and resized none,
-# which left the flag path at -0.020 ns. Here each cell of the top on the
-# worst path is tried at every other drive strength of its kind, and a new
-# size is kept only where the worst setup slack of the mode improves by a
-# picosecond or more; no net is added, so the timing stays on sign-off's
-# wires.
-proc eco_size_worst_path { margin rounds } {
+# which left the flag path at -0.020 ns. Here each data-path cell of the
+# top on the worst path (sorted by slack over every path group) is tried at
+# each larger drive strength of its kind, and a size is kept only where the
+# mode's worst setup slack, or at equal worst slack its total negative
+# slack, improves by a picosecond or more and the worst hold slack does not
+# fall below the hold margin; no net is added, so the timing stays on
+# sign-off's wires. The clock tree stays as built.
+proc eco_worst_path_cells { } {
+  # the path's driver cells by name, taken before any timing update, which
+  # frees the path objects
+  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  set names {}
+  if { [llength $ends] == 0 } {
+    return $names
+  }
+  foreach pin [[[lindex $ends 0] path] pins] {
+    if { [get_property $pin direction] ne "output" || [$pin is_top_level_port] } {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin eq "NULL" } {
+      continue
+    }
+    set db_net [$db_pin getNet]
+    if { $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if { [string match clk* $name] || [string match u_clocking.* $name] } {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+proc eco_size_worst_path { margin hold_margin rounds } {
   set kept 0
   for { set round 0 } { $round < $rounds } { incr round } {
     if { [sta::worst_slack_cmd max] >= $margin * 1e-9 } {
       break
     }
-    # the path's driver cells by name, taken before any timing update,
-    # which frees the path objects
-    set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if { [llength $ends] == 0 } {
-      break
-    }
-    set names {}
-    foreach pin [[[lindex $ends 0] path] pins] {
-      if { [get_property $pin direction] ne "output" } {
-        continue
-      }
-      # the clock tree stays as built: only cells on the data path
-      set db_net [[sta::sta_to_db_pin $pin] getNet]
-      if { $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" } {
-        continue
-      }
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if { [string match clk* $name] || [string match u_clocking.* $name] } {
-        continue
-      }
-      lappend names $name
-    }
     set improved 0
-    foreach name $names {
+    foreach name [eco_worst_path_cells] {
       set cell [get_cells $name]
       set ref [get_property $cell ref_name]
       if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $ref -> kind drive] || [string match *dly* $kind]
            || [string match *antenna* $kind] } {
         continue
       }
-      set db_inst [sta::sta_to_db_inst $cell]
-      if { [$db_inst isDoNotTouch] } {
+      if { [[sta::sta_to_db_inst $cell] isDoNotTouch] } {
         continue
       }
       set best_ref $ref
-      set best_slack [sta::worst_slack_cmd max]
+      set best_wns [sta::worst_slack_cmd max]
+      set best_tns [sta::total_negative_slack_cmd max]
+      set hold_floor [expr { min([sta::worst_slack_cmd min], $hold_margin * 1e-9) }]
       foreach candidate [get_lib_cells -quiet */${kind}_*] {
-        set name [get_property $candidate name]
-        if { $name eq $ref || ![regexp "^${kind}_\[0-9\]+\$" $name] } {
+        set candidate_ref [get_property $candidate name]
+        if { ![regexp "^${kind}_(\[0-9\]+)\$" $candidate_ref -> candidate_drive] || $candidate_drive <= $drive } {
           continue
         }
         replace_cell $cell $candidate
-        set slack [sta::worst_slack_cmd max]
-        if { $slack > $best_slack + 1e-12 } {
-          set best_slack $slack
-          set best_ref $name
+        set wns [sta::worst_slack_cmd max]
+        set tns [sta::total_negative_slack_cmd max]
+        set hold [sta::worst_slack_cmd min]
+        if { $hold >= $hold_floor && ($wns > $best_wns + 1e-12
+             || ($wns > $best_wns - 1e-13 && $tns > $best_tns + 1e-12)) } {
+          set best_wns $wns
+          set best_tns $tns
+          set best_ref $candidate_ref
         }
       }
       replace_cell $cell [lindex [get_lib_cells */$best_ref] 0]
       if { $best_ref ne $ref } {
-        utl::info FLW 917 [format "ECO: %s %s to %s, worst setup slack %.3f ns" \
-          [get_full_name $cell] $ref $best_ref [expr { $best_slack * 1e9 }]]
+        utl::info FLW 917 [format "ECO: %s %s to %s, worst setup slack %.3f ns, TNS %.3f ns" \
+          $name $ref $best_ref [expr { $best_wns * 1e9 }] [expr { $best_tns * 1e9 }]]
         incr kept
         set improved 1
       }
@@ -211,21 +225,57 @@ proc eco_size_worst_path { margin rounds } {
   utl::info FLW 918 "ECO: $kept cells resized on the worst paths"
 }
 
+# The one instance whose name starts with the given prefix, or an error:
+# insert_buffer may append digits to the name it is given.
+proc eco_instance_by_prefix { prefix } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 923 "ECO: [llength $found] instances named $prefix*"
+  }
+  return [lindex $found 0]
+}
+
 # Useful skew at capture registers that sizing left short (ECO_REPAIR=slew)
 # On run F's layout the flag paths from u_way1 to u_pipeline.any_event,
-# rsp_data_replay and data_error stayed 0.020 ns short after resizing, with
-# no cell on them left to size, while those registers' data pins held at
-# least 0.178 ns at the fast corner (sign-off's parasitics, func, capture
-# and shift alike) and the paths they launch had 1.76 ns of setup slack.
-# Each register whose setup slack is under the margin gets a buffer in
-# front of its clock pin, the first of ECO_SKEW_CELLS that brings it to the
-# margin while every data pin of the register keeps ECO_SKEW_HOLD of hold
-# slack; if none does, the buffer is taken out again.
+# rsp_data_replay and data_error stayed 0.020 ns short after resizing,
+# while those registers' data pins held at least 0.178 ns of hold at the
+# fast corner (sign-off's parasitics, func, capture and shift alike) and the
+# paths they launch had 1.76 ns of setup slack. Each register of the top
+# whose setup slack is under the margin, and which neither takes a path
+# from an input port nor launches one to an output port (sign-off holds
+# port registers within 2% of the period of the tree's mean), gets a buffer
+# in front of its clock pin: the first of ECO_SKEW_CELLS with which its data
+# pins reach the margin, keep ECO_SKEW_HOLD of hold slack, and the paths it
+# launches keep the margin. If none does, the buffer is taken out again.
+# The new clock net is a clock net, and the leaf net it leaves is routed
+# again with it (the nets' wires are taken off below).
+# Whether a register takes a path from an input port or launches one to an
+# output port: a walk of the timing graph's fan-in and fan-out (a path
+# search from every input port took over 20 minutes on the top).
+proc eco_on_port_path { data_pins outputs } {
+  set ports [dict create]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    dict set ports [get_full_name $port] 1
+  }
+  foreach object [concat [get_fanin -to $data_pins -startpoints_only -flat] \
+                    [get_fanout -from $outputs -endpoints_only -flat]] {
+    if { [dict exists $ports [get_full_name $object]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_skew_buffers { margin hold_keep cells } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set regs {}
-  foreach pe [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+  foreach pe [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
                 -slack_max $margin] {
     set pin [[$pe vertex] pin]
     if { [$pin is_top_level_port] } {
@@ -236,41 +286,62 @@ proc eco_skew_buffers { margin hold_keep cells } {
   set added 0
   foreach name [lsort -unique $regs] {
     set cell [get_cells $name]
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
-    if { [llength $clock_pin] != 1 } {
-      utl::warn FLW 919 "ECO: $name has no single clock pin; left as it is"
+    set inst [sta::sta_to_db_inst $cell]
+    if { [[$inst getMaster] isBlock] || ![string match sg13g2_* [get_property $cell ref_name]] } {
+      utl::info FLW 924 "ECO: $name is not a register of the top; no clock buffer"
       continue
     }
-    set data_pins [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
-    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if { [llength $clock_pin] != 1 || [llength $outputs] == 0 } {
+      utl::warn FLW 919 "ECO: $name has no single clock pin; no clock buffer"
+      continue
+    }
+    set data_pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if { [get_full_name $pin] ne [get_full_name $clock_pin] } {
+        lappend data_pins $pin
+      }
+    }
+    if { [eco_on_port_path $data_pins $outputs] } {
+      utl::info FLW 924 "ECO: $name is on a port path; no clock buffer"
+      continue
+    }
     set net [get_nets -of_objects $clock_pin]
     lassign [$inst getLocation] x y
-    set buffer "eco_skew_buffer_$added"
+    set prefix "eco_skew_buffer_$added"
+    insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins $clock_pin \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $prefix -net_name "eco_skew_net_$added"
+    set buffer [eco_instance_by_prefix $prefix]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
     set kept ""
     foreach master $cells {
-      if { $kept eq "" && [$block findInst $buffer] eq "NULL" } {
-        insert_buffer -buffer_cell $master -net $net -load_pins $clock_pin \
-          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-          -buffer_name $buffer -net_name "eco_skew_net_$added"
-      } else {
-        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$master] 0]
+      if { $master ne [[$buffer getMaster] getName] } {
+        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
       }
       set setup 1.0
-      foreach pin $data_pins {
-        set setup [expr { min($setup, [get_property $pin slack_max]) }]
-      }
       set hold 1.0
       foreach pin $data_pins {
+        set setup [expr { min($setup, [get_property $pin slack_max]) }]
         set hold [expr { min($hold, [get_property $pin slack_min]) }]
       }
-      utl::info FLW 920 [format "ECO: %s behind %s: setup %.3f ns, hold %.3f ns" $name $master $setup $hold]
-      if { $hold >= $hold_keep && $setup >= $margin } {
+      set launched 1.0
+      foreach pe [find_timing_paths -from $outputs -path_delay max -sort_by_slack -group_path_count 1] {
+        set launched [expr { min($launched, [$pe slack] * 1e9) }]
+      }
+      utl::info FLW 920 [format "ECO: %s behind %s: setup %.3f ns, hold %.3f ns, launched paths %.3f ns" \
+        $name $master $setup $hold $launched]
+      if { $hold >= $hold_keep && $setup >= $margin && $launched >= $margin } {
         set kept $master
         break
       }
     }
     if { $kept eq "" } {
-      remove_buffers $buffer
+      remove_buffers [$buffer getName]
+      if { [$block findInst [$buffer getName]] ne "NULL" } {
+        utl::error FLW 925 "ECO: clock buffer in front of $name could not be taken out"
+      }
       utl::warn FLW 921 "ECO: no clock buffer brings $name to $margin ns with $hold_keep ns of hold; none kept"
       continue
     }
@@ -367,6 +438,9 @@ proc eco_strict_diodes { file } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { $master eq "NULL" } {
+    utl::error FLW 978 "ECO: no diode cell sg13g2_antennanp"
+  }
   if { ![file exists $file] } {
     utl::error FLW 978 "ECO: diode file $file is missing"
   }
@@ -574,7 +648,7 @@ if { $::env(ECO_REPAIR) eq "slew" } {
   # reads the wires that sign-off extracted.
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
-  eco_size_worst_path $::env(ECO_SETUP_MARGIN) 20
+  eco_size_worst_path $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 20
   eco_report "mode $mode after resizing"
   eco_skew_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_SKEW_HOLD) $::env(ECO_SKEW_CELLS)
   eco_report "mode $mode after clock buffers"
@@ -642,7 +716,7 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set touched [$net getName] $net
     }
   }
