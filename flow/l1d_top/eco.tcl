@@ -71,10 +71,18 @@ proc eco_report { label } {
 }
 
 # Cell places and masters before the repair
+# Cell places, masters and pin connections before the repair: a pin swap
+# changes only the connections, and its nets must be routed again (in a
+# round on run F's layout a swap left two nets' wires on each other's pins)
 proc eco_snapshot { } {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "" : [$net getName] }]
+    }
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient] $pins]
   }
   return $state
 }
