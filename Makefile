@@ -218,7 +218,8 @@ eco-top:
 # of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside each
 # partition or macro pin of each net whose gate fails the strict deck, and
 # no other change (ECO_REPAIR=slew). The final layout then comes from the
-# variant eco2. The round's inputs (sign-off's extraction, the strict deck)
+# variant eco2. When the strict deck's gates all lie inside the partition,
+# the list of top-level pins is empty. The round's inputs (sign-off's extraction, the strict deck)
 # are taken from a copy of the first round's final files, so that a second
 # call reads the same ones.
 ECO1_ANTENNA := $(BUILD)/antenna-eco1
@@ -236,6 +237,8 @@ eco-slew-top:
 	  $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict_nets.py --report $(ECO1_ANTENNA)/l1d_top.lyrdb \
 	    --gds $(ECO1_LAYOUT)/final.gds --top-odb $(ECO1_LAYOUT)/final.odb --partition-odb $(WAY_WORK)/final.odb \
 	    --allow-partition-internal --out $(ECO1_ANTENNA)/top_diodes.tsv || exit 1; \
+	  test -f $(ECO1_ANTENNA)/top_diodes.tsv || \
+	    printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO1_ANTENNA)/top_diodes.tsv; \
 	fi
 	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.1 \
 	  ECO_INPUT=$(ECO1_RESULTS)/5_route.odb \

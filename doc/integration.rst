@@ -11,9 +11,10 @@ feed it and time it. The ports and registers themselves are specified in
 The block is not signed off (see the README's status and
 ``signoff/pending``). Figures on this page come from the final layout that the
 top's last whole sign-off run judged (``signoff run signoff/l1d_top.toml -j 9
---record`` on run F's layout, flow of commit eae04f3, SIGNOFF OPEN, in the run
-record *Shuozhou-L1D top closure*, section "Run F to its layout"), unless the
-text names another run.
+--record`` on run F's layout after the ECO stage's second round, flow of
+commit 24b5e4d, SIGNOFF OPEN, in the run record *Shuozhou-L1D top closure*,
+section "Second ECO round on run F's layout"), unless the text names another
+run.
 
 Hand-off files
 --------------
@@ -120,18 +121,18 @@ The specification's limit is 0.8% a level.
 ====  ==========  ==================  ===============  ==========
 rail  tap         position (um)       functional (mA)  shift (mA)
 ====  ==========  ==================  ===============  ==========
-VDD   north-west  675.48, 1791.34     12.670           1.596
-VDD   north-east  2026.44, 1791.34    12.783           1.610
-VDD   south-west  675.48, 51.34       11.670           1.305
-VDD   south-east  2026.44, 51.34      11.509           1.276
-VDD   centre      1350.96, 891.34     19.493           2.642
-VDD   total                           68.125           8.428
-VSS   north-west  675.48, 1761.34     12.709           1.585
-VSS   north-east  2026.44, 1761.34    12.881           1.626
-VSS   south-west  675.48, 21.34       11.913           1.321
-VSS   south-east  2026.44, 21.34      11.832           1.315
-VSS   centre      1350.96, 921.34     18.787           2.582
-VSS   total                           68.122           8.428
+VDD   north-west  675.48, 1791.34     12.671           1.595
+VDD   north-east  2026.44, 1791.34    12.784           1.610
+VDD   south-west  675.48, 51.34       11.669           1.304
+VDD   south-east  2026.44, 51.34      11.509           1.275
+VDD   centre      1350.96, 891.34     19.493           2.641
+VDD   total                           68.126           8.425
+VSS   north-west  675.48, 1761.34     12.710           1.584
+VSS   north-east  2026.44, 1761.34    12.881           1.625
+VSS   south-west  675.48, 21.34       11.911           1.320
+VSS   south-east  2026.44, 21.34      11.831           1.315
+VSS   centre      1350.96, 921.34     18.787           2.581
+VSS   total                           68.120           8.425
 ====  ==========  ==================  ===============  ==========
 
 The functional power is the sign-off bench's workload at its own access

@@ -39,6 +39,10 @@ l1d_top     82af57d  glob. rt.  +0.190    not read    +0.081 (flow)     14      
 l1d_top     82af57d  det. rt.   not read  not read    not read          3         49      not read      closure
 l1d_top     eae04f3  final      +0.097    0           +0.242 / +0.036   3         0       475,571 um2   closure
 l1d_top     084ee9f  glob. rt.  not read  not read    not read          6,958     none    not read      closure
+l1d_top     597e6ad  glob. rt.  not read  not read    not read          5,028     none    not read      closure
+l1d_top     11fccc8  glob. rt.  not read  not read    not read          4,743     none    not read      closure
+l1d_top     f7ceb13  glob. rt.  not read  not read    not read          6,514     none    not read      closure
+l1d_top     e816bac  glob. rt.  not read  not read    not read          6,964     none    not read      closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -56,7 +60,10 @@ Its detailed-routing row is run F's routing after the antenna round,
 stopped in pass 7. The row of commit eae04f3 is run F's layout routed again
 with the antenna rounds in the ECO stage, read by sign-off (recorded). The
 row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
-route of the edge strips with the region reserves mended, before the hook.
+route of the edge strips with the region reserves mended, before the hook. The rows of
+commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4
+(branches ``edge-strips-wide``, ``edge-strips-j2``, ``edge-strips-h3`` and
+``edge-strips-h4``), each the first global route before the hook.
 The top rows from d737287 on read timing from a one-off OpenSTA report with
 global-route parasitics (functional mode, slow corner, no repair in the
 d737287 row), and their DRC column is the detailed router's own count:

@@ -13,25 +13,30 @@ one hardened way partition (`l1d_way`) and 20 SRAMs.
 The pictures show the final layouts without their filler cells, drawn by
 `make pictures-final`: the partition (SRAM rows north and south in beige,
 its cells in blue with the spine edge to the east, Metal5 and TopMetal1
-straps), and the top's layout of run F (flow of commit eae04f3) with the
-four partitions in two columns, two tag SRAMs at each end of the spine, and
-the TopMetal1 and TopMetal2 straps.
+straps), and the top's layout of run F after the ECO stage's second round
+(flow of commit 24b5e4d) with the four partitions in two columns, two tag
+SRAMs at each end of the spine, and the TopMetal1 and TopMetal2 straps.
 
 **The design is not signed off.** The partition is: its whole sign-off
 run in every mode ends SIGNOFF PASS (setup +0.108 ns, hold +0.076 ns, DRC 0,
 IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The top is not. Its
-layout of run F (flow of commit eae04f3, which repairs after the hook's
-second global route and runs the antenna rounds in the ECO stage) had a
-whole sign-off run, recorded, that ends SIGNOFF OPEN: 30 checks pass, among
-them slack in every mode and corner (setup +0.097 ns, hold +0.036 ns), DRC
-0, LVS, antennas, grid, IR 0.325% at 81.74 mW, clocks, equivalence, `rtl`,
-gatesim, mutants and the bench goals. Electrical stays open, in
-`signoff/pending`: 4 slew pins over at the slow corner on two nets
-(2.634 ns of 2.507 ns), and the 238 west and east feedthrough ports have no
-buffer of the top's own, since the partitions stand at the core's edges. A
-trial that opens strips of rows for those buffers (trial H, branch
-`edge-strips`) has not converged. Flat timing of both levels still misses
-setup by 0.279 ns on the syndrome flags into the store buffer.
+layout is run F's (flow of commit eae04f3) after the ECO stage's second
+round (`make eco-slew-top`, flow of commit 24b5e4d), which put a buffer
+beside the driver of each slow net, diodes beside the partition pins whose
+gates failed the strict antenna deck, one clock buffer for useful skew and
+two larger cells on the flag path. Its whole sign-off run, recorded, ends
+SIGNOFF OPEN: DRC 0, LVS, antennas, grid, IR, clocks, equivalence, `rtl`,
+gatesim, mutants, the bench goals and every corner's slew and capacitance
+pass. Open, in `signoff/pending`: setup -0.123 ns at slow in func, capture
+and mbist on two flag paths from a partition into the pipeline's event
+registers, now that the partition's timing views come from sign-off's
+extraction (with the views of the partition flow's own extraction the same
+layout read +0.097 ns, and flat timing of both levels reads -0.262 ns);
+and the 238 west and east feedthrough ports, which have no buffer of the
+top's own since the partitions stand at the core's edges. Five trials that
+open strips of rows for those buffers (branches `edge-strips` to
+`edge-strips-h4`) overflowed at the first global route, in the passages
+beside the south tag SRAMs and in the strips.
 
 ## RTL freeze
 
@@ -56,17 +61,17 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck finds 2 gates at ratio 230.8 (open) | same run; `make antenna-strict-way` |
 | partition static IR drop | 0.8% | 0.034% at 9.79 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup +0.097 ns at slow (func, capture, mbist), +2.554 ns at fast, shift +4.847 ns; hold +0.036 ns at fast (capture and shift), +0.242 ns at slow | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout, flow of commit eae04f3, SIGNOFF OPEN (`runs/closure.rst`) |
-| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.279 ns at slow in func, capture and mbist (syndrome flags into the store buffer), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on run F's final netlists and sign-off's parasitics |
-| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% at 81.74 mW (workload); slew 4 pins over on two nets (open) | same run |
-| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; top layout of run F) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads, the same pass by pass as the first attempt), then three antenna rounds (135, 2 and 1 nets, 191 diodes) routed to 0 in the ECO stage (34 min) | `runs/closure.rst` |
-| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on run F's layout | `make scan-chains` |
-| scan shift simulation | every chain shifts | partition and the top of run F pass at slow and fast, all ten chains | `scripts/scan_shift_sim.sh` on the final netlists |
-| shift stagger | 3 ns at both corners | run F's layout: 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.313 ns of 20 | `make stagger` on sign-off's parasitics |
-| utilization of the block | 54% | 56.0% on run F's layout | `make layout-checks-top` |
+| top timing, every mode | met at slow and fast | setup -0.123 ns at slow in func, capture and mbist on 2 flag paths (open), +1.752 ns at typical, +2.589 ns at fast, shift +4.845 ns (recovery); hold +0.036 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 24b5e4d), SIGNOFF OPEN (`runs/closure.rst`) |
+| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.262 ns at slow in func, capture and mbist (syndrome flags into the pipeline's event registers), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of that layout and sign-off's parasitics |
+| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.74 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 24b5e4d) |
+| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; top layout after the second ECO round) | `make ir-scaled`, `runs/closure.rst` |
+| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round routed its 49 changed nets to 0 after the sixth pass | `runs/closure.rst` |
+| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on the layout after the second ECO round | `make scan-chains` |
+| scan shift simulation | every chain shifts | partition and the top (layout after the second ECO round) pass at slow and fast, all ten chains | `make scan-sim` on the final netlists |
+| shift stagger | 3 ns at both corners | layout after the second ECO round: 3.114 ns closest at fast (G1-G2), 3.307 ns at slow (G4 to G0's next edge); widest two-step offset 19.313 ns of 20 | `make stagger` on sign-off's parasitics |
+| utilization of the block | 54% | 56.0% on the layout after the second ECO round | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout of run F, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
+| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout after the second ECO round, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
 | coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
@@ -84,7 +89,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with the placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
-| `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*`, then its LEF and Liberty at slow, typical and fast (one corner a session) in `build/l1d_way/views/` |
+| `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*`, then its LEF and Liberty at slow, typical and fast in `build/l1d_way/views/`, one corner a session, from sign-off's extraction of the final partition (`signoff run --only parasitics`) |
 | `make final-top` | top to GDS, netlist, SDC and SPEF in `build/l1d_top/final.*`, against the partition's views (eight threads) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both power workloads of each with `--record`, and every own check below; fails if any of them fails. The partition's two runs (three threads each) go on while the top is built, the top's two (six threads each) side by side, and the own checks four at a time |
 | `make formal-shift` | sby proofs that no SRAM is enabled in shift and how the reset synchronizers release (the shift-mode hold exclusions) |
@@ -93,7 +98,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top` | ECO stage on the routed top as the flow variant `eco`, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. With `ECO_REPAIR=0` (the default, run by `make signoff`) it keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds (`ECO_ANTENNA_ITERATIONS`), each a diode at every gate that the check names and detailed routing again, which the base flow leaves to it. With `ECO_REPAIR=1` it also reads sign-off's parasitics for every corner, adds stagger delay cells (`ECO_STAGGER_CELLS`), `repair_design` and setup and hold repair in one mode (`ECO_MODE`) on sign-off's parasitics, optionally port buffers (`ECO_PORT_BUFFERS=1`) and buffers at slow tag SRAM pins (`ECO_SRAM_SLEW`), and routes the changed nets again. On run F's layout that routing converged, but sign-off read the result worse than its input (setup -0.769 ns; `runs/closure.rst`), so the top keeps run F's layout. `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
