@@ -38,6 +38,7 @@ l1d_top     82af57d  glob. rt.  +0.124    not read    +0.081 (flow)     3       
 l1d_top     82af57d  glob. rt.  +0.190    not read    +0.081 (flow)     14        none    not read      closure
 l1d_top     82af57d  det. rt.   not read  not read    not read          3         49      not read      closure
 l1d_top     eae04f3  final      +0.097    0           +0.242 / +0.036   3         0       475,571 um2   closure
+l1d_top     24b5e4d  final      -0.123    -0.237      +0.280 / +0.036   3         0       not read      closure
 l1d_top     084ee9f  glob. rt.  not read  not read    not read          6,958     none    not read      closure
 l1d_top     597e6ad  glob. rt.  not read  not read    not read          5,028     none    not read      closure
 l1d_top     11fccc8  glob. rt.  not read  not read    not read          4,743     none    not read      closure
@@ -59,7 +60,11 @@ the flow's estimate after the repair on the hook's second global route.
 Its detailed-routing row is run F's routing after the antenna round,
 stopped in pass 7. The row of commit eae04f3 is run F's layout routed again
 with the antenna rounds in the ECO stage, read by sign-off (recorded). The
-row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
+row of commit 24b5e4d is that layout after the ECO stage's second round,
+read by sign-off with the partition's views from sign-off's extraction
+(recorded; with these views, the eae04f3 layout with the slew buffers and
+diodes alone read -0.141 ns).
+The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4
 (branches ``edge-strips-wide``, ``edge-strips-j2``, ``edge-strips-h3`` and

@@ -64,6 +64,7 @@ a review or a failing test.
 | top timing, every mode | met at slow and fast | setup -0.123 ns at slow in func, capture and mbist on 2 flag paths (open), +1.752 ns at typical, +2.589 ns at fast, shift +4.845 ns (recovery); hold +0.036 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 24b5e4d), SIGNOFF OPEN (`runs/closure.rst`) |
 | flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.262 ns at slow in func, capture and mbist (syndrome flags into the pipeline's event registers), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of that layout and sign-off's parasitics |
 | top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.74 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 24b5e4d) |
+| strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 2 gates at 230.8, both inside the partition's odd check SRAM address net (the partition's item, open); no gate of the top's own (run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS after the second ECO round |
 | static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; top layout after the second ECO round) | `make ir-scaled`, `runs/closure.rst` |
 | top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round routed its 49 changed nets to 0 after the sixth pass | `runs/closure.rst` |
 | scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on the layout after the second ECO round | `make scan-chains` |
