@@ -185,6 +185,12 @@ ECO_SLEW_CELL ?= sg13g2_buf_4
 # brings it there while its data pins keep ECO_SKEW_HOLD ns of hold slack
 ECO_SKEW_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1
 ECO_SKEW_HOLD ?= 0.1
+# ECO_REPAIR=slew: on the worst paths still under ECO_SETUP_MARGIN, a buffer
+# that alone loads a weaker driver more than ECO_PATH_MOVE_UM away moves
+# beside it, and a buffer whose loads all stand within ECO_PATH_MOVE_UM is
+# taken out where its loads keep ECO_PATH_HOLD ns of hold slack
+ECO_PATH_MOVE_UM ?= 20
+ECO_PATH_HOLD ?= 0.3
 # The stage's input: the base flow's routed database, or a later one
 ECO_INPUT ?= $(TOP_RESULTS)/5_route.odb
 # With ECO_REPAIR=slew: top-level load pins whose gates fail the strict
@@ -206,6 +212,7 @@ eco-top:
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_HOLD=$(ECO_SKEW_HOLD) \
+	ECO_PATH_MOVE_UM=$(ECO_PATH_MOVE_UM) ECO_PATH_HOLD=$(ECO_PATH_HOLD) \
 	  $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_route.odb
 	$(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds

@@ -358,6 +358,132 @@ proc eco_skew_buffers { margin hold_keep cells } {
   utl::info FLW 922 "ECO: $added clock buffers for useful skew"
 }
 
+# Repair buffers on the short paths (ECO_REPAIR=slew, after resizing and
+# the clock buffers)
+# On run F's layout after the second round, sign-off read the flag path
+# from u_way1/rd_odd_nz to u_pipeline.any_event at -0.123 ns (and to
+# rsp_data_replay at -0.114 ns) through three buffers that the flow's
+# placement and repair had left on it: an sg13g2_buf_8 standing 50 um from
+# the sg13g2_a22oi_1 that drives it, so that the a22oi_1 drove 25 fF at a
+# slew of 0.374 ns (0.341 ns); an sg13g2_buf_4 (0.221 ns) and an
+# sg13g2_buf_1 (0.134 ns), each standing beside its loads, so that each
+# added a stage and kept no long wire off its driver. Two rules, each on
+# the worst path of every endpoint still under the margin:
+# - a buffer that alone loads a weaker driver of the top, more than
+#   ECO_PATH_MOVE_UM from it, is moved beside that driver, so that the
+#   buffer, not the weak cell, drives the long wire;
+# - a buffer whose loads all stand within ECO_PATH_MOVE_UM of it, driven
+#   by a cell of the top of drive strength 2 or more (a buffer of 4 or
+#   more), with no port on either net and at least ECO_PATH_HOLD ns of hold
+#   slack at its loads, is taken out, one by name.
+# The stage cannot read the new wires (sign-off's parasitics stay on the
+# old ones), so nothing here is judged by the stage's own timing: the
+# placement estimate of the same layout read +0.137 ns from the move and
+# +0.073 and +0.128 ns from the two removals (notes in the run record), and
+# sign-off judges the result.
+proc eco_drive_strength { ref } {
+  if { [regexp {_([0-9]+)$} $ref -> drive] } {
+    return $drive
+  }
+  return 0
+}
+
+proc eco_path_buffers { margin move_um hold_keep } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $move_um * $dbu }]
+  # the worst path's buffers of each endpoint under the margin, by name,
+  # taken before any edit frees the path objects
+  set candidates {}
+  foreach pe [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $margin] {
+    foreach pin [[$pe path] pins] {
+      if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [string match sg13g2_buf_* [get_property $cell ref_name]] } {
+        lappend candidates [get_full_name $cell]
+      }
+    }
+  }
+  set moved 0
+  set removed 0
+  foreach name [lsort -unique $candidates] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![regexp {^[A-Za-z0-9_]+$} $name] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if { $in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] ne "SIGNAL"
+         || [$out_net getSigType] ne "SIGNAL" || [llength [$in_net getBTerms]] > 0
+         || [llength [$out_net getBTerms]] > 0 || [$in_net isDoNotTouch] || [$out_net isDoNotTouch] } {
+      continue
+    }
+    set driver ""
+    set in_loads 0
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+        incr in_loads
+      }
+    }
+    if { $driver eq "" || [[[$driver getInst] getMaster] isBlock]
+         || ![string match sg13g2_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver_ref [[[$driver getInst] getMaster] getName]
+    set buffer_ref [[$inst getMaster] getName]
+    set dbox [$driver getBBox]
+    set ibox [[$inst findITerm A] getBBox]
+    set input_length [expr { abs(([$dbox xMin] + [$dbox xMax]) / 2 - ([$ibox xMin] + [$ibox xMax]) / 2)
+                             + abs(([$dbox yMin] + [$dbox yMax]) / 2 - ([$ibox yMin] + [$ibox yMax]) / 2) }]
+    # the buffer's loads, and how far the farthest stands from it
+    set obox [[$inst findITerm X] getBBox]
+    set ox [expr { ([$obox xMin] + [$obox xMax]) / 2 }]
+    set oy [expr { ([$obox yMin] + [$obox yMax]) / 2 }]
+    set farthest 0
+    set hold 1.0
+    foreach iterm [$out_net getITerms] {
+      if { $iterm eq [$inst findITerm X] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set d [expr { abs(([$box xMin] + [$box xMax]) / 2 - $ox) + abs(([$box yMin] + [$box yMax]) / 2 - $oy) }]
+      set farthest [expr { max($farthest, $d) }]
+    }
+    set sta_out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $sta_out] -filter "direction == input"] {
+      set hold [expr { min($hold, [get_property $pin slack_min] * 1.0) }]
+    }
+    if { $in_loads == 1 && $input_length > $limit
+         && [eco_drive_strength $buffer_ref] > [eco_drive_strength $driver_ref] } {
+      set dinst [$driver getInst]
+      lassign [$dinst getLocation] x y
+      $inst setLocation [expr { $x + [[$dinst getMaster] getWidth] }] $y
+      utl::info FLW 931 [format "ECO: %s (%s) moved beside its driver %s (%s), %.1f um away" \
+        $name $buffer_ref [[$driver getInst] getName] $driver_ref [expr { $input_length / double($dbu) }]]
+      incr moved
+      continue
+    }
+    set driver_drive [eco_drive_strength $driver_ref]
+    set strong [expr { [string match sg13g2_buf_* $driver_ref] ? $driver_drive >= 4 : $driver_drive >= 2 }]
+    if { $farthest <= $limit && $strong && $hold >= $hold_keep } {
+      remove_buffers $name
+      if { [$block findInst $name] ne "NULL" } {
+        utl::error FLW 932 "ECO: buffer $name could not be taken out"
+      }
+      utl::info FLW 933 [format "ECO: %s (%s) taken out; its loads stood within %.1f um, driver %s (%s),\
+        hold slack %.3f ns" $name $buffer_ref [expr { $farthest / double($dbu) }] \
+        [[$driver getInst] getName] $driver_ref $hold]
+      incr removed
+    }
+  }
+  utl::info FLW 934 "ECO: on the paths under $margin ns, $moved buffers moved beside their drivers, $removed taken out"
+}
+
 # Slew repair by buffers alone (ECO_REPAIR=slew, after setup repair by
 # resizing alone and before the strict deck's diodes)
 # Each signal net with a load pin slower than ECO_SLEW_LIMIT at any loaded
@@ -653,13 +779,17 @@ eco_report "mode $mode before the ECO"
 if { $::env(ECO_REPAIR) eq "slew" } {
   # Setup repair by resizing alone, ahead of the buffers, while every net
   # still carries sign-off's parasitics: no net is added, so the repair
-  # reads the wires that sign-off extracted.
+  # reads the wires that sign-off extracted. No pin swap: a swap moves
+  # wires between pins, whose parasitics then no longer match (on run F's
+  # layout the stage read a swap at +0.001 ns that sign-off read at
+  # -0.123 ns).
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   eco_size_worst_path $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 20
   eco_report "mode $mode after resizing"
   eco_skew_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_SKEW_HOLD) $::env(ECO_SKEW_CELLS)
   eco_report "mode $mode after clock buffers"
+  eco_path_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_MOVE_UM) $::env(ECO_PATH_HOLD)
   eco_slew_buffers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_CELL)
   if { [info exists ::env(ECO_DIODE_FILE)] && $::env(ECO_DIODE_FILE) ne "" } {
     eco_strict_diodes $::env(ECO_DIODE_FILE)
