@@ -27,19 +27,19 @@ l1d_top-func,bench_workload_fill_lines_per_kcycle,37
 l1d_top-func,bench_workload_hits_per_kcycle,113
 l1d_top-func,bench_workload_start_ns,59828
 l1d_top-func,bench_workload_victim_beats_per_kcycle,27
-l1d_top-func,cell_area_um2,475763
+l1d_top-func,cell_area_um2,475734
 l1d_top-func,core_area_um2,4.78469e+06
 l1d_top-func,die_area_um2,4.88534e+06
 l1d_top-func,excepted_endpoints,5277
 l1d_top-func,exceptions,10
-l1d_top-func,hold_slack_ns,0.036215
+l1d_top-func,hold_slack_ns,0.036521
 l1d_top-func,max_delays_ns,8.47
 l1d_top-func,period_ns,8.47
-l1d_top-func,power_mw,81.7435
-l1d_top-func,setup_slack_ns,-0.123459
+l1d_top-func,power_mw,81.7402
+l1d_top-func,setup_slack_ns,0.123804
 l1d_top-func,synth_cells,22952
 l1d_top-func,timed_endpoints,35244
-l1d_top-func,wire_length_um,3.39518e+06
+l1d_top-func,wire_length_um,3.39542e+06
 l1d_way-func,bench_bist_cycles,5440
 l1d_way-func,bench_corrected_latency_cycles,7
 l1d_way-func,bench_fill_accesses_per_kcycle,151
