@@ -88,6 +88,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WAY_FLOW)/antenna.tcl
+export POST_DETAIL_ROUTE_TCL = $(WAY_FLOW)/sram_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Filler cells
