@@ -68,19 +68,19 @@ l1d_way-func,bench_workload_fill_lines_per_kcycle,37
 l1d_way-func,bench_workload_hits_per_kcycle,113
 l1d_way-func,bench_workload_start_ns,59828
 l1d_way-func,bench_workload_victim_beats_per_kcycle,27
-l1d_way-func,cell_area_um2,110063
+l1d_way-func,cell_area_um2,110259
 l1d_way-func,core_area_um2,900284
 l1d_way-func,die_area_um2,916533
 l1d_way-func,excepted_endpoints,368
 l1d_way-func,exceptions,4
-l1d_way-func,hold_slack_ns,0.075792
+l1d_way-func,hold_slack_ns,0.077491
 l1d_way-func,max_delays_ns,1.9
 l1d_way-func,period_ns,8.47
-l1d_way-func,power_mw,9.78882
-l1d_way-func,setup_slack_ns,0.10785
+l1d_way-func,power_mw,9.78278
+l1d_way-func,setup_slack_ns,0.084271
 l1d_way-func,synth_cells,5787
 l1d_way-func,timed_endpoints,5276
-l1d_way-func,wire_length_um,628400
+l1d_way-func,wire_length_um,628548
 l1d_way-shift,bench_bist_cycles,5440
 l1d_way-shift,bench_corrected_latency_cycles,7
 l1d_way-shift,bench_fill_accesses_per_kcycle,151
