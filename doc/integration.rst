@@ -12,9 +12,9 @@ The block is not signed off (see the README's status and
 ``signoff/pending``). Figures on this page come from the final layout that the
 top's last whole sign-off run judged (``signoff run signoff/l1d_top.toml -j 9
 --record`` on run F's layout after the ECO stage's second round, flow of
-commit 24b5e4d, SIGNOFF OPEN, in the run record *Shuozhou-L1D top closure*,
-section "Second ECO round on run F's layout"), unless the text names another
-run.
+commit 79fd8eb, with the partition of commit 7ea9a20, SIGNOFF OPEN, in the
+run record *Shuozhou-L1D top closure*, section "Both levels recorded after
+the flag-path round and the diodes"), unless the text names another run.
 
 Hand-off files
 --------------
@@ -111,7 +111,7 @@ these points. The drop figures hold for that feed and no other.
 
 The currents were summed by ``scripts/tap_currents.tcl`` from the grid
 currents of sign-off's IR runs at the typical corner (1.20 V), for the
-functional workload of the run above (81.74 mW, drop 0.325% on VDD and 0.275%
+functional workload of the run above (81.71 mW, drop 0.325% on VDD and 0.275%
 on VSS) and for the shift workload of ``signoff run signoff/l1d_top.toml -D
 variant=shift -D run=shift -D "period= +period_ns=40.0" --only power,ir
 --out build/signoff/l1d_top-shift`` on the same layout (10.11 mW, drop 0.056%
@@ -121,18 +121,18 @@ The specification's limit is 0.8% a level.
 ====  ==========  ==================  ===============  ==========
 rail  tap         position (um)       functional (mA)  shift (mA)
 ====  ==========  ==================  ===============  ==========
-VDD   north-west  675.48, 1791.34     12.671           1.595
-VDD   north-east  2026.44, 1791.34    12.784           1.610
-VDD   south-west  675.48, 51.34       11.669           1.304
-VDD   south-east  2026.44, 51.34      11.509           1.275
-VDD   centre      1350.96, 891.34     19.493           2.641
-VDD   total                           68.126           8.425
-VSS   north-west  675.48, 1761.34     12.710           1.584
-VSS   north-east  2026.44, 1761.34    12.881           1.625
-VSS   south-west  675.48, 21.34       11.911           1.320
-VSS   south-east  2026.44, 21.34      11.831           1.315
-VSS   centre      1350.96, 921.34     18.787           2.581
-VSS   total                           68.120           8.425
+VDD   north-west  675.48, 1791.34     12.666           1.595
+VDD   north-east  2026.44, 1791.34    12.779           1.609
+VDD   south-west  675.48, 51.34       11.665           1.304
+VDD   south-east  2026.44, 51.34      11.505           1.275
+VDD   centre      1350.96, 891.34     19.480           2.641
+VDD   total                           68.095           8.424
+VSS   north-west  675.48, 1761.34     12.705           1.584
+VSS   north-east  2026.44, 1761.34    12.876           1.625
+VSS   south-west  675.48, 21.34       11.907           1.320
+VSS   south-east  2026.44, 21.34      11.827           1.315
+VSS   centre      1350.96, 921.34     18.784           2.581
+VSS   total                           68.099           8.424
 ====  ==========  ==================  ===============  ==========
 
 The functional power is the sign-off bench's workload at its own access

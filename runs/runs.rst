@@ -44,6 +44,9 @@ l1d_top     597e6ad  glob. rt.  not read  not read    not read          5,028   
 l1d_top     11fccc8  glob. rt.  not read  not read    not read          4,743     none    not read      closure
 l1d_top     f7ceb13  glob. rt.  not read  not read    not read          6,514     none    not read      closure
 l1d_top     e816bac  glob. rt.  not read  not read    not read          6,964     none    not read      closure
+l1d_top     79fd8eb  final      +0.124    0           +0.278 / +0.037   3         0       475,734 um2   closure
+l1d_way     7ea9a20  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   closure
+l1d_top     8104ebe  final      +0.124    0           +0.280 / +0.037   3         0       475,734 um2   closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -64,6 +67,12 @@ row of commit 24b5e4d is that layout after the ECO stage's second round,
 read by sign-off with the partition's views from sign-off's extraction
 (recorded; with these views, the eae04f3 layout with the slew buffers and
 diodes alone read -0.141 ns).
+The row of commit 79fd8eb is run F's layout after the ECO stage's second
+round with the path-buffer rules, read by sign-off with the views of the
+partition signed at commit 7da80da (recorded); the row of commit 7ea9a20 is
+the partition with the SRAM address diodes placed after detailed routing
+(recorded, SIGNOFF PASS); the row of commit 8104ebe is the same top layout
+with that partition merged into its GDS and its views (recorded).
 The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4

@@ -35,7 +35,7 @@ l1d_top-func,exceptions,10
 l1d_top-func,hold_slack_ns,0.036521
 l1d_top-func,max_delays_ns,8.47
 l1d_top-func,period_ns,8.47
-l1d_top-func,power_mw,81.7402
+l1d_top-func,power_mw,81.7139
 l1d_top-func,setup_slack_ns,0.123804
 l1d_top-func,synth_cells,22952
 l1d_top-func,timed_endpoints,35244

@@ -14,29 +14,34 @@ The pictures show the final layouts without their filler cells, drawn by
 `make pictures-final`: the partition (SRAM rows north and south in beige,
 its cells in blue with the spine edge to the east, Metal5 and TopMetal1
 straps), and the top's layout of run F after the ECO stage's second round
-(flow of commit 24b5e4d) with the four partitions in two columns, two tag
+(flow of commit 79fd8eb) with the four partitions in two columns, two tag
 SRAMs at each end of the spine, and the TopMetal1 and TopMetal2 straps.
 
 **The design is not signed off.** The partition is: its whole sign-off
-run in every mode ends SIGNOFF PASS (setup +0.108 ns, hold +0.076 ns, DRC 0,
-IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The top is not. Its
-layout is run F's (flow of commit eae04f3) after the ECO stage's second
-round (`make eco-slew-top`, flow of commit 24b5e4d), which put a buffer
-beside the driver of each slow net, diodes beside the partition pins whose
-gates failed the strict antenna deck, one clock buffer for useful skew and
-two larger cells on the flag path. Its whole sign-off run, recorded, ends
-SIGNOFF OPEN: DRC 0, LVS, antennas, grid, IR, clocks, equivalence, `rtl`,
-gatesim, mutants, the bench goals and every corner's slew and capacitance
-pass. Open, in `signoff/pending`: setup -0.123 ns at slow in func, capture
-and mbist on two flag paths from a partition into the pipeline's event
-registers, now that the partition's timing views come from sign-off's
-extraction (with the views of the partition flow's own extraction the same
-layout read +0.097 ns, and flat timing of both levels reads -0.262 ns);
-and the 238 west and east feedthrough ports, which have no buffer of the
-top's own since the partitions stand at the core's edges. Five trials that
-open strips of rows for those buffers (branches `edge-strips` to
-`edge-strips-h4`) overflowed at the first global route, in the passages
-beside the south tag SRAMs and in the strips.
+run in every mode ends SIGNOFF PASS (commit 7ea9a20, with a diode beside
+each SRAM address pin after detailed routing: setup +0.084 ns, hold
++0.077 ns, DRC 0, IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The
+top is not. Its layout is run F's (flow of commit eae04f3) after the ECO
+stage's second round (`make eco-slew-top`, flow of commit 79fd8eb), which
+resized two cells, moved three buffers beside their drivers and took out
+three on the flag paths, put a buffer beside the driver of each slow net and
+diodes beside the partition pins whose gates failed the strict antenna deck.
+Its whole sign-off run, recorded, ends SIGNOFF OPEN with every check but
+one passing: slack in every mode and corner (setup +0.124 ns at slow, hold
++0.037 ns at fast), DRC 0, LVS, antennas, grid, IR, clocks, equivalence,
+`rtl`, gatesim, mutants, the bench goals and every corner's slew and
+capacitance. Open, in `signoff/pending`: the 238 west and east feedthrough
+ports, which have no buffer of the top's own since the partitions stand at
+the core's edges (five trials that open strips of rows for those buffers,
+branches `edge-strips` to `edge-strips-h4`, overflowed at the first global
+route, in the passages beside the south tag SRAMs and in the strips); 3
+global-route overflows before detailed routing; and the mutants that the
+design's own bench alone catches at a release. The recorded top layout was
+built against the partition views of the partition flow's own extraction;
+`make signoff` from a clean checkout builds it against the views from
+sign-off's extraction, and that run has not been made yet. Release 1.0 is
+not declared: it waits for that timed run and for `signoff run --release`,
+which fails while any item stands open.
 
 ## RTL freeze
 
@@ -53,26 +58,26 @@ a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit accesses per 1000 cycles | at least 990 | 999 | partition sign-off run, commit 7da80da |
-| clean-hit latency | at most 4 cycles | 4 | partition sign-off run, commit 7da80da |
-| corrected-word latency | at most 7 cycles | 7 | partition sign-off run, commit 7da80da |
-| partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,866 placed | `signoff run signoff/l1d_way.toml -j 4 --record`, SIGNOFF PASS, recorded at commit 7da80da |
-| partition timing, every mode | met at slow and fast | setup +0.108 ns at slow, hold +0.076 ns at slow and +0.142 ns at fast | same run |
-| partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck finds 2 gates at ratio 230.8 (open) | same run; `make antenna-strict-way` |
-| partition static IR drop | 0.8% | 0.034% at 9.79 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
+| hit accesses per 1000 cycles | at least 990 | 999 | partition sign-off run, commit 7ea9a20 |
+| clean-hit latency | at most 4 cycles | 4 | partition sign-off run, commit 7ea9a20 |
+| corrected-word latency | at most 7 cycles | 7 | partition sign-off run, commit 7ea9a20 |
+| partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,902 placed | `signoff run signoff/l1d_way.toml -j 3 --record`, SIGNOFF PASS, recorded at commit 7ea9a20 (the layout of 7da80da with 36 SRAM address diodes after detailed routing) |
+| partition timing, every mode | met at slow and fast | setup +0.084 ns at slow, hold +0.077 ns at slow and +0.142 ns at fast | same run |
+| partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck passes (0 gates; 2 at ratio 230.8 before the diodes) | same run; `scripts/antenna_strict.sh` on its GDS (`make antenna-strict-way`'s script) |
+| partition static IR drop | 0.8% | 0.034% at 9.78 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup -0.123 ns at slow in func, capture and mbist on 2 flag paths (open), +1.752 ns at typical, +2.589 ns at fast, shift +4.845 ns (recovery); hold +0.036 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 24b5e4d), SIGNOFF OPEN (`runs/closure.rst`) |
-| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.262 ns at slow in func, capture and mbist (syndrome flags into the pipeline's event registers), hold +0.015 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of that layout and sign-off's parasitics |
-| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.74 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 24b5e4d) |
-| strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 2 gates at 230.8, both inside the partition's odd check SRAM address net (the partition's item, open); no gate of the top's own (run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS after the second ECO round |
-| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; top layout after the second ECO round) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round routed its 49 changed nets to 0 after the sixth pass | `runs/closure.rst` |
-| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on the layout after the second ECO round | `make scan-chains` |
-| scan shift simulation | every chain shifts | partition and the top (layout after the second ECO round) pass at slow and fast, all ten chains | `make scan-sim` on the final netlists |
-| shift stagger | 3 ns at both corners | layout after the second ECO round: 3.114 ns closest at fast (G1-G2), 3.307 ns at slow (G4 to G0's next edge); widest two-step offset 19.313 ns of 20 | `make stagger` on sign-off's parasitics |
-| utilization of the block | 54% | 56.0% on the layout after the second ECO round | `make layout-checks-top` |
+| top timing, every mode | met at slow and fast | setup +0.124 ns at slow in func, capture and mbist, +1.750 ns at typical, +2.590 ns at fast, shift +4.847 ns (recovery); hold +0.037 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20, SIGNOFF OPEN, slack passes (`runs/closure.rst`) |
+| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.024 ns at slow in func, capture and mbist (a scan-input path into u_way2, and the flag group at -0.006 ns; was -0.262 ns), hold +0.016 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of those layouts and sign-off's parasitics |
+| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.71 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20 |
+| strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 0 gates (was 2 at 230.8 inside the partition's odd check SRAM address net; run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS with the partition of commit 7ea9a20 (1,397 s) |
+| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; final layouts) | `make ir-scaled`, `runs/closure.rst` |
+| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass | `runs/closure.rst` |
+| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on the final layouts | `make scan-chains` |
+| scan shift simulation | every chain shifts | partition and the top pass at slow and fast, all ten chains, on the final netlists | `make scan-sim` |
+| shift stagger | 3 ns at both corners | 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.312 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
+| utilization of the block | 54% | 56.0% on the final layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (top layout after the second ECO round, partition rebuilt at commit 2cf30f8); fails on a stuck cell | `make bist-sim` |
+| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (partition of commit 7ea9a20); fails on a stuck cell | `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
 | coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
@@ -90,7 +95,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with the placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
-| `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*`, then its LEF and Liberty at slow, typical and fast in `build/l1d_way/views/`, one corner a session, from sign-off's extraction of the final partition (`signoff run --only parasitics`) |
+| `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*` (after detailed routing, a diode beside each SRAM address pin, routed again incrementally), then its LEF and Liberty at slow, typical and fast in `build/l1d_way/views/`, one corner a session, from sign-off's extraction of the final partition (`signoff run --only parasitics`) |
 | `make final-top` | top to GDS, netlist, SDC and SPEF in `build/l1d_top/final.*`, against the partition's views (eight threads) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both power workloads of each with `--record`, and every own check below; fails if any of them fails. The partition's two runs (three threads each) go on while the top is built, the top's two (six threads each) side by side, and the own checks four at a time |
 | `make formal-shift` | sby proofs that no SRAM is enabled in shift and how the reset synchronizers release (the shift-mode hold exclusions) |
@@ -99,7 +104,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
