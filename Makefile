@@ -386,10 +386,12 @@ top-final: views-way
 	$(MAKE) eco-top
 	$(MAKE) eco-slew-top
 
-signoff-top-func: top-final
+# The top's runs read the partition's sign-off folder of the same workload
+# (its layout for DRC and its power), so each waits for that run.
+signoff-top-func: top-final signoff-way-func
 	signoff run signoff/l1d_top.toml -j $(TOP_SIGNOFF_CORES) --record
 
-signoff-top-shift: top-final
+signoff-top-shift: top-final signoff-way-shift
 	signoff run signoff/l1d_top.toml $(SHIFT_RUN) -j $(TOP_SIGNOFF_CORES) --record
 
 .PHONY: signoff top-final $(SIGNOFF_RUNS)
