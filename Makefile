@@ -17,10 +17,13 @@ TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/base
 WAY_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_way.sdc) $(WAY_WORK)/clock_only.sdc)
 TOP_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_top.sdc) $(TOP_WORK)/clock_only.sdc)
 
-ORFS_WAY = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially (-j 1): under make signoff's -j 4 its floorplan rule
+# asks for 2_1_floorplan.sdc, a side file of 2_1_floorplan.odb with no rule
+# of its own, before that step has run ("No rule to make target").
+ORFS_WAY = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/l1d_way/config.mk WORK_HOME=$(WAY_WORK) \
   SDC_FILE=$(WAY_SDC) NUM_CORES=$(NUM_CORES)
-ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_TOP = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/l1d_top/config.mk WORK_HOME=$(TOP_WORK) \
   SDC_FILE=$(TOP_SDC) NUM_CORES=$(TOP_CORES) WAY_VIEWS=$(WAY_WORK)/views \
   WAY_ODB=$(WAY_WORK)/final.odb
