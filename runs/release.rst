@@ -58,3 +58,69 @@ address bit inverted at every access and one BIST address bit inverted
 physical row). The control draw passes (17 of 20). Both failures were open
 before these runs (rows ``l1d_top:electrical`` and ``mutants-release`` in
 ``signoff/pending``); at a release an open item fails.
+
+Timed ``make signoff`` from a clean checkout
+--------------------------------------------
+
+A clean clone of commit c855ec3 (the working checkout's ``build/`` not
+linked, so every stage started empty) ran ``make signoff`` under
+``/usr/bin/time`` from 15:18 on 2026-12-27. A first clone, of commit
+0a7e022, stopped at once in the partition's floorplan: under the target's
+``-j 4`` the ORFS floorplan rule asked for ``2_1_floorplan.sdc``, a side
+file of ``2_1_floorplan.odb`` with no rule of its own, before the step that
+writes it ("No rule to make target"), and every later step failed with it.
+Commit c855ec3 runs ORFS serially (``-j 1``) inside the parallel target;
+commit 0a7e022 had made the top's sign-off runs wait for the partition's
+run of the same workload, whose folder they read, where only run time had
+kept that order.
+
+Stages of the second run, from the logs' times:
+
+==========================================  ==================  ==========================================
+stage                                       time                result
+==========================================  ==================  ==========================================
+partition, synthesis to GDS (4 threads)     15:18 to 15:31      the layout of commit 7ea9a20 again
+partition views, one corner a session       15:31 to 15:33      identical to the committed ``views/``
+partition sign-off, workload (3 threads)    15:33 to 16:33      SIGNOFF PASS, 29 checks (DRC 3,607 s)
+partition sign-off, shift (3 threads)       15:33 to 16:37      SIGNOFF PASS, 29 checks (DRC 3,845 s)
+top, synthesis to the tree (8 threads)      15:33 to 15:46
+top, global routing                         15:46 to 16:25      27 overflows; flow's repair -0.043 ns
+top, detailed routing                       from 16:25          see below
+==========================================  ==================  ==========================================
+
+The partition is the recorded one to the figure: setup +0.084271 ns and
+hold +0.077491 ns at slow, 7,902 placed cells, 9.78 mW and IR 0.034% for the
+workload, 2.99 mW and 0.025% for shift. Its LEF and its Liberty at slow,
+typical and fast equal the committed views byte for byte (after the
+generator's header line).
+
+The top is a new layout. Run F was built (flow of commit eae04f3) against
+the views of the partition flow's own extraction, whose slow view had the
+clock to ``rd_odd_nz`` 0.22 ns short (commit 7bff36e); this run built it
+against the views from sign-off's extraction of the partition of commit
+7ea9a20. The top's base flow files differ from run F's only in a name
+lookup in ``clock.tcl`` (the ECO script changed too, but this run did not
+reach it). With those inputs: global routing ended with 27 gcell
+overflows (run F: 3), in the same passages beside the south tag SRAMs
+(``congestion_reroute.rpt``: the ``bus_vic_data``, ``bus_fill_data`` and
+``bus_req_addr`` nets between x = 1,130 and 1,560 um, y = 120 to 320 um), and
+the flow's repair at global routing read setup -0.043 ns where run F's read
++0.124 ns. Detailed routing, against run F's:
+
+==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
+pass        0       1       2       3      4     5     6     7     8     9     10
+==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
+this run    37,811  17,970  18,177  2,323  774   610   425   363   309   306   239
+run F       36,742  18,531  17,499  2,773  752   294   182   143   143   118   36
+==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
+
+Run F reached 0 after pass 16 in 2 h 25 min. This run's pass 8 took 22
+minutes and pass 10 took 45 on eight threads (about 1.2 cores busy), and
+after 2 h 52 min of detailed routing it stood at 239 violations (Metal2 to
+Metal5 shorts and spacing). At that rate the ECO stage's two rounds (about
+an hour on run F), the top's two sign-off runs (26 minutes each, side by
+side) and the own checks (about 35 minutes) would have ended after the
+session's landing time, so the run was stopped in detailed routing and its
+figures are those above. ``make signoff`` from a clean checkout therefore
+has no end-to-end figure yet: its time is over six hours as the top routes
+now, and the release waits for a top that routes in fewer passes.

@@ -97,22 +97,28 @@ l1d_way-shift,bench_stream_even_accesses_per_kcycle,1000
 l1d_way-shift,bench_stream_hit_latency_cycles,4
 l1d_way-shift,bench_stream_mixed_accesses_per_kcycle,1000
 l1d_way-shift,bench_stream_odd_accesses_per_kcycle,1000
+l1d_way-shift,bench_stream_partial_even_accesses_per_kcycle,501
+l1d_way-shift,bench_stream_partial_even_completions_per_kcycle,499
+l1d_way-shift,bench_stream_partial_odd_accesses_per_kcycle,501
+l1d_way-shift,bench_stream_partial_odd_completions_per_kcycle,499
+l1d_way-shift,bench_stream_partial_one_word_accesses_per_kcycle,334
+l1d_way-shift,bench_stream_partial_one_word_completions_per_kcycle,333
 l1d_way-shift,bench_workload_bus_beats_per_kcycle,102
 l1d_way-shift,bench_workload_end_ns,283334
 l1d_way-shift,bench_workload_fill_lines_per_kcycle,37
 l1d_way-shift,bench_workload_hits_per_kcycle,113
 l1d_way-shift,bench_workload_start_ns,59828
 l1d_way-shift,bench_workload_victim_beats_per_kcycle,27
-l1d_way-shift,cell_area_um2,106436
+l1d_way-shift,cell_area_um2,110259
 l1d_way-shift,core_area_um2,900284
 l1d_way-shift,die_area_um2,916533
 l1d_way-shift,excepted_endpoints,368
 l1d_way-shift,exceptions,4
-l1d_way-shift,hold_slack_ns,0.032066
+l1d_way-shift,hold_slack_ns,0.077491
 l1d_way-shift,max_delays_ns,1.9
 l1d_way-shift,period_ns,8.47
-l1d_way-shift,power_mw,1.05622
-l1d_way-shift,setup_slack_ns,0.025143
+l1d_way-shift,power_mw,2.98991
+l1d_way-shift,setup_slack_ns,0.084271
 l1d_way-shift,synth_cells,5787
 l1d_way-shift,timed_endpoints,5276
-l1d_way-shift,wire_length_um,644621
+l1d_way-shift,wire_length_um,628548

@@ -36,12 +36,20 @@ the core's edges (five trials that open strips of rows for those buffers,
 branches `edge-strips` to `edge-strips-h4`, overflowed at the first global
 route, in the passages beside the south tag SRAMs and in the strips); 3
 global-route overflows before detailed routing; and the mutants that the
-design's own bench alone catches at a release. The recorded top layout was
-built against the partition views of the partition flow's own extraction;
-`make signoff` from a clean checkout builds it against the views from
-sign-off's extraction, and that run has not been made yet. Release 1.0 is
-not declared: it waits for that timed run and for `signoff run --release`,
-which fails while any item stands open.
+design's own bench alone catches at a release. `signoff run --release` on the recorded
+layouts ends SIGNOFF FAIL at both levels: the partition on mutants (66.7%
+by its own bench, 85% needed), the top on mutants (83.3%) and the
+feedthrough port buffers; every other check passes (`runs/release.rst`).
+The recorded top layout was built against the partition views of the
+partition flow's own extraction. A timed `make signoff` from a clean
+checkout (commit c855ec3) rebuilt the partition exactly (SIGNOFF PASS in
+both workloads, views equal to the committed ones) and built the top
+against the views from sign-off's extraction: its global routing ended with
+27 overflows (run F: 3) and its detailed routing stood at 239 violations
+after pass 10, 2 h 52 min in, when it was stopped at the session's landing
+time, so that run has no end-to-end figure. **Release 1.0 is not
+declared**: it waits for a clean `make signoff` that ends, which needs a
+top that routes in fewer passes, and for the release bars.
 
 ## RTL freeze
 
