@@ -107,20 +107,23 @@ overflows (run F: 3), in the same passages beside the south tag SRAMs
 the flow's repair at global routing read setup -0.043 ns where run F's read
 +0.124 ns. Detailed routing, against run F's:
 
-==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
-pass        0       1       2       3      4     5     6     7     8     9     10
-==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
-this run    37,811  17,970  18,177  2,323  774   610   425   363   309   306   239
-run F       36,742  18,531  17,499  2,773  752   294   182   143   143   118   36
-==========  ======  ======  ======  =====  ====  ====  ====  ====  ====  ====  ====
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+pass        0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+this run    37,811  17,970  18,177  2,323  774  610  425  363  309  306  239  171  170  163  163  163
+run F       36,742  18,531  17,499  2,773  752  294  182  143  143  118  36   6    5    5    1    1
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-Run F reached 0 after pass 16 in 2 h 25 min. This run's pass 8 took 22
-minutes and pass 10 took 45 on eight threads (about 1.2 cores busy), and
-after 2 h 52 min of detailed routing it stood at 239 violations (Metal2 to
-Metal5 shorts and spacing). At that rate the ECO stage's two rounds (about
-an hour on run F), the top's two sign-off runs (26 minutes each, side by
-side) and the own checks (about 35 minutes) would have ended after the
-session's landing time, so the run was stopped in detailed routing and its
-figures are those above. ``make signoff`` from a clean checkout therefore
+Run F reached 0 after pass 16 in 2 h 25 min. This run's passes 8 and 10
+took 22 and 45 minutes on eight threads (about 1.2 cores busy), and passes
+13 to 15 each ended at 163 violations (139 shorts and 24 spacing, on Metal2
+to Metal5), after 3 h 40 min of detailed routing (16:25 to 20:05). Of those
+163, 160 stand in the two passages beside the south tag SRAMs (x = 1,000 to
+1,200 um and 1,400 to 1,600 um, y = 200 to 400 um; the router's report after
+pass 15), the 27 overflows' place. The run had stopped converging, and its
+ECO stage (about an hour on run F), the top's two sign-off runs (26 minutes
+each, side by side) and the own checks (about 35 minutes) could not have
+ended before the session's landing time, so it was stopped in pass 16.
+``make signoff`` from a clean checkout therefore
 has no end-to-end figure yet: its time is over six hours as the top routes
 now, and the release waits for a top that routes in fewer passes.

@@ -45,9 +45,8 @@ partition flow's own extraction. A timed `make signoff` from a clean
 checkout (commit c855ec3) rebuilt the partition exactly (SIGNOFF PASS in
 both workloads, views equal to the committed ones) and built the top
 against the views from sign-off's extraction: its global routing ended with
-27 overflows (run F: 3) and its detailed routing stood at 239 violations
-after pass 10, 2 h 52 min in, when it was stopped at the session's landing
-time, so that run has no end-to-end figure. **Release 1.0 is not
+27 overflows (run F: 3) and its detailed routing stopped converging at
+163 violations after passes 13 to 15 (3 h 40 min) and was stopped, so that run has no end-to-end figure. **Release 1.0 is not
 declared**: it waits for a clean `make signoff` that ends, which needs a
 top that routes in fewer passes, and for the release bars.
 
