@@ -98,9 +98,10 @@ The top is a new layout. Run F was built (flow of commit eae04f3) against
 the views of the partition flow's own extraction, whose slow view had the
 clock to ``rd_odd_nz`` 0.22 ns short (commit 7bff36e); this run built it
 against the views from sign-off's extraction of the partition of commit
-7ea9a20. The top's base flow files differ from run F's only in a name
-lookup in ``clock.tcl`` (the ECO script changed too, but this run did not
-reach it). With those inputs: global routing ended with 27 gcell
+7ea9a20. Up to detailed routing, the top's flow files and the Makefile's
+targets differ from run F's only in a name lookup in ``clock.tcl`` and in
+running ORFS serially (the ECO script and targets changed too, but this run
+did not reach them). With those inputs: global routing ended with 27 gcell
 overflows (run F: 3), in the same passages beside the south tag SRAMs
 (``congestion_reroute.rpt``: the ``bus_vic_data``, ``bus_fill_data`` and
 ``bus_req_addr`` nets between x = 1,130 and 1,560 um, y = 120 to 320 um), and
@@ -120,10 +121,11 @@ took 22 and 45 minutes on eight threads (about 1.2 cores busy), and passes
 to Metal5), after 3 h 40 min of detailed routing (16:25 to 20:05). Of those
 163, 160 stand in the two passages beside the south tag SRAMs (x = 1,000 to
 1,200 um and 1,400 to 1,600 um, y = 200 to 400 um; the router's report after
-pass 15), the 27 overflows' place. The run had stopped converging, and its
-ECO stage (about an hour on run F), the top's two sign-off runs (26 minutes
-each, side by side) and the own checks (about 35 minutes) could not have
-ended before the session's landing time, so it was stopped in pass 16.
+pass 15), the 27 overflows' place. The run had stopped converging, and what
+was left of it could not have ended before the session's landing time: the
+ECO stage's two rounds, the top's two sign-off runs (the top's release run
+above took 26 minutes alone) and the own checks, about two hours together
+by estimate. It was stopped in pass 16.
 ``make signoff`` from a clean checkout therefore
 has no end-to-end figure yet: its time is over six hours as the top routes
 now, and the release waits for a top that routes in fewer passes.
