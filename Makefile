@@ -360,22 +360,33 @@ scan-check-top: $(TOP_WORK)/final.odb
 	  -log $(TOP_WORK)/scan_mux_check.log scripts/scan_mux_check.tcl
 
 # Full sign-off: every level rebuilt to GDS, the command on both power
-# workloads of each, then the project's own checks. Every step runs, and
-# the target fails if any of them did. The partition's two runs go on while
-# the top is built, the top's two side by side, and the own checks four at
-# a time, each at a fixed thread count.
+# workloads of each, and the project's own checks. Every step runs, and the
+# target fails if any of them did. The partition's two runs and its own
+# checks go on while the top is built; the top's two runs and its own
+# checks of the layout go on side by side once it is final; flat timing and
+# the stagger, which read the sign-off runs' parasitics, come last. Each
+# step runs at a fixed thread count.
 SHIFT_RUN := -D variant=shift -D run=shift -D "period= +period_ns=40.0"
-OWN_CHECKS := formal-shift scan-check-way scan-check-top scan-chains layout-checks-way layout-checks-top \
-  flat-timing stagger scan-sim reset-xcheck bist-sim ir-scaled antenna-strict-way antenna-strict-top
+WAY_CHECKS := scan-check-way layout-checks-way antenna-strict-way
+TOP_CHECKS := scan-check-top scan-chains layout-checks-top antenna-strict-top scan-sim reset-xcheck \
+  bist-sim ir-scaled
+SIGNED_CHECKS := flat-timing stagger
+OWN_CHECKS := formal-shift $(WAY_CHECKS) $(TOP_CHECKS) $(SIGNED_CHECKS)
 WAY_SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES := 6
 SIGNOFF_RUNS := signoff-way-func signoff-way-shift signoff-top-func signoff-top-shift
 
 signoff:
 	status=0; \
-	$(MAKE) -k -j 4 $(SIGNOFF_RUNS) || status=1; \
-	$(MAKE) -k -j 4 $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j 6 $(SIGNOFF_RUNS) formal-shift own-checks-way own-checks-top || status=1; \
+	$(MAKE) -k -j 2 $(SIGNED_CHECKS) || status=1; \
 	exit $$status
+
+own-checks-way: views-way
+	$(MAKE) -k -j 1 $(WAY_CHECKS)
+
+own-checks-top: top-final
+	$(MAKE) -k -j 2 $(TOP_CHECKS)
 
 signoff-way-func: views-way
 	signoff run signoff/l1d_way.toml -j $(WAY_SIGNOFF_CORES) --record
@@ -397,7 +408,7 @@ signoff-top-func: top-final signoff-way-func
 signoff-top-shift: top-final signoff-way-shift
 	signoff run signoff/l1d_top.toml $(SHIFT_RUN) -j $(TOP_SIGNOFF_CORES) --record
 
-.PHONY: signoff top-final $(SIGNOFF_RUNS)
+.PHONY: signoff top-final own-checks-way own-checks-top $(SIGNOFF_RUNS)
 
 # Scan shift through every chain, and the four-state reset check, on the final netlists
 scan-sim:

@@ -127,12 +127,22 @@ foreach box $keepouts {
 # failed at 62% cell density with them empty (Metal2 shorts all over the
 # spine), and they take about 50,000 um2 of its cells. The two rows along
 # the core's edge stay whole, for the south pins' port buffers.
+#
+# Where the strips open into the spine, north of the inner SRAM and into
+# the channel between the two, their nets turn towards the centre. Cells
+# at those mouths took the tracks of the turns: a clean build of commit
+# c855ec3 ended global routing with 27 overflows there and its detailed
+# routing stalled at 163 violations, 160 of them at the inner SRAM's north
+# corners. So the rows stop 20 um short of the SRAMs' sides up to six rows
+# above the strips.
 set strip_top [expr { $outer_south + 2 * $tag_h + $tag_channel + $tag_halo }]
 set port_rows_top [expr { $core_y0 + 2 * $row_h }]
+set mouth_w 20.0
+set mouth_top [expr { $strip_top + 6 * $row_h }]
 set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] > round($strip_top * $dbu) || [$box yMax] <= round($port_rows_top * $dbu) } {
+  if { [$box yMax] > round($mouth_top * $dbu) || [$box yMax] <= round($port_rows_top * $dbu) } {
     continue
   }
   set site [$row getSite]
@@ -140,13 +150,19 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   set origin_y [$box yMin]
-  set x0 [expr { int(ceil(($tag_x * $dbu - [$box xMin]) / double($site_w))) * $site_w + [$box xMin] }]
-  set sites [expr { int(floor(($tag_x1 * $dbu - $x0) / double($site_w))) }]
+  set row_x0 [expr { max([$box xMin], round(($tag_x + $mouth_w) * $dbu)) }]
+  set row_x1 [expr { min([$box xMax], round(($tag_x1 - $mouth_w) * $dbu)) }]
+  set x0 [expr { int(ceil(($row_x0 - [$box xMin]) / double($site_w))) * $site_w + [$box xMin] }]
+  set sites [expr { int(floor(($row_x1 - $x0) / double($site_w))) }]
+  if { $sites <= 0 } {
+    odb::dbRow_destroy $row
+    continue
+  }
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $x0 $origin_y $orient HORIZONTAL $sites $site_w
   incr strip_rows
 }
-utl::info FLW 947 "$strip_rows rows beside the south tag SRAMs trimmed"
+utl::info FLW 947 "$strip_rows rows beside the south tag SRAMs and at the strips' mouths trimmed"
 
 # Channel rows
 # Rows in the channel between the partition rows hold no cells that the
