@@ -17,7 +17,7 @@ TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/base
 WAY_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_way.sdc) $(WAY_WORK)/clock_only.sdc)
 TOP_SDC ?= $(firstword $(wildcard $(ROOT)/flow/sdc/l1d_top.sdc) $(TOP_WORK)/clock_only.sdc)
 
-# ORFS runs serially (-j 1): under make signoff's -j 4 its floorplan rule
+# ORFS runs serially (-j 1): under make signoff's parallel jobs its floorplan rule
 # asks for 2_1_floorplan.sdc, a side file of 2_1_floorplan.odb with no rule
 # of its own, before that step has run ("No rule to make target").
 ORFS_WAY = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
@@ -371,7 +371,6 @@ WAY_CHECKS := scan-check-way layout-checks-way antenna-strict-way
 TOP_CHECKS := scan-check-top scan-chains layout-checks-top antenna-strict-top scan-sim reset-xcheck \
   bist-sim ir-scaled
 SIGNED_CHECKS := flat-timing stagger
-OWN_CHECKS := formal-shift $(WAY_CHECKS) $(TOP_CHECKS) $(SIGNED_CHECKS)
 WAY_SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES := 6
 SIGNOFF_RUNS := signoff-way-func signoff-way-shift signoff-top-func signoff-top-shift

@@ -723,3 +723,105 @@ run F's layout (commit listed with each row).
      - The master is checked; the strict deck runs again on the final GDS
        (``make antenna-strict-top``) and sign-off reads every corner's slew.
      - ``make antenna-strict-top``; sign-off's electrical check.
+
+Review of the strip-mouth rows
+------------------------------
+
+Commit bc9b3b2 stops the top's rows 20 um short of the south tag SRAMs'
+sides, from above the port-buffer rows up to the sixth row above the strips
+beside those SRAMs, and lets ``make signoff`` run each level's own layout
+checks beside its sign-off runs (run record "Strip mouths"). A reviewer with
+no part in the change read the commit, the specification, the top's flow
+scripts and the own checks, and listed the rows and their supply vias on
+trial A's floorplan, tap-cell and grid databases and the cells by region on
+its placed and global-route databases; no flow or sign-off run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - no.
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - risk
+     - ``routing_regions.tcl`` still starts the spine's region of vertical
+       reserves at the strips' top and covers the SRAMs' width below it, so
+       the rowless mouths keep Metal2, Metal4 and TopMetal1 reserves meant
+       for rows.
+     - Not changed: trial A and the timed run route with them as they are.
+       A region that follows the rows is the next step if the mouths
+       overflow again.
+     - Global-route overflows of the timed ``make signoff`` of commit
+       bc9b3b2.
+   * - M2
+     - fault
+     - The README and a Makefile comment still gave the old order of
+       ``make signoff``.
+     - Both describe the three phases now.
+     - Reading.
+   * - M3
+     - risk
+     - The fixed thread counts add up to about 19 while the top is built
+       and about 20 once it is final, on 15 cores (16 before). A check that
+       runs out of time fails.
+     - Not changed for this run; its own times are in the release record.
+     - The timed ``make signoff`` of commit bc9b3b2.
+   * - M4
+     - note
+     - Flat timing runs after a failed first phase too, and then reads the
+       levels' ``build/`` files where a sign-off folder is missing. This
+       predates the change.
+     - Not changed; the target still fails.
+     - Reading.
+   * - M5
+     - note
+     - ``OWN_CHECKS`` was left unused.
+     - Removed.
+     - Reading.
+   * - M6
+     - note
+     - The specification did not mention the trimmed rows.
+     - The floorplan section does now.
+     - Reading.
+   * - M7
+     - note
+     - The rowless band north of the strips is 19.8 um (y = 301.5 to 321.3
+       um), since the first of the six trimmed rows lies mostly under the
+       inner SRAM's pin keep-out.
+     - Wording in the record.
+     - Row list of trial A's floorplan.
+   * - M8
+     - note
+     - A VSS TopMetal1 strap at x = 1,160.28 to 1,163.88 um stands 2.76 um
+       inside the west mouth, with its via stacks to the trimmed rows. They
+       stood there before the change.
+     - Not changed.
+     - Trial A's grid database.
+   * - M9
+     - note
+     - Trial A has no cell in the strips and mouths (87 and 85 before),
+       the channel's rows at 41.9% instead of 51.5%, and the south port
+       buffers a median 421 um from their pins instead of 376 um.
+     - None needed; sign-off's port and slew checks judge those nets.
+     - Sign-off of the timed run.
+   * - M10
+     - note
+     - The kit has no tap or end-cap cells, so row ends need none; the
+       branch for a row with no site left is not taken, and the loop does
+       not reach the port rows or the channel between the partition rows.
+     - None.
+     - Row lists above.
+   * - M11
+     - fault
+     - ``make check-top`` fails its scan item on the placed top ("2 of 10
+       chains stitched", lengths 0 for the eight chains through the
+       partitions) on the clean run of c855ec3 as on trial A, since it
+       traces only the top's own flops. This predates the change and was
+       not recorded.
+     - Open, in ``signoff/pending`` (row ``check-top-chains``). The chains
+       are traced through the partitions by ``make scan-chains``, which
+       passes on the final layouts.
+     - ``make check-top``.

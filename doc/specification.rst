@@ -417,7 +417,10 @@ hold no rows, since every rail's via stack up to a TopMetal1 strap would block
 Metal2 to Metal5 tracks there, so they carry only wires past the SRAMs. The
 two edge rows (348 um in all) hold port buffers, room for about 180 of the
 south pins' 500, so the others stand in the spine beyond the strips (an open
-item). The north pins stand in
+item). Where the strips open into the spine, north of the inner SRAM and
+into the channel between the two SRAMs, the nets of the south pins turn
+towards the centre, so the rows there stop 20 um short of the SRAMs' sides,
+up to six rows above the strips (run record "Strip mouths"). The north pins stand in
 the east strip beside the north tag SRAMs. The north strips keep their rows,
 because the spine needs their area: with them empty its cells filled 62% of
 the free rows, and detailed routing stalled on Metal2 shorts all over the

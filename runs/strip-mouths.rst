@@ -1,0 +1,69 @@
+Strip mouths
+============
+
+The south pins' 521 nets come north through the two strips beside the south
+tag SRAMs, 92 um wide each, and turn towards the spine's centre where the
+strips open: north of the inner SRAM and into the channel between the two
+SRAMs. The timed ``make signoff`` of commit c855ec3 (``runs/release.rst``)
+ended global routing with 27 gcell overflows and its detailed routing
+stalled at 163 violations, 160 of them at exactly those places. The router's
+congestion report names the nets (``congestion_reroute.rpt`` of that run):
+
+::
+
+    Horizontal congestion  (1555.2, 295.2)  capacity:28 usage:30 overflow:2
+        bus_vic_data[97] bus_vic_data[60] bus_vic_data[50] icf_in_bus[22] icf_in_bus[12] ...
+    Horizontal congestion  (1130.4, 288.0)  capacity:28 usage:29 overflow:1
+        bus_vic_addr[11] bus_req_addr[26] ... bus_snp_addr[24] ... icf_in_bus[98] ...
+    Horizontal congestion  (1548.0, 136.8)  capacity:23 usage:24 overflow:1
+        bus_vic_data[80] bus_vic_data[79] bus_vic_data[73] ... bus_fill_data[26] ...
+
+Every overflowed gcell lay within 25 um of an SRAM's west or east side, at
+y = 122 to 172 um (the mouth of the channel between the SRAMs) or y = 273 to
+324 um (the inner SRAM's north corners), and the last detailed-routing
+violations stood in the 20 um squares at x = 1,140 and 1,560 um, y = 280 um.
+The rows of the spine began at the strips' top and ran to the strips' outer
+edges, and the channel's rows ran to the SRAMs' sides, so the placer filled
+the turns with cells whose pins and rails took the same Metal2 and Metal3
+tracks. A picture of the clean run's global-route database showed the rows
+over the strips as full as the rest of the spine.
+
+Three trials
+------------
+
+Each trial started from the clean run's synthesis (the same netlist, the
+partition views of commit 7ea9a20 that the clean run had rebuilt byte for
+byte) and ran the top's flow from its floorplan to global routing on eight
+threads, as ``make signoff`` does, each in a clone of its own:
+
+- A: the rows stop 20 um short of the south SRAMs' sides from above the
+  port-buffer rows up to the sixth row above the strips' top, which leaves
+  no row at x = 1,050.7 to 1,163.0 um and 1,539.4 to 1,651.2 um from y =
+  301.5 to 321.3 um (the first of the six lies mostly under the inner SRAM's
+  pin keep-out) and sets the channel's rows back from the SRAMs' sides.
+- C: the rows as before, and the south pins placed after a global placement
+  without them, in the order of their cells' mean x, instead of in name
+  order (a hook after the ORFS step that places without pins).
+- AC: both.
+
+==========================  ===========  ==========  =========  ===============
+run                         first route  after the   wire,      repair at
+                            overflows    antenna     mm         global routing
+                                         diodes
+==========================  ===========  ==========  =========  ===============
+clean run of c855ec3        19           27          4.266      -0.043 ns
+A                           0            0           4.025      +0.115 ns
+C                           0            13          4.202      (stopped)
+AC                          118          --          4.350      (stopped)
+==========================  ===========  ==========  =========  ===============
+
+Trial A also took half the time in global routing (20 min 43 s against 39
+min), since the router's extra iterations had nothing to remove. Its repair
+read -0.177 ns before it and +0.115 ns after it, with hold at +0.083 ns. Run
+C's second route, after the antenna diodes, overflowed at the same corners,
+and AC overflowed at its first route. In the order of cells from a
+placement without pins, most buses were split over both strips (in C,
+``icf_in_bus`` 67 pins west and 77 east, ``bus_fill_data`` 94 and 34,
+``bus_snp_addr`` 14 and 13), where name order split only ``bus_vic_data``.
+We did not look further into C and AC, and neither is in the flow. Trial A is commit
+bc9b3b2 (``flow/l1d_top/floorplan.tcl``, "Strips beside the tag SRAMs").

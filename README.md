@@ -104,7 +104,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with the placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
 | `make final-way`, `make views-way` | partition to GDS, netlist, SDC and SPEF in `build/l1d_way/final.*` (after detailed routing, a diode beside each SRAM address pin, routed again incrementally), then its LEF and Liberty at slow, typical and fast in `build/l1d_way/views/`, one corner a session, from sign-off's extraction of the final partition (`signoff run --only parasitics`) |
 | `make final-top` | top to GDS, netlist, SDC and SPEF in `build/l1d_top/final.*`, against the partition's views (eight threads) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both power workloads of each with `--record`, and every own check below; fails if any of them fails. The partition's two runs (three threads each) go on while the top is built, the top's two (six threads each) side by side, and the own checks four at a time. ORFS runs serially inside it. A clean run takes over six hours, most of it the top's detailed routing (`runs/release.rst`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both power workloads of each with `--record`, and every own check below; fails if any of them fails. The partition's two runs (three threads each) and its own layout checks go on while the top is built, the top's two runs (six threads each) and its own layout checks side by side once it is final, then flat timing and the stagger, which read the sign-off runs' parasitics. ORFS runs serially inside it (`runs/release.rst` has its timed runs) |
 | `make formal-shift` | sby proofs that no SRAM is enabled in shift and how the reset synchronizers release (the shift-mode hold exclusions) |
 | `make scan-check-way`, `make scan-check-top`, `make scan-chains`, `make scan-sim` | every register a scan flop on `scan_en`; chain trace, lengths, balance and lockup latches; Icarus shift simulation with SDF delays at both corners |
 | `make flat-timing`, `make stagger` | flat timing of both levels in every mode at both corners; the shift stagger from the layout |
