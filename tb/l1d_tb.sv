@@ -1554,7 +1554,9 @@ module l1d_tb;
     reg_expect(REG_ERR_DATA_CORR, corrected, "corrected data words");
 
     // double flips, data with data, data with check bits, check with parity
-    positions = '{3, 60, 10, 72, 66, 78, 0, 63, 44, 45};
+    // The last three pairs are chosen for the corrector's root count and root test: 58 and 61 are found in one
+    // group of eight positions, 9 and 14 in two neighbouring groups of four, and 23 and 24 give a D with bit 2 set.
+    positions = '{3, 60, 10, 72, 66, 78, 0, 63, 44, 45, 58, 61, 9, 14, 23, 24};
     for (int i = 0; i < positions.size(); i += 2) begin
       x = make_addr(19'h0c0, 8'(80 + i), 2'(i % 4));
       inject_data(x, rand64(), 2, positions[i], positions[i + 1], 0);
@@ -3064,7 +3066,80 @@ module l1d_tb;
     final_check();
     bist_clear_takes_tag_injection();
     final_check();
+    bist_in_test_mode();
+    random_traffic(300);
+    final_check();
     pass();
+  endtask
+
+  // test_mode high from the edge after `first` to edge `last`, with clk stopped for 80 ns around each change
+  task automatic test_mode_window(longint first, longint last);
+    while (cycle < first)
+      @(negedge clk);
+    clk_stopped = 1;
+    capture_mode = 1;
+    #(80.0);
+    test_mode = 1'b1;
+    #(80.0);
+    clk_stopped = 0;
+    while (cycle < last)
+      @(negedge clk);
+    clk_stopped = 1;
+    #(80.0);
+    test_mode = 1'b0;
+    #(80.0);
+    clk_stopped = 0;
+    capture_mode = 0;
+  endtask
+
+  // BIST with test_mode raised twice while it runs, to show that BIST reads the SRAM pin registers that test mode
+  // clears. In test mode A_BIST_EN is low and every pin register loads 0, so the operations of a window are lost
+  // and its compares see 0. March C- takes one operation a cycle, so element 4 (down r1 w0) starts 3600 cycles
+  // after the start and element 5 (down r0) 4624. The first window lies in element 4 between addresses 385 and
+  // 285, where the tag SRAMs are idle, and every data collar reads 0 against an expected 1. The words that it
+  // left at 1 are read again in element 5, so the second window runs from address 460 there to past the end,
+  // where 0 is expected. BIST_FAIL must then show every data SRAM failed and every tag SRAM passed.
+  // The start is taken 10 cycles before the acknowledge of its write, and the windows leave about 50 cycles
+  // either way.
+  localparam int BIST_START_TO_ACK = 10;
+
+  task automatic bist_in_test_mode();
+    bit [31:0] status;
+    bit [31:0] fail_bits;
+    longint    start;
+
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = rp_ack_rise_cycle - BIST_START_TO_ACK;
+    test_mode_window(start + 3850, start + 4050);
+    test_mode_window(start + 4675, start + 5300);
+
+    // the register port's clock was switched twice, so its side is reset as after any test
+    pulse_reg_rst(reset_min_ns);
+    do begin
+      reg_read(REG_STATUS, status);
+      if (cycle - start > 20000) begin
+        model.fail("BIST with test_mode windows did not finish");
+        break;
+      end
+    end while (!status[3] && !model.failed);
+    if (status[4])
+      model.fail($sformatf("BIST with test_mode windows passed (STATUS 0x%08h)", status));
+    reg_read(REG_BIST_FAIL, fail_bits);
+    if (fail_bits != 32'h0ffff)
+      model.fail($sformatf("BIST with test_mode windows: BIST_FAIL reads 0x%05h, expected 0x0ffff", fail_bits));
+    wait_not_busy("tag clear after BIST with test_mode windows");
+
+    // both resets, as after any test; the cache comes back enabled and empty
+    check_not_ready = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(reset_min_ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_init();
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after the reset that follows test mode");
   endtask
 
   // An armed tag injection is taken by the next tag write, here the tag clear that ends BIST. The clear writes
@@ -3118,7 +3193,7 @@ module l1d_tb;
   endtask
 
   // launch and capture pulses at speed, with scan_en low and clk stopped before and after
-  // The SRAM pin registers' zero in test mode shows at no port, so the partition's own bench checks it.
+  // The SRAM pin registers' zero in test mode shows at no port here, only in BIST (bist_in_test_mode).
   task automatic capture_pulses(string what);
     clk_period = period_from_plusarg;
     clk_stopped = 0;
