@@ -258,7 +258,8 @@ eco-slew-top:
 .PHONY: eco-top eco-slew-top
 
 check-top: place-top
-	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top openroad -no_init -exit -threads $(NUM_CORES) \
+	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top CHECK_WAY_ODB=$(WAY_WORK)/final.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) \
 	  -log $(TOP_WORK)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
 
 top-step:

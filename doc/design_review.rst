@@ -821,7 +821,10 @@ its placed and global-route databases; no flow or sign-off run of its own.
        partitions) on the clean run of c855ec3 as on trial A, since it
        traces only the top's own flops. This predates the change and was
        not recorded.
-     - Open, in ``signoff/pending`` (row ``check-top-chains``). The chains
-       are traced through the partitions by ``make scan-chains``, which
-       passes on the final layouts.
+     - The trace now follows each partition's segments, read from the
+       partition's database (``CHECK_WAY_ODB``, which ``make check-top``
+       passes). On the clean run's placed top the check passes (24 items,
+       ten chains of 491 to 492 flops, 4,916 in all); with one scan flop's
+       SCD pin disconnected it fails (9 of 10 chains), and without the
+       partition's database it stops with an error.
      - ``make check-top``.

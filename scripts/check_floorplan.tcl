@@ -250,18 +250,14 @@ foreach inst [$block getInsts] {
 }
 verdict [expr { $scan_flops > 0 && $plain_flops == 0 }] "$scan_flops scan flops, $plain_flops without scan"
 
-set lengths {}
-set stitched 0
-for { set chain 0 } { $chain < $chains } { incr chain } {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if { $bterm eq "NULL" } {
-    continue
-  }
-  set net [$bterm getNet]
+# A chain runs through scan flops (SCD to Q), the buffers that repair put
+# between them, lockup latches (D to Q) and, in the top, partition segments
+# (scan_in[j] to scan_out[j] of an l1d_way, counted by their flops).
+proc trace_chain { start segments limit } {
+  set net $start
   set length 0
   set reached_out 0
-  while { $net ne "NULL" && $length <= $scan_flops } {
-    # Repair buffers may stand between one flop's Q and the next SCD
+  while { $net ne "NULL" && $length <= $limit } {
     set next "NULL"
     set nets [list $net]
     while { [llength $nets] > 0 && $next eq "NULL" } {
@@ -274,9 +270,18 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       foreach iterm [$current getITerms] {
         set sink [$iterm getInst]
         set sink_master [[$sink getMaster] getName]
-        if { [[$iterm getMTerm] getName] eq "SCD" } {
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "SCD" } {
           set next [[$sink findITerm Q] getNet]
           incr length
+        } elseif { $sink_master eq "l1d_way" && [regexp {^scan_in\[(\d+)\]$} $pin -> segment] } {
+          if { $segment >= [llength $segments] } {
+            return [list $length 0]
+          }
+          set next [[$sink findITerm "scan_out\[$segment\]"] getNet]
+          incr length [lindex $segments $segment]
+        } elseif { [$iterm isInputSignal] && [regexp {^sg13g2_dl[hl]} $sink_master] && $pin eq "D" } {
+          lappend nets [[$sink findITerm Q] getNet]
         } elseif { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $sink_master] } {
           set buffered [[$sink findITerm X] getNet]
           if { $buffered ne "NULL" } {
@@ -287,6 +292,47 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
     set net $next
   }
+  return [list $length $reached_out]
+}
+
+# The top's chains run through the partitions' segments, which are read
+# from the partition's own database.
+set segments {}
+set partitions 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "l1d_way" } {
+    incr partitions
+  }
+}
+if { $partitions > 0 } {
+  if { ![info exists ::env(CHECK_WAY_ODB)] || ![file readable $::env(CHECK_WAY_ODB)] } {
+    error "CHECK_WAY_ODB must name the partition's database, whose scan segments the top's chains run through"
+  }
+  set way_db [odb::dbDatabase_create]
+  odb::read_db $way_db $::env(CHECK_WAY_ODB)
+  set way_block [[$way_db getChip] getBlock]
+  set way_flops 0
+  foreach inst [$way_block getInsts] {
+    if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      incr way_flops
+    }
+  }
+  for { set j 0 } { [$way_block findBTerm "scan_in\[$j\]"] ne "NULL" } { incr j } {
+    lassign [trace_chain [[$way_block findBTerm "scan_in\[$j\]"] getNet] {} $way_flops] length reached_out
+    verdict $reached_out "partition segment $j reaches scan_out\[$j\] through $length flops"
+    lappend segments $length
+  }
+  set scan_flops [expr { $scan_flops + $partitions * $way_flops }]
+}
+
+set lengths {}
+set stitched 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if { $bterm eq "NULL" } {
+    continue
+  }
+  lassign [trace_chain [$bterm getNet] $segments $scan_flops] length reached_out
   lappend lengths $length
   if { $length > 0 && $reached_out } {
     incr stitched
