@@ -35,6 +35,28 @@ bench drives only the partition's ports; the recorded run's 30 of 30 comes
 with the SRAM benches, which write upsets and stuck cells into the models
 by physical row.
 
+The bench of commit 89f4888 adds three double flips to ``test=ecc``, chosen
+for the corrector's root count and root test, and a BIST run in
+``test=bist`` with ``test_mode`` raised twice, in which every data SRAM must
+fail and every tag SRAM pass. ``signoff run signoff/l1d_way.toml --release
+-j 3 --out build/signoff/l1d_way-release2`` at that commit, on the same
+partition layout (61 minutes, DRC 3,648 s), ends SIGNOFF FAIL on mutants
+alone again, now 80% on all modules (24 of 30; 85% needed) while the
+control draw passes (17 of 20):
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 2359 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL l1d_way-func (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The six left on all modules (4, 11, 12, 20, 25 and 27) and the control
+draw's three (102, 105 and 107) are all in the data decoder and change its
+outcome only for words with four or more bad bits, which no port can write
+(``signoff/pending``, row ``mutants-release``). The top's own
+bench still catches 25 of 30 (``signoff run signoff/l1d_top.toml --only
+design,bench,coverage,mutants`` at that commit: 83.3%).
+
 ``signoff run signoff/l1d_top.toml --release -j 6 --out build/signoff/l1d_top-release``
 (26 minutes; DRC 1,448 s):
 
@@ -129,3 +151,58 @@ by estimate. It was stopped in pass 16.
 ``make signoff`` from a clean checkout therefore
 has no end-to-end figure yet: its time is over six hours as the top routes
 now, and the release waits for a top that routes in fewer passes.
+
+Second timed ``make signoff`` (commit bc9b3b2)
+----------------------------------------------
+
+Commit bc9b3b2 keeps the rows clear of the strips' mouths beside the south
+tag SRAMs (run record "Strip mouths") and runs each level's own layout
+checks beside its sign-off runs. A clean clone of it ran ``make signoff``
+under ``/usr/bin/time`` from 21:30 on 2026-12-27, with no ``build/`` of its
+own before.
+
+==========================================  ==================  ==========================================
+stage                                       time                result
+==========================================  ==================  ==========================================
+partition, synthesis to GDS (4 threads)     21:30 to 21:45      the layout of commit 7ea9a20 again
+partition views, one corner a session       21:45 to 21:47      equal to the committed ``views/``
+partition sign-off, workload (3 threads)    21:47 to 22:55      SIGNOFF PASS, 29 checks
+partition sign-off, shift (3 threads)       21:47 to 22:53      SIGNOFF PASS, 29 checks
+shift-hold proofs                           21:30 to 21:32      3 of 3 pass
+partition's own layout checks               21:47 to 21:55      scan mux, hold buffers, TM2.bR, clock slew, strict antennas: pass
+top, synthesis to the tree (8 threads)      21:47 to 22:02
+top, global routing                         22:02 to 22:23      0 overflows; flow's repair +0.115 ns
+top, detailed routing                       from 22:23          see below
+==========================================  ==================  ==========================================
+
+The partition's figures are the recorded ones again (setup +0.084271 ns,
+hold +0.077491 ns, 9.78 mW and IR 0.034% for the workload, 2.99 mW and
+0.025% for shift), and its LEF and Liberty equal the committed views after
+the generator's header line. The top repeated trial A of the strip-mouth
+record to the figure: 0 overflows after both global routes, and 35,812
+violations after the first detailed-routing pass, as in the trial's own
+routing. Detailed routing then went down more slowly than run F's:
+
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===
+pass        0       1       2       3      4    5    6    7    8    9    10   11
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===
+this run    35,812  19,796  18,741  3,119  949  682  642  561  496  484  474  462
+run F       36,742  18,531  17,499  2,773  752  294  182  143  143  118  36   6
+==========  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The corners of the strips, where the clean run of c855ec3 had stalled, were
+clear: of the 474 violations after pass 10 none stood at x = 1,140 or 1,560
+um, y = 280 um. 465 of them stood over the inner south tag SRAM itself
+(x = 1,143 to 1,560 um, y = 170 to 289 um), 431 between x = 1,200 and 1,400
+um: Metal4 and Metal5 shorts and
+spacing against the supply straps (274 with VSS or VDD) and the SRAM's own
+Metal4 (50), on a few nets from the channel between the two south SRAMs to
+the spine north of them (``u_sequencer.beat_data[115]`` alone in 73). Their
+global routes cross the SRAM on TopMetal1 (``beat_data[115]``: TopMetal1
+from y = 158 to 331 um at x = 1,354 um), but detailed routing had left the
+guides for the gaps that the SRAM's abstract leaves open on Metal2 to Metal4,
+and passes 9 to 12 took off about ten violations each, 1 to 10 minutes a
+pass. The run was stopped at 00:18 in pass 12 (460 violations at 90% of
+it), after 1 h 55 min of detailed routing, to free the cores for the trials
+below; its ECO stage, the top's sign-off and the top's own checks did not
+run. This ``make signoff`` therefore has no end-to-end figure either.

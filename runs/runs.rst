@@ -49,6 +49,8 @@ l1d_way     7ea9a20  final      +0.084    0           +0.077 / +0.142   0       
 l1d_top     8104ebe  final      +0.124    0           +0.280 / +0.037   3         0       475,734 um2   closure
 l1d_way     c855ec3  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   release
 l1d_top     c855ec3  det. rt.   -0.043    not read    +0.073 (flow)     27        163     not read      release
+l1d_way     bc9b3b2  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   release
+l1d_top     bc9b3b2  det. rt.   +0.115    not read    +0.083 (flow)     0         462     not read      release
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -80,6 +82,9 @@ checkout: the partition signed again (recorded in that clone, SIGNOFF PASS,
 the same figures), and the top built against the partition views from
 sign-off's extraction, with the flow's repair at global routing and the
 detailed router's count after pass 15, when the run was stopped.
+The two rows of commit bc9b3b2 are the second timed ``make signoff``, with
+the rows kept clear of the strips' mouths: the partition signed again, and
+the top with the router's count after pass 11 (stopped in pass 12).
 The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4

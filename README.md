@@ -37,18 +37,26 @@ branches `edge-strips` to `edge-strips-h4`, overflowed at the first global
 route, in the passages beside the south tag SRAMs and in the strips); 3
 global-route overflows before detailed routing; and the mutants that the
 design's own bench alone catches at a release. `signoff run --release` on the recorded
-layouts ends SIGNOFF FAIL at both levels: the partition on mutants (66.7%
-by its own bench, 85% needed), the top on mutants (83.3%) and the
-feedthrough port buffers; every other check passes (`runs/release.rst`).
-The recorded top layout was built against the partition views of the
-partition flow's own extraction. A timed `make signoff` from a clean
-checkout (commit c855ec3) rebuilt the partition exactly (SIGNOFF PASS in
-both workloads, views equal to the committed ones) and built the top
-against the views from sign-off's extraction: its global routing ended with
-27 overflows (run F: 3) and its detailed routing stopped converging at
-163 violations after passes 13 to 15 (3 h 40 min) and was stopped, so that run has no end-to-end figure. **Release 1.0 is not
-declared**: it waits for a clean `make signoff` that ends, which needs a
-top that routes in fewer passes, and for the release bars.
+layouts ends SIGNOFF FAIL at both levels: the partition on mutants alone
+(80% by its own bench with the bench of commit 89f4888, 85% needed; the six
+left change the decoder only for words with four or more bad bits, which
+no port can write), the top on mutants (83.3%) and the feedthrough port
+buffers; every other check passes (`runs/release.rst`).
+
+Two timed `make signoff` runs from a clean checkout rebuilt the partition
+exactly (SIGNOFF PASS in both workloads, views equal to the committed ones)
+and built the top against the views from sign-off's extraction. In the
+first (commit c855ec3) the top's global routing ended with 27 overflows at
+the mouths of the strips beside the south tag SRAMs and its detailed
+routing stalled at 163 violations there. Commit bc9b3b2 keeps the rows
+clear of those mouths (`runs/strip-mouths.rst`): in the second run global
+routing ended with no overflow and the flow's repair at +0.115 ns, but
+detailed routing went down to 462 violations after pass 11, now over the
+inner south tag SRAM, where a few nets had left their TopMetal1 guides for
+the gaps of the SRAM's abstract on Metal2 to Metal4, and it was stopped in
+pass 12 after 1 h 55 min. Neither run has an end-to-end figure. **Release
+1.0 is not declared**: it waits for a clean `make signoff` that ends, and
+for the release bars.
 
 ## RTL freeze
 
@@ -85,7 +93,7 @@ a review or a failing test.
 | utilization of the block | 54% | 56.0% on the final layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
 | memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (partition of commit 7ea9a20); fails on a stuck cell | `make bist-sim` |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 20 and 25 of 30 (open at a release) | `signoff run --only bench,mutants`, commit ea6dbb6 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 24 / 17 and 25 / 17 (the release's 85% is open) | `signoff run --only design,bench,coverage,mutants` of both levels and the partition's `signoff run --release`, commit 89f4888 |
 | coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
 
 Open items stand in `signoff/pending`, each with its figure. The run records
