@@ -48,7 +48,7 @@ threads, as ``make signoff`` does, each in a clone of its own:
 
 ==========================  ===========  ==========  =========  ===============
 run                         first route  after the   wire,      repair at
-                            overflows    antenna     mm         global routing
+                            overflows    antenna     m          global routing
                                          diodes
 ==========================  ===========  ==========  =========  ===============
 clean run of c855ec3        19           27          4.266      -0.043 ns
@@ -67,3 +67,30 @@ placement without pins, most buses were split over both strips (in C,
 ``bus_snp_addr`` 14 and 13), where name order split only ``bus_vic_data``.
 We did not look further into C and AC, and neither is in the flow. Trial A is commit
 bc9b3b2 (``flow/l1d_top/floorplan.tcl``, "Strips beside the tag SRAMs").
+
+Routing over the tag SRAMs
+--------------------------
+
+In the timed ``make signoff`` of commit bc9b3b2 (``runs/release.rst``) the
+corners were clear, but detailed routing stalled over the inner south tag
+SRAM on nets that its global routes carry across the SRAM on TopMetal1: the
+router had left those guides for the gaps that the SRAM's abstract leaves on
+Metal2 to Metal4 (about 1,600 obstruction rectangles on those layers, not
+one block) and shorted there with the SRAM's Metal4 and the supply straps.
+Two trials start from that run's tree database (the same as trial A's) and
+change only the routing, in ``routing_regions.tcl``, each in a clone of its
+own on eight threads:
+
+- E1: Metal2 to Metal4 are closed for signals over each tag SRAM, but for
+  the 1 um along its pin edge, by routing obstructions, so that signals
+  cross an SRAM on Metal5 and TopMetal1 alone.
+- E2: E1, and no TopMetal1 reserve over the south SRAMs (0.15 before).
+
+=====================  ===========  ==========  ===============  ======================
+run                    overflows,   wire after  repair at        detailed routing,
+                       both routes  the second  global routing   violations after pass 0
+=====================  ===========  ==========  ===============  ======================
+clean run of bc9b3b2   0 and 0      4.025 m     +0.115 ns        35,812
+E1                     0 and 0      4.019 m     +0.210 ns        36,370
+E2                     0 and 0      3.969 m     +0.213 ns        35,915
+=====================  ===========  ==========  ===============  ======================
