@@ -94,3 +94,30 @@ clean run of bc9b3b2   0 and 0      4.025 m     +0.115 ns        35,812
 E1                     0 and 0      4.019 m     +0.210 ns        36,370
 E2                     0 and 0      3.969 m     +0.213 ns        35,915
 =====================  ===========  ==========  ===============  ======================
+
+Both were stopped at 01:42 in their sixth and eighth passes, to free the
+cores for the landing. Detailed routing, with the clean run of bc9b3b2:
+
+=====================  ======  ======  ======  =====  =====  ===  ===  ===
+pass                   0       1       2       3      4      5    6    7
+=====================  ======  ======  ======  =====  =====  ===  ===  ===
+clean run of bc9b3b2   35,812  19,796  18,741  3,119  949    682  642  561
+E1                     36,370  19,320  17,936  2,782  865    504  --   --
+E2                     35,915  19,471  18,265  2,900  1,139  817  721  681
+=====================  ======  ======  ======  =====  =====  ===  ===  ===
+
+After pass 5, 537 of the clean run's 682 violations stood over the inner
+south SRAM, 346 of E1's 504 and 645 of E2's 817. The obstructions moved
+them, not away: in the clean run they were Metal4 and Metal5 shorts and
+spacing, in E1 and E2 mostly TopMetal1 spacing and shorts (170 in E1, 372 in
+E2) and Metal4 shorts against the new obstructions. The global routes of
+the clean run carry 62 nets across the inner SRAM on TopMetal1 guides,
+spread over its width, from cells in the channel between the two south
+SRAMs (among them the sequencer's ``beat_data`` registers and BIST clock
+nets) to the spine north of it. Global routing finds TopMetal1 tracks for
+them and detailed routing does not; we take that to be the access down
+through the SRAM's Metal5 straps and past the TopMetal1 supply pairs, which
+we have not checked. Either way the cause lies in the cells in that channel
+whose nets lead north, not in the routing layers. We have not yet tried to keep
+them out of the channel, which was planned for the outer SRAM's pin
+register alone; that is the next step. Neither E1 nor E2 is in the flow.

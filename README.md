@@ -54,7 +54,10 @@ routing ended with no overflow and the flow's repair at +0.115 ns, but
 detailed routing went down to 462 violations after pass 11, now over the
 inner south tag SRAM, where a few nets had left their TopMetal1 guides for
 the gaps of the SRAM's abstract on Metal2 to Metal4, and it was stopped in
-pass 12 after 1 h 55 min. Neither run has an end-to-end figure. **Release
+pass 12 after 1 h 55 min. Closing those layers over the tag SRAMs only
+moved the violations to TopMetal1; their cause is the cells in the channel
+between the two south SRAMs whose nets cross the inner one northwards.
+Neither run has an end-to-end figure. **Release
 1.0 is not declared**: it waits for a clean `make signoff` that ends, and
 for the release bars.
 
