@@ -212,6 +212,9 @@ module l1d_sequencer (
   logic [3:0]  flush_pick;
   logic        fill_fire;
   logic        snoop_accept;
+  logic        window_first;
+  logic        snoop_wait;
+  logic        seq_busy;
   logic        start_ok;
 
   function automatic logic [3:0] first_one(input logic [3:0] bits);
@@ -369,6 +372,7 @@ module l1d_sequencer (
       snoop_pending <= 1'b0;
       snoop_addr <= '0;
       snoop_inv <= 1'b0;
+      window_first <= 1'b0;
       fix_remaining <= '0;
       fix_way1 <= '0;
       fix_way2 <= '0;
@@ -399,6 +403,13 @@ module l1d_sequencer (
         snoop_pending <= 1'b1;
         snoop_addr <= bus_snp_addr;
         snoop_inv <= bus_snp_inv;
+      end
+
+      // After a miss, the accesses waiting in the replay window run again before a held snoop is served
+      if (miss_active) begin
+        window_first <= 1'b1;
+      end else if (!window_pending) begin
+        window_first <= 1'b0;
       end
 
       // miss request handshake
@@ -454,7 +465,7 @@ module l1d_sequencer (
           end else if (snoop_pending && bist_busy) begin
             line_dirty <= 1'b0;
             state <= ACK;
-          end else if (snoop_pending && init_done && start_ok) begin
+          end else if (snoop_pending && init_done && start_ok && !window_first) begin
             job <= JOB_SNOOP;
             line_set <= snoop_addr[7:0];
             line_tag <= snoop_addr[26:8];
@@ -914,9 +925,12 @@ module l1d_sequencer (
   assign bus_ack_dirty = line_dirty;
 
   // Status
-  assign seq_hold = state != IDLE || init_request || (snoop_pending && !bist_busy) || flush_need || flush_active
-                  || miss_active || ev_tfix || ev_miss;
-  assign seq_accept_ok = init_done & ~seq_hold;
+  // The accesses already accepted run to their final responses before a write-back starts and, after a miss,
+  // before a held snoop is served, so neither holds back the window's issue. Both still keep new accesses out.
+  assign seq_busy = state != IDLE || init_request || flush_active || miss_active || ev_tfix || ev_miss;
+  assign snoop_wait = snoop_pending && !bist_busy;
+  assign seq_hold = seq_busy || (snoop_wait && !window_first);
+  assign seq_accept_ok = init_done & ~seq_busy & ~snoop_wait & ~flush_need;
   assign pipe_busy = init_request | state == INIT | flush_active | flush_need;
   assign tag_clear_busy = init_request | state == INIT;
 
