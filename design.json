@@ -31,6 +31,8 @@
     "rtl/l1d_sram_512x16.sv",
     "rtl/l1d_sram_512x64.sv",
     "rtl/l1d_way.sv",
+    "rtl/l1d_lockup_latch.sv",
+    "rtl/l1d_scan_ports.sv",
     "rtl/l1d_top.sv"
   ],
   "inc": [],

@@ -61,6 +61,8 @@ module l1d_top #(
 
   // clocks and resets
   logic [4:0]   group_clk;
+  logic [7:0]   segment_in;
+  logic [7:0]   segment_out;
   logic         reg_clk_muxed;
   logic         core_rst_n;
   logic         reg_side_rst_n;
@@ -292,8 +294,8 @@ module l1d_top #(
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:4]),
-    .scan_out       (),
+    .scan_in        (segment_in[5:4]),
+    .scan_out       (segment_out[5:4]),
     .acc_even_men   (acc_even_men[0]),
     .acc_even_wen   (acc_even_wen[0]),
     .acc_even_addr  (acc_even_addr),
@@ -335,8 +337,8 @@ module l1d_top #(
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[1:0]),
-    .scan_out       (),
+    .scan_in        (segment_in[1:0]),
+    .scan_out       (segment_out[1:0]),
     .acc_even_men   (acc_even_men[1]),
     .acc_even_wen   (acc_even_wen[1]),
     .acc_even_addr  (acc_even_addr),
@@ -378,8 +380,8 @@ module l1d_top #(
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:6]),
-    .scan_out       (),
+    .scan_in        (segment_in[7:6]),
+    .scan_out       (segment_out[7:6]),
     .acc_even_men   (acc_even_men[2]),
     .acc_even_wen   (acc_even_wen[2]),
     .acc_even_addr  (acc_even_addr),
@@ -421,8 +423,8 @@ module l1d_top #(
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:2]),
-    .scan_out       (),
+    .scan_in        (segment_in[3:2]),
+    .scan_out       (segment_out[3:2]),
     .acc_even_men   (acc_even_men[3]),
     .acc_even_wen   (acc_even_wen[3]),
     .acc_even_addr  (acc_even_addr),
@@ -748,8 +750,15 @@ module l1d_top #(
   end
 
   // Scan chains
-  // Chains 0 to 7 enter a partition segment straight from their scan_in port. The flow stitches the top's
-  // flops behind each segment and into scan_out, which is tied here until then.
-  assign scan_out = '0;
+  // Chains 0 to 7 enter a partition segment, chains 8 and 9 the top's own flops, each through its entry
+  // stages; the flow stitches the top's flops behind them and into the exit flops.
+  l1d_scan_ports u_scan_ports (
+    .clk_g0      (group_clk[0]),
+    .clk_g2      (group_clk[2]),
+    .scan_in     (scan_in),
+    .segment_in  (segment_in),
+    .segment_out (segment_out),
+    .scan_out    (scan_out)
+  );
 
 endmodule

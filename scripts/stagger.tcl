@@ -40,14 +40,16 @@ if {$corner ni $corners} {
 }
 
 # Design, parasitics and the shift constraints
-# The SDC creates clk_g0 to clk_g4 on the clock muxes' outputs and sets the 5% early and late derates.
+# In shift, group G0 is clk itself and the SDC creates clk_g1 to clk_g4 on the clock muxes' outputs; it
+# sets the 5% early and late derates.
 set ::env(FLAT_MODE) shift
 set ::env(FLAT_CORNER) $corner
 set ::design_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-for {set group 0} {$group < 5} {incr group} {
+require {[llength [get_clocks -quiet clk_g0]] == 0} "the SDC creates no clk_g0, since G0 is clk"
+for {set group 1} {$group < 5} {incr group} {
   require {[llength [get_clocks -quiet clk_g$group]] == 1} "the SDC creates clk_g$group"
 }
 
@@ -56,8 +58,9 @@ worst_slack -max
 
 # Clock arrival at every register clock pin
 # The group of a pin is the group clock that reaches it. Early arrivals carry the early derate and
-# late ones the late derate, as the timer's min and max paths do. Lockup latches sit in the top but
-# take the launching group's clock, so only they may belong to another level's group.
+# late ones the late derate, as the timer's min and max paths do. Lockup latches and the scan entry and
+# exit stages sit in the top but take G0's clock or the launching group's, so only they may belong to
+# another level's group.
 set owner {0 u_way0 1 u_way1 2 top 3 u_way2 4 u_way3}
 set ungrouped {}
 set misplaced {}
@@ -71,7 +74,8 @@ foreach pin [all_registers -clock_pins] {
       set paths [$vertex path_iterator $transition $side]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ clk_g(\d) ([v^]) \(clock prop\)} [$path tag] -> group mark]} continue
+        if {![regexp {^\S+ \S+ \S+ clk(?:_g(\d))? ([v^]) \(clock prop\)} [$path tag] -> group mark]} continue
+        if {$group eq ""} { set group 0 }
         dict lappend found $group $transition $side [sta::time_sta_ui [$path arrival]]
       }
       $paths finish
@@ -83,7 +87,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set group [dict keys $found]
   set where [expr {[regexp {^(u_way[0-3])/} $name -> way] ? $way : "top"}]
-  if {$where ne [dict get $owner $group] && ![string match scan_lockup_* $name]} {
+  if {$where ne [dict get $owner $group] && ![string match scan_lockup_* $name] && ![string match u_scan_ports.* $name]} {
     lappend misplaced "$name in G$group"
   }
   set kind [get_property [get_cells -of_objects $pin] ref_name]

@@ -27,8 +27,18 @@ models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for size in 512x64 512x16 256x32; do
   models="$models $sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
 done
+# The kit's sequential cells (the clock gate and the lockup latches that the RTL instantiates) read their inputs
+# through delayed_ nets that only their timing checks drive, which Verilator does not run, so a copy of the
+# models joins each delayed_ net to its input.
 if grep -qs "sg13g2_" $rtl; then
-  models="$models $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+  sed -E 's/^([[:space:]]*)wire (delayed_[A-Za-z_, ]+);/\1wire \2;\n\1assign {\2} = {\2};/' "$cells/sg13g2_stdcell.v" |
+    sed -E '/^[[:space:]]*assign \{delayed_/ { h; s/.*= \{//; s/\};//; s/delayed_//g; G; s/^(.*)\n(.*= \{).*/\2\1};/ }' \
+    > "$build/sg13g2_stdcell.v"
+  grep -q "assign {delayed_D, delayed_RESET_B, delayed_GATE_N} = {D, RESET_B, GATE_N};" "$build/sg13g2_stdcell.v" || {
+    echo "cell models: delayed_ nets not joined"
+    exit 1
+  }
+  models="$models $cells/sg13g2_udp.v $build/sg13g2_stdcell.v"
 fi
 
 # build, unless BENCH_REUSE is set and a program exists

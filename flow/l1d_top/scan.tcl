@@ -1,11 +1,14 @@
 # Scan chains of the top, stitched by location after global placement
 
-# Ten chains run from scan_in[i] to scan_out[i]. Chains 0 to 7 begin with
-# one partition segment, whose scan input the RTL joins to the chain's
-# scan_in port, and go on through top flops to the top's scan_out. Chains
-# 8 and 9 hold top flops only. The top's flops are ordered along a
-# serpentine through the spine from south to north, and cut so that every
-# chain holds the same number of flops.
+# Ten chains run from scan_in[i] to scan_out[i]. Each begins with the
+# RTL's entry stages (u_scan_ports): a G0 flop, and for a later group
+# lockup latches and a G2 flop. Chains 0 to 7 then go through one
+# partition segment, which the RTL joins to those stages, and on through
+# top flops into the chain's exit flop, a G0 flop that drives scan_out.
+# Chains 8 and 9 hold top flops only between their entry and exit stages.
+# The top's flops are ordered along a serpentine through the spine from
+# south to north, and cut so that every chain holds the same number of
+# flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 10
@@ -52,44 +55,6 @@ proc scan_free { iterm } {
       odb::dbNet_destroy $net
       return
     }
-  }
-}
-
-# The flow's port buffer on a port's net: the one buffer that the net
-# feeds (an input) or that drives it alone (an output)
-proc scan_port_buffer { net direction } {
-  set iterms [$net getITerms]
-  if { [llength $iterms] != 1 } {
-    return ""
-  }
-  set iterm [lindex $iterms 0]
-  set inst [$iterm getInst]
-  if { ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
-    return ""
-  }
-  set pin [[$iterm getMTerm] getName]
-  if { ($direction eq "input" && $pin ne "A") || ($direction eq "output" && $pin ne "X") } {
-    return ""
-  }
-  return $inst
-}
-
-# Drops the tie cells that drive a net, which is left with its ports and
-# input pins only
-proc scan_free_output { net } {
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
-      utl::error FLW 971 "[$net getName] is driven by [$inst getName], not a tie cell"
-    }
-    $iterm disconnect
-    odb::dbInst_destroy $inst
-  }
-  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-    odb::dbNet_destroy $net
   }
 }
 
@@ -156,9 +121,9 @@ utl::info FLW 952 "Partition segments of [join $segment_length { and }] flops"
 # The south partitions take the chains whose flops lie in the south of
 # the spine, the north ones those in the north. A segment in a group that
 # clocks earlier than the top (u_way0, u_way1) gets a lockup latch at its
-# output. One in a later group (u_way2, u_way3) needs none: its input
-# comes from the port, timed against its own clock, and its output feeds
-# a top flop that clocks earlier.
+# output. One in a later group (u_way2, u_way3) needs none there, since
+# its output feeds a top flop that clocks earlier; its input has the RTL's
+# lockup latch on G2 ahead of it.
 set chain_plan {
   8 {} {}
   0 u_way1 0
@@ -173,12 +138,42 @@ set chain_plan {
 }
 set earlier_groups {u_way0 u_way1}
 
+# Entry and exit flops of the RTL's scan stages, by chain (synthesis names
+# the exit flops after the scan_out bits that they drive)
+set port_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match u_scan_ports.* $name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [regexp {entry_q\\?\[([0-9])\\?\]} $name -> chain] } {
+    dict set port_flops entry,$chain $inst
+  } elseif { [regexp {\.(?:exit_q|scan_out)\\?\[([0-9])\\?\]} $name -> chain] } {
+    dict set port_flops exit,$chain $inst
+  } elseif { [regexp {g_segment\\?\[([0-9])\\?\]\.g_middle\.middle_q} $name -> chain] } {
+    dict set port_flops middle,$chain $inst
+  } else {
+    utl::error FLW 960 "Scan stage flop $name is neither an entry, a middle nor an exit flop"
+  }
+}
+set middle_chains {2 3 6 7}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  foreach kind [concat entry exit [expr { $chain in $middle_chains ? "middle" : "" }]] {
+    if { ![dict exists $port_flops $kind,$chain] } {
+      utl::error FLW 961 "No $kind flop of chain $chain in u_scan_ports"
+    }
+  }
+}
+if { [dict size $port_flops] != 2 * $chain_count + [llength $middle_chains] } {
+  utl::error FLW 962 "[dict size $port_flops] scan stage flops, [expr { 2 * $chain_count + [llength $middle_chains] }] planned"
+}
+
 # Top flops, with each synchronizer's second stage tied behind its first
 set flops {}
 set follower [dict create]
 set followers {}
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match u_scan_ports.* [$inst getName]] } {
     continue
   }
   lappend flops $inst
@@ -242,7 +237,7 @@ foreach {chain way segment} $chain_plan {
     incr segments_total [lindex $segment_length $segment]
   }
 }
-set total [expr { [llength $ordered] + $segments_total }]
+set total [expr { [llength $ordered] + $segments_total + [dict size $port_flops] }]
 set base [expr { $total / $chain_count }]
 set extra [expr { $total % $chain_count }]
 
@@ -255,31 +250,72 @@ if { [llength $port_loads] == 1 && [string match sg13g2_buf* [[[[lindex $port_lo
 }
 
 set db [ord::get_db]
-set buffer_master [$db findMaster sg13g2_buf_2]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 
-# Port that a partition's scan input is driven from, back through
+# Instance that a partition's scan input is driven from, back through
 # buffers and inverters
 proc scan_source { net } {
   while { $net ne "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
-      }
-    }
     set driver ""
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+    if { $driver eq "" } {
       return ""
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
   }
   return ""
+}
+
+# The RTL's last entry stage of a chain, as a pattern of its instance
+# name: the entry flop of a chain into G0, the G2 latch of one into G3 or
+# G4, else the G0 latch
+proc scan_entry_pattern { chain } {
+  set index "\\\\?\\\[$chain\\\\?\\\]"
+  if { $chain in {4 5} } {
+    return "^u_scan_ports\\.entry_q$index"
+  } elseif { $chain in {2 3 6 7} } {
+    return "^u_scan_ports\\.g_segment$index\\.g_middle\\.u_middle_latch\\.u_latch\$"
+  }
+  return "^u_scan_ports\\.g_chain$index\\.g_later_group\\.u_entry_latch\\.u_latch\$"
+}
+
+proc scan_find { block pattern } {
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 965 "[llength $found] instances match $pattern, one expected"
+  }
+  return [lindex $found 0]
+}
+  return "u_scan_ports.g_chain\\\[$chain\\\].g_later_group.u_entry_latch.u_latch"
+}
+
+# Entry and middle flops take their data input on their scan input too, so
+# that they sample the chain in every mode
+foreach {key flop} $port_flops {
+  foreach pin {SCD SCE} {
+    scan_free [$flop findITerm $pin]
+  }
+  [$flop findITerm SCE] connect $scan_enable_net
+  if { ![string match exit,* $key] } {
+    set data [[$flop findITerm D] getNet]
+    if { $data eq "NULL" } {
+      utl::error FLW 963 "Scan stage flop [$flop getName] has no data input"
+    }
+    [$flop findITerm SCD] connect $data
+  }
 }
 
 # Stitching
@@ -294,10 +330,11 @@ foreach {chain way segment} $chain_plan {
   set length [expr { $base + ($index < $extra ? 1 : 0) + $carry }]
   set carry 0
   incr index
+  set stage_flops [expr { $chain in $middle_chains ? 3 : 2 }]
   if { $way ne "" } {
-    set top_length [expr { $length - [lindex $segment_length $segment] }]
+    set top_length [expr { $length - [lindex $segment_length $segment] - $stage_flops }]
   } else {
-    set top_length $length
+    set top_length [expr { $length - $stage_flops }]
   }
   set last [lindex $ordered [expr { $position + $top_length - 1 }]]
   if { $last ne "" && [dict exists $follower [$last getName]] } {
@@ -312,23 +349,17 @@ foreach {chain way segment} $chain_plan {
   }
 
   if { $way eq "" } {
-    # Input buffer: the flow's port buffer where it has one
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set buffer [scan_port_buffer [$port getNet] input]
-    if { $buffer eq "" } {
-      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-      scan_place_near $buffer {*}[scan_center $port]
-      [$buffer findITerm A] connect [$port getNet]
-    }
-    set previous [scan_net_of [$buffer findITerm X]]
+    # Top flops behind the chain's G0 lockup latch
+    set latch [scan_find $block [scan_entry_pattern $chain]]
+    set previous [scan_net_of [$latch findITerm Q]]
   } else {
-    # Partition segment, entered from the port as the RTL connects it
+    # Partition segment, entered from the chain's entry stages as the RTL connects them
     set way_inst [$block findInst $way]
     set way_in [$way_inst findITerm "scan_in\[$segment\]"]
     set way_out [$way_inst findITerm "scan_out\[$segment\]"]
     set source [scan_source [$way_in getNet]]
-    if { $source ne "scan_in\[$chain\]" } {
-      utl::error FLW 958 "$way scan_in\[$segment\] is driven from '$source', not scan_in\[$chain\]"
+    if { ![regexp [scan_entry_pattern $chain] $source] } {
+      utl::error FLW 958 "$way scan_in\[$segment\] is driven from '$source', not from the entry stages of chain $chain"
     }
     set previous [scan_net_of $way_out]
     if { $way in $earlier_groups } {
@@ -355,24 +386,8 @@ foreach {chain way segment} $chain_plan {
     set previous [scan_net_of [$flop findITerm Q]]
   }
 
-  # Output buffer in place of the RTL's tie: the flow's port buffer where
-  # it has one, with the tie behind it removed
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set buffer [scan_port_buffer $port_net output]
-  if { $buffer eq "" } {
-    scan_free_output $port_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    scan_place_near $buffer {*}[scan_center $port]
-    [$buffer findITerm X] connect $port_net
-  } else {
-    set tie_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    if { $tie_net ne "NULL" } {
-      scan_free_output $tie_net
-    }
-  }
-  [$buffer findITerm A] connect $previous
+  # Exit flop, which drives scan_out
+  [[dict get $port_flops exit,$chain] findITerm SCD] connect $previous
   utl::info FLW 955 "Chain $chain: [llength $members] top flops[expr { $way eq "" ? "" : " and $way segment $segment" }], $length in all"
 }
 

@@ -43,12 +43,15 @@ if {$mode eq "flow"} {
 }
 
 # Shift group clocks
-# In shift each group takes its clock from a tap of the delay line through its own clock mux. They are
-# created once the tree is built, because the tree builder stops on a mux that carries generated clocks.
+# In shift each group takes its clock from a tap of the delay line through its own clock mux. Group G0's tap
+# is the line's input, behind the shift gate and no delay cell, so G0 is clk itself; groups G1 to G4 are
+# generated clocks clk_g1 to clk_g4 on their muxes' outputs, which clk does not pass. They are created once
+# the tree is built, because the tree builder stops on a mux that carries generated clocks.
 set group_clocks [expr {$mode eq "shift" && [info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$group_clocks} {
   foreach cell [get_cells *g_group*.u_mux.u_mux] {
     regexp {g_group\\?\[([0-9])\\?\]} [get_full_name $cell] -> group
+    if {$group == 0} continue
     create_generated_clock -name clk_g$group -source [get_ports clk] -combinational [get_pins -of_objects $cell -filter "direction == output"]
   }
 }
@@ -113,26 +116,14 @@ set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max [expr {0.20 * $period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 
-# Chains 0 to 7 begin in a partition segment. In shift their scan inputs are timed against that partition's
-# group clock, so that a later group needs no lockup latch at its input, counted from the group's mean
-# clock arrival like every other budget. Counted from the partition's clock pin instead, which the tree
-# brings in early by the partition's insertion delay, sign-off's sdc check read the budget of scan_in[0]
-# and scan_in[1] as 19.63 ns of 20 (run E).
-if {$group_clocks} {
-  foreach {way group chains} {u_way0 0 {4 5} u_way1 1 {0 1} u_way2 3 {6 7} u_way3 4 {2 3}} {
-    set way_inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
-    set way_clock [at_mean_arrival clk_g$group]
-    set_input_delay {*}$way_clock -max [expr {0.50 * $period}] $way_inputs
-    set_input_delay {*}$way_clock -min 0.0 $way_inputs
-  }
-  set spine_scan_inputs [get_ports {scan_in[8] scan_in[9]}]
-} else {
-  set spine_scan_inputs [get_ports scan_in*]
-}
-set_input_delay {*}$core -max [expr {0.50 * $period}] $spine_scan_inputs
-set_input_delay {*}$core -min 0.0 $spine_scan_inputs
-set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Every scan_in is first sampled by a G0 flop and every scan_out is driven by one (u_scan_ports), so in
+# every mode both are timed against clk, counted from its mean arrival at those flops like every other
+# budget. In shift, clk reaches group G0 alone.
+set scan_clock [expr {$group_clocks ? [at_mean_arrival clk] : $core}]
+set_input_delay {*}$scan_clock -max [expr {0.50 * $period}] [get_ports scan_in*]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_clock -max [expr {0.50 * $period}] [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_out*]
 
 # Resets
 # Both resets are asserted at any time and released through synchronizers, or straight from the pins in
@@ -157,7 +148,7 @@ if {$register_clock_runs} {
 # groups end at scan inputs and lockup latches, and keep theirs.
 if {$group_clocks} {
   set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
-  set_false_path -hold -from [get_clocks {clk_g0 clk_g1}] -to $data_pins
+  set_false_path -hold -from [get_clocks {clk clk_g1}] -to $data_pins
   set later_requests {}
   foreach way {u_way2 u_way3} {
     foreach port {acc_* bist_men bist_wen bist_ren bist_addr* bist_data bist_compare bist_expect bist_clear} {
