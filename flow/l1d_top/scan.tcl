@@ -299,8 +299,6 @@ proc scan_find { block pattern } {
   }
   return [lindex $found 0]
 }
-  return "u_scan_ports.g_chain\\\[$chain\\\].g_later_group.u_entry_latch.u_latch"
-}
 
 # Entry and middle flops take their data input on their scan input too, so
 # that they sample the chain in every mode
