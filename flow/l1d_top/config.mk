@@ -63,10 +63,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 
 # Placement
-# Scan chains are stitched once the flops have places. WAY_ODB is the
-# partition's final database, where its two segments are counted.
+# Scan chains are stitched once the flops have places (WAY_ODB is the
+# partition's final database, where its two segments are counted), and the
+# cells in the south tag channel that have no net to the outer SRAM leave it.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/clock_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export PLACE_DENSITY     = 0.60
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # Every port gets a buffer of the top's own, the south pins in the two rows

@@ -1,0 +1,66 @@
+# Cells in the channel between the south tag SRAMs
+# The channel holds the outer SRAM's pin register. Global placement also
+# puts there the logic between the spine and the south pins: in the flow
+# of commit 4dce779, 208 cells whose nets reached 136 times north of the
+# inner SRAM, of which only 42 touched an outer SRAM pin. Those nets can
+# cross the inner SRAM on TopMetal1 alone, and in the clean build of
+# commit bc9b3b2 the detailed routing stalled over it (465 of 474
+# violations after pass 10). So every cell in the channel that has no net
+# to the outer SRAM goes to the spine just north of the inner SRAM's pin
+# strip, at its own x, for detailed placement to legalize.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tags {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist" } {
+    lappend tags [list [[$inst getBBox] yMin] $inst]
+  }
+}
+if { [llength $tags] != 4 } {
+  utl::error FLW 966 "Expected four tag SRAMs, found [llength $tags]"
+}
+set tags [lsort -integer -index 0 $tags]
+set outer [lindex $tags 0 1]
+set inner [lindex $tags 1 1]
+set outer_box [$outer getBBox]
+set inner_box [$inner getBBox]
+set x0 [$inner_box xMin]
+set x1 [$inner_box xMax]
+set y0 [$outer_box yMax]
+set y1 [$inner_box yMin]
+# The inner SRAM's pin strip (12.6 um, floorplan.tcl) and one row beyond it
+set target_y [expr { [$inner_box yMax] + round((12.6 + 3.78) * $dbu) }]
+
+set kept 0
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isFixed] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+    continue
+  }
+  set to_outer 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $outer } {
+        set to_outer 1
+      }
+    }
+  }
+  if { $to_outer } {
+    incr kept
+    continue
+  }
+  $inst setLocation [$box xMin] $target_y
+  incr moved
+}
+utl::info FLW 967 "South tag channel: $kept cells with nets to [$outer getName] kept, $moved moved north of [$inner getName]"
