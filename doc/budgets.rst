@@ -22,7 +22,7 @@ otherwise every group clock would carry both ``clk`` and its delay-line tap.
 mode     ``test_mode``    ``scan_en``    ``clk``  other clocks
 =======  ===============  =============  =======  ==============================================
 func     0                0              8.47 ns  ``reg_clk`` 40 ns
-shift    1                1              40 ns    ``clk_g0`` to ``clk_g4`` on the group muxes
+shift    1                1              40 ns    ``clk_g1`` to ``clk_g4`` on the group muxes
 capture  1                0              8.47 ns  none, the register port runs on ``clk``
 mbist    0                0              8.47 ns  ``reg_clk`` 40 ns
 =======  ===============  =============  =======  ==============================================
@@ -54,7 +54,9 @@ whose register port levels cross through two-flop synchronizers. In shift,
 hold is not checked on functional paths into a later group, which end at
 flip-flop D pins that ``scan_en`` deselects or at the request and BIST pins of
 a partition whose SRAMs are disabled. Scan paths between groups keep their
-hold checks. The group clocks are created only once the clock tree is built,
+hold checks. Group G0 takes ``clk`` through the line's gate and its mux and
+no delay cell, so in shift G0 is ``clk`` itself and only the later groups
+have generated clocks. Those are created only once the clock tree is built,
 because the tree builder stops on a mux that carries generated clocks.
 
 Basis
@@ -142,7 +144,9 @@ feedthrough ports carry zero port delays only so that they are seen, and
 their bound is a maximum delay from port to port.
 
 Scan and test. The scan ports take half the period each way, which is 20 ns
-in shift. ``test_mode`` and ``scan_en`` are held by case analysis in every
+in shift, against ``clk`` in every mode: every ``scan_in`` is sampled first
+by a G0 flop and every ``scan_out`` is driven by one, so in shift they count
+from ``clk``'s mean arrival at those flops. ``test_mode`` and ``scan_en`` are held by case analysis in every
 sign-off mode. In the flow's runs, where they are free, they take 20% of the
 period as inputs (1.69 ns at 8.47 ns). They come from the chip's test
 controller, which registers them next to the block, and the tester changes

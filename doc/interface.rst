@@ -259,9 +259,12 @@ Unused bits read 0, and reads of unused numbers return 0.
 Enable and lockout. Clearing enable writes back every M line, invalidates every
 line and then holds ``ls_req_ready`` low until enable is set again. Setting a
 lockout bit writes back and invalidates the lines of that way, and the way is
-not filled again while its bit is set. STATUS bit 1 is high while such a
-write-back runs. Snoops are served throughout, and are acknowledged as misses
-for lines already invalidated.
+not filled again while its bit is set. Accesses already accepted, and those
+waiting to run again after a miss or a replay, receive their final responses
+before the write-back starts, and no new access is accepted until it has ended.
+STATUS bit 1 is high while such a write-back waits to start or runs. Snoops
+are served throughout, and are acknowledged as misses for lines already
+invalidated.
 
 Error injection. With arm data set, the next data word that the cache writes
 into an array (a store-buffer drain, a fill word or a correction write-back)
@@ -337,8 +340,10 @@ load, then store to the same word         the load returns the old word
 snoop and a miss of the same line         the snoop is answered from the state before the
                                           fill; the fill then installs the line with its
                                           granted state
-snoop while that line is being filled     held until both beats are written, then answered
-                                          from the new state
+snoop while that line is being filled     held until both beats are written and the accesses
+                                          that waited for the fill have run again, the
+                                          oldest on the filled line, then answered from the
+                                          new state (a store's bytes are in its data)
 snoop and a buffered store to its line    the store is written into the line first, so the
                                           snoop's data holds it
 snoop and the line in the victim buffer   the eviction's two beats go first; the snoop is
@@ -347,8 +352,10 @@ snoop during a replay                     served between replayed accesses; the 
                                           accesses see the state the snoop left
 fill beat and a lookup                    the fill beat takes the arrays; the lookup waits
                                           (``ls_req_ready`` low for that cycle)
-enable cleared or way locked, dirty       lines are written back (``bus_vic_snoop`` low) and
-lines                                     invalidated before the port is ready again
+enable cleared or way locked, dirty       the accesses already accepted run to their final
+lines                                     responses; then lines are written back
+                                          (``bus_vic_snoop`` low) and invalidated before the
+                                          port is ready again
 BIST start and traffic                    refused unless enable is 0 and the cache is idle
 register write and an access              the new setting applies to accesses accepted after
                                           the register's acknowledge; the order within the

@@ -536,28 +536,37 @@ layout. Falling
 edges are not shift edges, and their separation is only reported (finding
 R13).
 
-Chains. There are ten chains, balanced within 2%, each ending in the top.
-Each partition holds two segments. Chains 0 to 7 begin with a segment, whose
-scan input the RTL connects to the chain's ``scan_in`` port, and go on through
-top flops to ``scan_out``. Chains 8 and 9 hold top flops only.
+Chains. There are ten chains, balanced within 2%, each beginning and ending
+in the top. Each partition holds two segments. Every chain begins with an
+entry flop on G0 and ends with an exit flop on G0 that drives its
+``scan_out`` (``l1d_scan_ports``). In shift G0 takes ``clk`` through the
+line's gate and its mux and no delay cell, so the tester and the chip time
+``scan_in`` and ``scan_out`` against ``clk``, with the same 50% budgets and
+0 ns minimum delays as every other port, counted from ``clk``'s mean arrival
+at those flops. From the entry flop, chains 0 to 7 go into their first
+segment and on through top flops into the exit flop; chains 8 and 9 hold top
+flops only.
 
-=======  =========================
-chains   first segment
-=======  =========================
-0, 1     ``u_way1`` segments 0, 1
-2, 3     ``u_way3`` segments 0, 1
-4, 5     ``u_way0`` segments 0, 1
-6, 7     ``u_way2`` segments 0, 1
-8, 9     none (top flops only)
-=======  =========================
+=======  =========================  ============================================
+chains   first segment              entry stages after the G0 entry flop
+=======  =========================  ============================================
+0, 1     ``u_way1`` segments 0, 1   lockup latch on G0
+2, 3     ``u_way3`` segments 0, 1   lockup latch on G0, G2 flop, latch on G2
+4, 5     ``u_way0`` segments 0, 1   none
+6, 7     ``u_way2`` segments 0, 1   lockup latch on G0, G2 flop, latch on G2
+8, 9     none (top flops only)      lockup latch on G0
+=======  =========================  ============================================
 
-The tester drives each ``scan_in`` against the group clock of the chain's
-first flop and samples ``scan_out`` against G2. A chain crosses only between
-groups at most two steps apart. Where the capturing group clocks later than the
-launching one, a lockup latch clocked by the launching group, transparent
-while that clock is low, holds the bit. So the segments of ``u_way0`` and
-``u_way1`` are followed by a latch, and those of ``u_way2`` and ``u_way3``
-need none. In shift, the functional paths between
+A chain crosses only between groups at most two steps apart. Where the
+capturing group clocks later than the launching one, a lockup latch clocked
+by the launching group, transparent while that clock is low, holds the bit.
+G3 and G4 follow G0 by more than the 20 ns half period at the slow corner, so
+a latch on G0 alone would let ``u_way2`` and ``u_way3`` take a bit one
+position early there and one position late at the fast corner; the G2 flop
+and its latch split that crossing into two steps. The segments of ``u_way0``
+and ``u_way1`` are followed by a latch on their own group before the top's
+G2 flops, and those of ``u_way2`` and ``u_way3`` need none, since the top
+clocks earlier. In shift, the functional paths between
 groups end either at scan-flop D pins, which ``scan_en`` deselects, or at
 SRAM pins, which are disabled. The shift SDC excludes their hold checks, and
 the exclusion is proved for every such path.
@@ -767,12 +776,26 @@ Changes after RTL freeze
 +----------------------------------------+-----------------------------------------------------------+
 | change                                 | reason                                                    |
 +========================================+===========================================================+
-| The partitions' scan inputs take the   | Sign-off's equiv and rtl checks of the top: the eight     |
-| top's ``scan_in[7:0]`` ports in the    | partition ``scan_in`` pins were tied low in the RTL and   |
-| RTL. They were tied low, and the flow  | the synthesized netlist but driven by the chains in the   |
-| joined them to the chains. The flow's  | final one, and the inserted-logic entry of the sign-off   |
-| scan stage now starts chains 0 to 7 at | configuration can name only the top's own ports.          |
-| those segments.                        |                                                           |
+| The partitions' scan inputs are joined | Sign-off's equiv and rtl checks of the top: the eight     |
+| in the RTL, to the scan entry stages   | partition ``scan_in`` pins were tied low in the RTL and   |
+| of the row below. They were tied low,  | the synthesized netlist but driven by the chains in the   |
+| and the flow joined them to the        | final one, and the inserted-logic entry of the sign-off   |
+| chains.                                | configuration can name only the top's own ports.          |
++----------------------------------------+-----------------------------------------------------------+
+| Every ``scan_in`` enters a G0 flop and | The report "Eased: scan inputs of chains 0 to 7 are timed |
+| every ``scan_out`` leaves one, with    | against internal group clocks, not against clk as the     |
+| lockup latches and a G2 flop into the  | integration page promises": a chip or tester timed from   |
+| later groups (``l1d_scan_ports``); the | ``clk`` missed hold by up to the G0 to G4 offset and      |
+| partitions' scan pins take those       | loaded chains 2, 3, 6 and 7 one position apart at the     |
+| stages.                                | slow and fast corners.                                    |
++----------------------------------------+-----------------------------------------------------------+
+| A write-back that a CTRL write starts  | The report "Two hangs in the top: a write-back-starting   |
+| no longer stops the accesses waiting   | CTRL write against accesses waiting to run again, and a   |
+| in the replay window from running      | line snooped away during every fill": the engine waited   |
+| again, and after a miss a held snoop   | for an empty replay window while holding back the         |
+| waits until they have run again        | window's issue, and a snoop held during a fill took the   |
+| (``l1d_sequencer``).                   | line before the access that missed had used it, for every |
+|                                        | fill.                                                     |
 +----------------------------------------+-----------------------------------------------------------+
 | The store buffer's byte enables and    | Sign-off's rtl check of the top: synthesis packed the     |
 | data are packed arrays instead of      | arrays of words as memories of its own word width         |

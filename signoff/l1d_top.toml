@@ -130,8 +130,8 @@ reason = "request level from reg_clk to clk"
 [[crossing]]
 scheme = "other"
 from = ["u_regs.hold_*"]
-to = ["scan_out*"]
-reason = "scan chain 9 ends on a register-port flop; scan_out is read only in shift, where the register port's flops take their clock from clk, and nothing reads it in functional mode"
+to = ["scan_out*", "u_scan_ports.scan_out*"]
+reason = "scan chain 9 ends on register-port flops, which feed the scan input of the chain's exit flop; that path shifts only in shift, where the register port's flops take their clock from clk, and the exit flop's data input and scan_out are read by nothing in functional mode"
 
 [[crossing]]
 scheme = "qualified"
@@ -152,7 +152,7 @@ reason = "read data loaded with the answer's rise and taken into rp_rdata only o
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow stitches the top's flops into the scan chains after synthesis: behind the partition segments that the RTL connects to scan_in[7:0], from scan_in[9:8], which the RTL leaves unread, and into scan_out, which the RTL ties low"
+reason = "the flow stitches the top's flops into the scan chains after synthesis: behind the partition segments and the entry latches of chains 8 and 9, which the RTL's scan entry stages (u_scan_ports) join to scan_in, and into the scan inputs of the exit flops that drive scan_out"
 
 # Feed points are the chip's five TopMetal2 taps per rail: two on the north edge, two on the south edge
 # and one central, at a quarter, three quarters and half of the width, each on the nearest strap of
@@ -180,5 +180,5 @@ reason = "no register of the register port has bits above 24, so these read bits
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, where a chain passes into a stagger group that clocks later"
+names = ["scan_lockup_*", "u_scan_ports.*"]
+reason = "lockup latches of the scan chains, where a chain passes into a stagger group that clocks later: the flow's behind the segments of u_way0 and u_way1, and the RTL's scan entry stages into u_way1, u_way2, u_way3 and the top"
