@@ -264,6 +264,17 @@ module l1d_tb;
   bit          snoop_on_beat0_inv = 0;
   int          beat0_snoop_id = -1;
 
+  // The directory snoops one line away in each of its fills, up to a count. The invalidating snoop is offered
+  // once beat 0 is taken, and beat 1 is either held until the snoop is taken or offered beside it.
+  bit [26:0]   fill_snoop_line = 0;
+  int          fill_snoops_left = 0;
+  int          fill_snoop_count = 0;
+  bit          fill_snoop_between = 0;
+  bit          fill_snoop_hold = 0;
+  int          fill_snoop_first = -1;
+  int          fill_snoop_last = -1;
+  longint      fill_snoop_beat_cycle[2];
+
   // register port acknowledge as seen at clk edges, and acceptances it forbids
   bit          rp_ack_seen = 0;
   longint      rp_ack_rise_cycle = -1;
@@ -280,6 +291,20 @@ module l1d_tb;
     figure_names.push_back(name);
     figure_values.push_back(value);
     $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // Directed cases that can hang report their failure and let the run go on, so that one run shows every case
+  // that fails. The run then fails at its end.
+  int          case_failures = 0;
+
+  function void case_fail(string reason);
+    case_failures++;
+    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+  endfunction
+
+  function void cases_verdict(string what);
+    if (case_failures > 0)
+      model.fail($sformatf("%s: %0d directed cases failed", what, case_failures));
   endfunction
 
   // one clocked process samples every port, feeds the model in a fixed order and drives the next cycle
@@ -381,6 +406,8 @@ module l1d_tb;
     vic_prev_valid = 0;
     vic_holding = 0;
     snoop_on_beat0 = 0;
+    fill_snoops_left = 0;
+    fill_snoop_hold = 0;
   endfunction
 
   // load/store port
@@ -453,6 +480,18 @@ module l1d_tb;
         snoop_on_beat0 = 0;
         beat0_snoop_id = snoop(l2_line, snoop_on_beat0_inv);
       end
+      if (fill_snoop_count == 1 && fill_snoop_line == l2_line && fill_snoop_beat_cycle[1] < 0 && l2_beat == 1)
+        fill_snoop_beat_cycle[1] = cycle;
+      if (l2_beat == 0 && fill_snoops_left > 0 && fill_snoop_line == l2_line) begin
+        fill_snoops_left--;
+        fill_snoop_count++;
+        fill_snoop_last = snoop(l2_line, 1'b1);
+        fill_snoop_hold = fill_snoop_between;
+        if (fill_snoop_count == 1) begin
+          fill_snoop_first = fill_snoop_last;
+          fill_snoop_beat_cycle[0] = cycle;
+        end
+      end
       fill_wait_low = 0;
       if (l2_beat == 1)
         l2_req_pending = 0;
@@ -518,6 +557,8 @@ module l1d_tb;
         model.fail("snoop accepted with nothing offered");
       else begin
         void'(model.snoop_accept(snoop_q[0].line, snoop_q[0].inv));
+        if (fill_snoop_hold && snoop_q[0].line == fill_snoop_line)
+          fill_snoop_hold = 0;
         void'(snoop_q.pop_front());
       end
     end
@@ -538,7 +579,7 @@ module l1d_tb;
     if (l2_req_pending && l2_beat < 2) begin
       if (l2_countdown > 0)
         l2_countdown--;
-      if (l2_countdown == 0 && !hold_fill && !(l2_beat == 1 && hold_beat1)) begin
+      if (l2_countdown == 0 && !hold_fill && !(l2_beat == 1 && (hold_beat1 || fill_snoop_hold))) begin
         bus_fill_valid <= 1'b1;
         bus_fill_data <= model.mem_beat(l2_line, l2_beat[0]);
         bus_fill_excl <= l2_grant;
@@ -2346,6 +2387,94 @@ module l1d_tb;
                              victim_word(index, x[4:3]), victim_log[index].poison, expected));
     end
 
+    // Line snooped away in every fill. The directory snoops the line of a miss once the fill's beat 0 is taken, up
+    // to eight fills, with the snoop taken between the beats or together with beat 1. The access that the first
+    // fill answers is performed on the line before the held snoop is served, so the snoop data holds a store, the
+    // acknowledge follows it and the line is asked for once.
+    other_write_pct = 0;
+    for (int variant = 0; variant < 4; variant++) begin
+      bit        write;
+      bit        between;
+      bit        answered;
+      bit [63:0] data;
+      bit [63:0] expected;
+      bit [7:0]  be;
+      longint    since;
+      int        index;
+      string     what;
+      snoop_t    first;
+      result_t   answer;
+
+      write = variant < 2;
+      between = variant % 2 == 0;
+      x = make_addr(19'h2a0 + 19'(variant), 8'(110 + variant), 2'd1);
+      be = 8'h0f;
+      data = rand64();
+      expected = write ? model.merge(model.mem(x[31:3]), data, be) : model.mem(x[31:3]);
+      what = $sformatf("%0s miss of 0x%08h snooped %0s", write ? "store" : "load", x,
+                       between ? "between the fill's beats" : "together with fill beat 1");
+      force_grant = variant == 3 ? 0 : 1;
+      fill_snoop_line = x[31:5];
+      fill_snoops_left = 8;
+      fill_snoop_count = 0;
+      fill_snoop_between = between;
+      fill_snoop_first = -1;
+      fill_snoop_last = -1;
+      fill_snoop_beat_cycle[0] = -1;
+      fill_snoop_beat_cycle[1] = -1;
+      since = cycle;
+      requests = bus_req_count;
+      id = write ? store(x, be, data) : load(x);
+      do begin
+        @(negedge clk);
+        answered = model.results.exists(id) && model.results[id].done;
+      end while (!answered && cycle < since + 2000
+                 && !(fill_snoops_left == 0 && model.snoop_results.exists(fill_snoop_last)
+                      && model.snoop_results[fill_snoop_last].done));
+      fill_snoops_left = 0;
+      if (!answered) begin
+        case_fail($sformatf("coherence: %s: no final response after %0d fills of line 0x%07h, each snooped away",
+                            what, fill_snoop_count, x[31:5]));
+        wait_quiet(8);
+        force_grant = -1;
+        continue;
+      end
+      wait_quiet(8);
+      force_grant = -1;
+      answer = result(id);
+      first = model.snoop_results[fill_snoop_first];
+      if (between && !(first.accept_cycle > fill_snoop_beat_cycle[0] && first.accept_cycle < fill_snoop_beat_cycle[1]))
+        case_fail($sformatf("coherence: %s: directory snoop taken in cycle %0d, not between beats in cycles %0d and %0d",
+                            what, first.accept_cycle, fill_snoop_beat_cycle[0], fill_snoop_beat_cycle[1]));
+      if (!between && first.accept_cycle != fill_snoop_beat_cycle[1])
+        case_fail($sformatf("coherence: %s: directory snoop taken in cycle %0d, beat 1 in cycle %0d", what,
+                            first.accept_cycle, fill_snoop_beat_cycle[1]));
+      if (bus_req_count - requests != 1)
+        case_fail($sformatf("coherence: %s: line asked for %0d times", what, bus_req_count - requests));
+      if (write) begin
+        index = victim_index(x[31:5], 1'b1, since);
+        if (!first.dirty || index < 0)
+          case_fail($sformatf("coherence: %s: snoop acknowledged dirty %0d, snoop data seen %0d", what, first.dirty,
+                              index >= 0));
+        else if (victim_word(index, x[4:3]) !== expected)
+          case_fail($sformatf("coherence: %s: snoop data word %016h, expected %016h with the store's bytes", what,
+                              victim_word(index, x[4:3]), expected));
+        else if (answer.final_cycle >= victim_log[index].beat0_cycle || first.ack_cycle <= victim_log[index].beat1_cycle)
+          case_fail($sformatf("coherence: %s: store answered in cycle %0d, snoop data in cycles %0d and %0d, acknowledge in cycle %0d",
+                              what, answer.final_cycle, victim_log[index].beat0_cycle, victim_log[index].beat1_cycle,
+                              first.ack_cycle));
+      end else begin
+        if (answer.rdata !== expected)
+          case_fail($sformatf("coherence: %s: load returned %016h, expected the filled word %016h", what,
+                              answer.rdata, expected));
+        if (first.dirty || answer.final_cycle >= first.ack_cycle)
+          case_fail($sformatf("coherence: %s: load answered in cycle %0d, snoop acknowledged dirty %0d in cycle %0d",
+                              what, answer.final_cycle, first.dirty, first.ack_cycle));
+      end
+    end
+    other_write_pct = 100;
+    cases_verdict("coherence");
+
     // random snoops over a busy pool
     snoop_pct = 25;
     random_traffic(3000);
@@ -2511,6 +2640,8 @@ module l1d_tb;
     reg_expect(REG_ERR_DATA_CORR, 32'h0, "counter cleared");
 
     register_write_and_access();
+    writeback_meets_access();
+    cases_verdict("regs");
     final_check();
     pass();
   endtask
@@ -2623,6 +2754,346 @@ module l1d_tb;
         model.fail($sformatf("access %0d of two alternating lines hit after ways 1 to 3 were locked out", after[i]));
     reg_write(REG_CTRL, 32'h1);
     model.lockout_done(4);
+  endtask
+
+  // CTRL write that meets a waiting access
+  // The write that starts the write-back engine lands while an access waits for its fill, for the write-back of
+  // its dirty victim, or for its replay after a corrected word or tag. The access must still get its final
+  // response, and the engine then writes the dirty lines back and STATUS busy falls. Each kind is swept over a few
+  // cycles between rp_req and the access, or the release of the held victim. Accesses offered later than about
+  // rp_req + 7 are no longer taken before the write, so those sweeps end at rp_req + 6.
+
+  function automatic ls_item_t access_item(bit write, bit [31:0] addr, bit [7:0] be, bit [63:0] wdata);
+    ls_item_t item;
+    item.idle = 0;
+    item.count = 0;
+    item.write = write;
+    item.addr = addr;
+    item.be = be;
+    item.wdata = wdata;
+    return item;
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "store";
+    return "load";
+  endfunction
+
+  // a cycle as counted from the clk edge that first sees rp_req high
+  function automatic string from_request(longint delta);
+    if (delta < 0)
+      return $sformatf("rp_req - %0d", -delta);
+    return $sformatf("rp_req + %0d", delta);
+  endfunction
+
+  function automatic int open_access(int ids[$]);
+    foreach (ids[i])
+      if (model.results.exists(ids[i]) && !model.results[ids[i]].done)
+        return ids[i];
+    return -1;
+  endfunction
+
+  // The CTRL write is raised, and `offset` cycles after rp_req is seen the accesses are offered, or the held
+  // victim channel is released
+  task automatic ctrl_write_meets(bit [31:0] ctrl, int offset, ls_item_t accesses[$], bit release_victim,
+                                  output int ids[$], output longint req_cycle);
+    int     issued[$];
+    longint seen;
+    fork
+      reg_write(REG_CTRL, ctrl);
+      begin
+        while (!rp_req)
+          @(negedge clk);
+        seen = cycle;
+        repeat (offset)
+          @(negedge clk);
+        if (release_victim)
+          vic_ready_pct = 100;
+        foreach (accesses[i])
+          issued.push_back(issue(accesses[i].write, accesses[i].addr, accesses[i].be, accesses[i].wdata));
+      end
+    join
+    ids = issued;
+    req_cycle = seen;
+  endtask
+
+  // A case whose access never gets its final response is ended with a core reset, so that the cases after it
+  // still run
+  task automatic recover_from_hang();
+    check_not_ready = 0;
+    block_on_ack = 0;
+    accept_blocked = 0;
+    unblock_on_req = 0;
+    vic_ready_pct = 100;
+    pulse_rst(reset_min_ns_default());
+    wait_init();
+    wait_quiet(4);
+  endtask
+
+  // Every accepted access answered, STATUS busy seen and then clear, and the expected lines written back. With
+  // enable cleared, the stores are in the write-backs and the accesses left offered are taken after enable is set.
+  // The write has met the case when all its accesses were accepted before the acknowledge. Accesses taken after
+  // enable is set again leave lines, which are written back before the next case.
+  task automatic meet_finish(string what, bit [31:0] ctrl, int ids[$], longint req_cycle, longint since,
+                             longint lines_before, int lines_expected, output bit hung, output bit met);
+    bit [31:0] status;
+    bit        busy_seen;
+    int        polls;
+    int        open_id;
+    int        index;
+    longint    ack_cycle;
+    longint    waited;
+
+    hung = 0;
+    ack_cycle = rp_ack_rise_cycle;
+    met = 1;
+    foreach (ids[i])
+      if (!model.results.exists(ids[i]) || result(ids[i]).accept_cycle >= ack_cycle)
+        met = 0;
+    if (!ctrl[0])
+      check_not_ready = 1;
+
+    // final responses
+    while (open_access(ids) >= 0 && cycle < ack_cycle + 400)
+      @(negedge clk);
+    open_id = open_access(ids);
+    if (open_id >= 0) begin
+      waited = cycle - ack_cycle;
+      reg_read(REG_STATUS, status);
+      case_fail($sformatf("regs: %s: access %0d (%s 0x%08h, accepted at %s) has no final response %0d cycles after the acknowledge of CTRL = 0x%02h (ls_req_ready %0d, STATUS 0x%02h, write-backs %0d)",
+                          what, open_id, access_name(result(open_id).write), result(open_id).addr,
+                          from_request(result(open_id).accept_cycle - req_cycle), waited, ctrl, ls_req_ready,
+                          status, model.stat_victim_lines - lines_before));
+      recover_from_hang();
+      hung = 1;
+      return;
+    end
+
+    // write-back engine
+    busy_seen = 0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      busy_seen |= status[1];
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1]) begin
+      case_fail($sformatf("regs: %s: STATUS busy still set %0d cycles after the acknowledge of CTRL = 0x%02h (STATUS 0x%02h, write-backs %0d)",
+                          what, cycle - ack_cycle, ctrl, status, model.stat_victim_lines - lines_before));
+      recover_from_hang();
+      hung = 1;
+      return;
+    end
+    if (!busy_seen)
+      case_fail($sformatf("regs: %s: STATUS busy not seen after CTRL = 0x%02h", what, ctrl));
+    while (model.inflight.size() > 0 || l2_req_pending || model.victim_open || bus_vic_valid || model.snoops.size() > 0)
+      @(posedge clk);
+    cycles(24);
+    if (model.stat_victim_lines - lines_before != lines_expected)
+      case_fail($sformatf("regs: %s: %0d lines written back after CTRL = 0x%02h, expected %0d",
+                          what, model.stat_victim_lines - lines_before, ctrl, lines_expected));
+
+    // the stored bytes in the write-back of their line
+    if (!ctrl[0])
+      foreach (ids[i])
+        if (model.results.exists(ids[i]) && result(ids[i]).write) begin
+          index = victim_index(result(ids[i]).addr[31:5], 1'b0, since);
+          if (index < 0)
+            case_fail($sformatf("regs: %s: line of store %0d (0x%08h) was not written back", what, ids[i],
+                                result(ids[i]).addr));
+          else if (victim_word(index, result(ids[i]).addr[4:3]) !== model.arch(result(ids[i]).addr[31:3]))
+            case_fail($sformatf("regs: %s: write-back of store %0d (0x%08h) holds %016h, expected %016h", what,
+                                ids[i], result(ids[i]).addr, victim_word(index, result(ids[i]).addr[4:3]),
+                                model.arch(result(ids[i]).addr[31:3])));
+        end
+
+    // enable or every way again
+    model.flush_active = 0;
+    if (!ctrl[0]) begin
+      model.flush_done();
+      check_not_ready = 0;
+      unblock_on_req = 1;
+      reg_write(REG_CTRL, 32'h1);
+    end else begin
+      model.lockout_done(3);
+      reg_write(REG_CTRL, 32'h1);
+      model.lockout_done(4);
+    end
+    wait_quiet();
+    if (!met && !ctrl[0])
+      flush_all();
+  endtask
+
+  // A load or store miss, with accesses behind it from offset 4. Four dirty lines fill another set, so that a
+  // lockout of one way writes back exactly one line.
+  task automatic meet_miss(int offset, bit [31:0] ctrl, output bit met);
+    string     what;
+    ls_item_t  accesses[$];
+    int        ids[$];
+    longint    req_cycle;
+    longint    since;
+    longint    lines_before;
+    longint    requests;
+    bit [31:0] target;
+    bit        write;
+    bit        hung;
+
+    write = ctrl[0] == 1'b0 && offset % 4 == 2;
+    what = $sformatf("%s miss offered at rp_req + %0d, CTRL = 0x%02h", access_name(write), offset, ctrl);
+    for (int t = 0; t < 4; t++)
+      void'(store(make_addr(19'h2c0 + 19'(t), 8'd120, 2'(t)), 8'hff, rand64()));
+    wait_quiet(8);
+    target = make_addr(19'h2c8 + 19'(offset), 8'd121, 2'd1);
+    accesses.push_back(access_item(write, target, 8'h0f, rand64()));
+    if (offset >= 4) begin
+      accesses.push_back(access_item(1'b0, make_addr(19'h2c0, 8'd120, 2'd0), 8'h00, 64'd0));
+      accesses.push_back(access_item(1'b1, make_addr(19'h2c1, 8'd120, 2'd1), 8'hf0, rand64()));
+    end
+    since = cycle;
+    lines_before = model.stat_victim_lines;
+    model.flush_active = 1;
+    block_on_ack = !ctrl[0];
+    ctrl_write_meets(ctrl, offset, accesses, 1'b0, ids, req_cycle);
+    meet_finish(what, ctrl, ids, req_cycle, since, lines_before, ctrl[0] ? 1 : 4 + int'(write), hung, met);
+    if (hung || !met || ctrl[0])
+      return;
+
+    // the filled line went with the others
+    requests = bus_req_count;
+    void'(load(target));
+    wait_quiet();
+    if (bus_req_count == requests)
+      case_fail($sformatf("regs: %s: line 0x%07h still held after the write-back of every line", what, target[31:5]));
+  endtask
+
+  // A load miss whose dirty victim is offered on the victim channel and held there until `offset` cycles after
+  // rp_req
+  task automatic meet_victim(int offset, output bit met);
+    string     what;
+    ls_item_t  none[$];
+    int        ids[$];
+    int        offered[$];
+    longint    req_cycle;
+    longint    since;
+    longint    lines_before;
+    bit        hung;
+
+    what = $sformatf("load miss with its dirty victim held until rp_req + %0d, CTRL = 0x00", offset);
+    for (int t = 0; t < 4; t++)
+      void'(store(make_addr(19'h2d0 + 19'(t), 8'd122, 2'(t)), 8'hff, rand64()));
+    wait_quiet(8);
+    since = cycle;
+    lines_before = model.stat_victim_lines;
+    vic_ready_pct = 0;
+    ids.push_back(load(make_addr(19'h2d8 + 19'(offset), 8'd122, 2'd2)));
+    while (!(bus_vic_valid && !bus_vic_snoop) && cycle < since + 200)
+      @(negedge clk);
+    met = 0;
+    if (!bus_vic_valid) begin
+      case_fail($sformatf("regs: %s: no write-back was offered for the miss", what));
+      vic_ready_pct = 100;
+      wait_quiet();
+      return;
+    end
+    model.flush_active = 1;
+    block_on_ack = 1;
+    ctrl_write_meets(32'h0, offset, none, 1'b1, offered, req_cycle);
+    meet_finish(what, 32'h0, ids, req_cycle, since, lines_before, 4, hung, met);
+  endtask
+
+  // A load of an M line's word with one flipped bit, followed back to back by a partial store and a load to
+  // another line of the set, which the correction cancels and runs again
+  task automatic meet_data_replay(int offset, output bit met);
+    string     what;
+    ls_item_t  accesses[$];
+    int        ids[$];
+    longint    req_cycle;
+    longint    since;
+    longint    lines_before;
+    bit [31:0] flipped;
+    bit [31:0] other;
+    bit        hung;
+
+    what = $sformatf("data replay offered at rp_req + %0d, CTRL = 0x00", offset);
+    flipped = make_addr(19'h2e0, 8'd123, 2'd1);
+    other = make_addr(19'h2e1, 8'd123, 2'd2);
+    void'(store(other, 8'hff, rand64()));
+    inject_data(flipped, rand64(), 1, 3 + 7 * offset, 0, 0);
+    accesses.push_back(access_item(1'b0, flipped, 8'h00, 64'd0));
+    accesses.push_back(access_item(1'b1, other, 8'h3c, rand64()));
+    accesses.push_back(access_item(1'b0, other, 8'h00, 64'd0));
+    since = cycle;
+    lines_before = model.stat_victim_lines;
+    model.flush_active = 1;
+    block_on_ack = 1;
+    ctrl_write_meets(32'h0, offset, accesses, 1'b0, ids, req_cycle);
+    meet_finish(what, 32'h0, ids, req_cycle, since, lines_before, 2, hung, met);
+  endtask
+
+  // The same with one flipped bit in the tag of an M line of the set, so that the access is looked up again
+  task automatic meet_tag_replay(int offset, output bit met);
+    string     what;
+    ls_item_t  accesses[$];
+    int        ids[$];
+    longint    req_cycle;
+    longint    since;
+    longint    lines_before;
+    bit [31:0] flipped;
+    bit [31:0] other;
+    bit        hung;
+
+    what = $sformatf("tag replay offered at rp_req + %0d, CTRL = 0x00", offset);
+    flipped = make_addr(19'h2f0, 8'd124, 2'd0);
+    other = make_addr(19'h2f1, 8'd124, 2'd3);
+    void'(store(other, 8'hff, rand64()));
+    inject_tag(flipped, rand64(), 1, offset, 0, 0);
+    accesses.push_back(access_item(1'b0, flipped, 8'h00, 64'd0));
+    accesses.push_back(access_item(1'b1, other, 8'hc3, rand64()));
+    accesses.push_back(access_item(1'b0, other, 8'h00, 64'd0));
+    since = cycle;
+    lines_before = model.stat_victim_lines;
+    model.flush_active = 1;
+    block_on_ack = 1;
+    ctrl_write_meets(32'h0, offset, accesses, 1'b0, ids, req_cycle);
+    meet_finish(what, 32'h0, ids, req_cycle, since, lines_before, 2, hung, met);
+  endtask
+
+  // Each kind must meet the write in at least one phase
+  task automatic writeback_meets_access();
+    bit    met;
+    int    count[5];
+    string kinds[5];
+
+    kinds = '{"miss", "victim", "data replay", "tag replay", "lockout during a miss"};
+    count = '{0, 0, 0, 0, 0};
+    wait_quiet();
+    flush_all();
+    for (int offset = 0; offset <= 6; offset++) begin
+      meet_miss(offset, 32'h0, met);
+      count[0] += int'(met);
+    end
+    for (int offset = 4; offset <= 22; offset += 6) begin
+      meet_victim(offset, met);
+      count[1] += int'(met);
+    end
+    for (int offset = 0; offset <= 6; offset++) begin
+      meet_data_replay(offset, met);
+      count[2] += int'(met);
+    end
+    for (int offset = 0; offset <= 6; offset++) begin
+      meet_tag_replay(offset, met);
+      count[3] += int'(met);
+    end
+    meet_miss(1, 32'h21, met);
+    count[4] += int'(met);
+    meet_miss(5, 32'h81, met);
+    count[4] += int'(met);
+    $display("regs: CTRL write met its accesses in %0d of 7 miss, %0d of 4 victim, %0d of 7 data replay, %0d of 7 tag replay and %0d of 2 lockout cases",
+             count[0], count[1], count[2], count[3], count[4]);
+    foreach (kinds[k])
+      if (count[k] == 0)
+        case_fail($sformatf("regs: no %s case had its access accepted before the acknowledge of the CTRL write", kinds[k]));
   endtask
 
   // test=reset: each reset alone, mid-traffic, at minimum length, and within register transfers
