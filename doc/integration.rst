@@ -210,31 +210,50 @@ modes as the specification's "Clocking and test" gives (``func`` 0 and 0,
 only under the tester rules of that section.
 
 Scan. There are ten chains. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, shifted on the rising edge of ``clk`` at 40 ns. Chains 0 to
-7 start in the top, pass through one partition segment and end in the top.
-A lockup latch stands where a chain passes into a later stagger group, so
-the partition segments of ``u_way2`` and ``u_way3`` are entered through one
-and those of ``u_way0`` and ``u_way1`` are left through one. The table is
-the output of ``scripts/scan_chains.tcl`` on both final layouts.
+``scan_out[n]``, shifted on the rising edge of ``clk`` at 40 ns. Every chain
+begins with an entry flop and ends with an exit flop in stagger group G0,
+which in shift takes ``clk`` through the stagger line's gate and its mux and
+no delay cell. So ``scan_in`` and ``scan_out`` keep the budgets of the table
+above against ``clk``: the chip or tester drives ``scan_in`` at most 20 ns
+after ``clk``'s mean arrival at those flops and holds it until that arrival,
+and ``scan_out`` is launched by the exit flops at that arrival. The later
+groups (G1 ``u_way1``, G2 the top's own flops, G3 ``u_way2``, G4 ``u_way3``)
+shift one delay step apart from taps of a delay line inside the block, so
+the chip gives one ``clk`` and the block spreads it.
 
-======  ========================  ========  ==============  ================
-chains  partition segment         groups    flops a chain   lockup latches
-======  ========================  ========  ==============  ================
-0, 1    ``u_way1`` (197 and 196)  G2, G1    492             1 each
-2, 3    ``u_way3``                G2, G4    492             1 each
-4, 5    ``u_way0``                G2, G0    492 and 491     1 each
-6, 7    ``u_way2``                G2, G3    491             1 each
-8, 9    none                      G2        492 and 491     none
-======  ========================  ========  ==============  ================
+Between the entry flop and the first segment a chain crosses into a later
+group only through a lockup latch of the launching group, and never by more
+than two steps at once: G3 and G4 follow G0 by more than half the shift
+period at the slow corner, so those chains pass through a G2 flop and a
+latch on G2 first. Behind the segments of ``u_way0`` and ``u_way1`` a latch
+on their own group leads into the top's flops. The table is the output of
+``scripts/scan_chains.tcl`` on the placed top of the present RTL (its clock
+tree database) and the partition's final layout; the top's final layout is
+not built yet.
 
-The chains hold all 4,916 flops of both levels, and their lengths differ by
-0.20%. The five stagger groups (G0 ``u_way0``, G1 ``u_way1``, G2 the top, G3
-``u_way2``, G4 ``u_way3``) shift one delay step apart, from taps of a delay
-line inside the block, so the chip gives one ``clk`` and the block spreads
-it.
-On the final top ``scripts/stagger.tcl`` measured 2.940 ns between the
-closest rising edges at the fast corner, against 3 ns, and 4.251 ns at the
-slow corner (row ``stagger`` of ``signoff/pending``).
+======  ========================  ================  =========  ===============
+chains  partition segment         groups in order   flops      lockup latches
+======  ========================  ================  =========  ===============
+0, 1    ``u_way1`` (197 and 196)  G0, G1, G2, G0    494        2 each
+2, 3    ``u_way3``                G0, G2, G4, G2,   494        2 each
+                                  G0
+4, 5    ``u_way0``                G0, G2, G0        494        1 each
+6, 7    ``u_way2``                G0, G2, G3, G2,   494        2 each
+                                  G0
+8, 9    none                      G0, G2, G0        495, 494   1 each
+======  ========================  ================  =========  ===============
+
+The chains hold all 4,941 flops of both levels, and their lengths differ by
+0.20%. The shift simulation (``scripts/scan_shift_sim.sh``) drives every
+``scan_in`` on ``clk``'s falling edge at the pin and compares ``scan_out`` at
+its rising edge; on the same tree database, with placement-stage delays, all
+ten chains shift at the slow and the fast corner. The group clocks rose
+1.28, 10.31, 18.48, 26.86 and 34.86 ns after the ``clk`` pin at the slow
+corner and 0.67, 4.53, 8.08, 11.69 and 15.13 ns at the fast one (G0 to G4),
+and ``scan_out`` changed 3.02 to 3.80 ns and 1.50 to 1.82 ns after it. The stagger between the closest rising edges, which the
+specification bounds to 3 ns at both corners, is judged by
+``scripts/stagger.tcl`` on the final layout, which the present RTL does not
+have yet.
 
 Memory BIST. BIST is run through the register port in the ``mbist`` mode
 (``test_mode`` and ``scan_en`` low, both clocks running). The host clears
