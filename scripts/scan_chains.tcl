@@ -83,7 +83,9 @@ proc output_of { inst } {
 }
 
 # Scan sinks reached from a net through buffers and inverters, each with
-# the number of inversions on the way
+# the number of inversions on the way. A flop counts by its SCD pin alone,
+# so an entry or middle flop of u_scan_ports, whose D takes the same net,
+# is one sink and not a fork.
 proc scan_sinks { net inversions } {
   set sinks {}
   foreach bterm [$net getBTerms] {
@@ -393,6 +395,10 @@ foreach name $partitions {
   }
 }
 
+proc group_name { clock } {
+  return [expr { [string is integer -strict $clock] ? "G$clock" : $clock }]
+}
+
 # Group of each partition
 set partition_group [dict create]
 foreach name $partitions {
@@ -402,10 +408,11 @@ foreach name $partitions {
 }
 
 # Chains
-# The tester drives each scan_in against the group clock of the chain's
-# first flop (a partition's for chains 0 to 7) and samples scan_out against
-# the top's own group clock, so the output port counts as group 2.
-set port_group 2
+# The tester drives every scan_in and samples every scan_out against clk,
+# which in shift clocks group G0 alone, so both ports count as G0. A chain
+# must begin with a G0 flop (its entry flop in u_scan_ports) and end with
+# one (its exit flop) in front of scan_out.
+set port_group 0
 set chain_count 0
 while { [$top_block findBTerm "scan_in\[$chain_count\]"] ne "NULL" } {
   incr chain_count
@@ -425,9 +432,12 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   set inversions 0
   set groups {}
   set crossed {}
-  set launch ""
+  set launch $port_group
   set latched ""
   set last ""
+  set before_last ""
+  set first_element ""
+  set last_element ""
   set ended 0
   while { !$ended } {
     lassign [walk $top_block $net $label top_visited] elements ending
@@ -457,15 +467,16 @@ for { set i 0 } { $i < $chain_count } { incr i } {
 
     foreach element $stretch {
       lassign $element kind name clock
+      if { $first_element eq "" } {
+        set first_element [list $kind $name $clock]
+      }
+      set last_element [list $kind $name $clock]
       if { ![string is integer -strict $clock] } {
         fail "$label: $name is clocked from $clock, not a group clock"
         continue
       }
       if { $clock ni $groups } {
         lappend groups $clock
-      }
-      if { $launch eq "" } {
-        set launch $clock
       }
       if { $kind eq "latch" } {
         incr latches
@@ -487,6 +498,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       }
       set launch $clock
       set latched ""
+      set before_last $last
       set last $name
     }
 
@@ -505,15 +517,29 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     if { $name ne "scan_out\[$i\]" } {
       fail "$label from scan_in\[$i\] ends at $name"
     }
-    if { $port_group > $launch && $latched ne $launch } {
-      fail "$label: G$launch to the scan_out port without a lockup latch"
+    if { $first_element eq "" } {
+      fail "$label holds no flop"
+    } else {
+      lassign $first_element kind name clock
+      if { $kind ne "flop" || $clock ne $port_group } {
+        fail "$label begins with $kind $name on [group_name $clock], not a G$port_group flop"
+      }
+      lassign $last_element kind name clock
+      if { $kind ne "flop" || $clock ne $port_group } {
+        fail "$label ends with $kind $name on [group_name $clock] in front of scan_out, not a G$port_group flop"
+      }
     }
-    if { $last ne "" && [is_first_stage $last] } {
-      fail "$label ends on synchronizer stage $last"
+
+    # A synchronizer's first stage is followed on its chain by its second,
+    # so neither the last flop nor the one ahead of the exit flop is one
+    foreach name [list $before_last $last] {
+      if { $name ne "" && [is_first_stage $name] } {
+        fail "$label ends on synchronizer stage $name"
+      }
     }
   }
   lappend lengths $flops
-  set group_names [lmap group $groups { expr { [string is integer -strict $group] ? "G$group" : $group } }]
+  set group_names [lmap group $groups { group_name $group }]
   puts [format "chain %d  %4d flops  %d latches  %d inversions  groups %s  crossings %s" \
     $i $flops $latches $inversions [join $group_names ,] [expr { [llength $crossed] ? [join $crossed ,] : "none" }]]
   lappend out_lines "$i $flops [expr { $inversions % 2 }]"

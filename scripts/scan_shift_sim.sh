@@ -3,6 +3,8 @@
 #
 #   scripts/scan_shift_sim.sh                  top with its partitions, from build/
 #   SCAN_TOP_ODB= scripts/scan_shift_sim.sh    the partition alone
+#   SCAN_TOP_ODB=x.odb SCAN_TOP_SPEF= scripts/scan_shift_sim.sh
+#                                              a placed or tree database, wires estimated from placement
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -142,7 +144,7 @@ for corner in $corners; do
   sdf_errors=$(grep -c -E 'syntax error|malformed|Unable to find|Cannot find' "$log")
   dropped=$(grep -c -E 'Could not find intermodpath|Could not find net' "$log")
   seconds=$(sed -n 's/^seconds //p' "$log")
-  grep -E '^(chain|group clocks) ' "$log" | sed "s/^/$corner  /"
+  grep -E '^(chain|group clocks|scan_out changes) ' "$log" | sed "s/^/$corner  /"
   echo "$corner  SDF: $dropped interconnect entries not annotated, $sdf_errors syntax errors, $seconds s"
   if [ "$sdf_errors" -ne 0 ]; then
     echo "$corner  FAIL the SDF was not read to its end, or names cells the netlist lacks"

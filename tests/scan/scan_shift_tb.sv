@@ -63,7 +63,6 @@ module scan_shift_tb;
     .ft_s2o_in      (36'd0),
     .ft_s2o_out     ()
   );
-  wire reference = clk;
 `else
   l1d_top dut (
     .clk            (clk),
@@ -114,10 +113,6 @@ module scan_shift_tb;
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
-
-  // The tester times scan_in and scan_out against the top's own group clock.
-  // Instance names are plain here, with dots and brackets written as underscores.
-  wire reference = dut.u_clocking_g_group_2__u_mux_u_mux.X;
 `endif
 
   // Chain lengths and inversions from the chain trace
@@ -199,7 +194,9 @@ module scan_shift_tb;
   end
 
   // Pattern
-  // A new bit enters every chain at each falling edge of the reference clock.
+  // The tester times scan_in and scan_out against the clk pin. A new bit is
+  // driven on every chain at clk's falling edge, the end of the 50% input
+  // budget.
   localparam int HISTORY = 8192;
   logic [CHAINS-1:0] pattern [HISTORY];
   int drives = 0;
@@ -209,9 +206,11 @@ module scan_shift_tb;
     void'($urandom(seed));
   end
 
-  always @(negedge reference) begin
+  logic [CHAINS-1:0] settled;
+  always @(negedge clk) begin
     if (running) begin
       logic [CHAINS-1:0] value;
+      settled = scan_out;
       for (int i = 0; i < CHAINS; i++) begin
         value[i] = $urandom;
       end
@@ -223,12 +222,14 @@ module scan_shift_tb;
 
   // Comparison
   // A bit driven before edge n reaches scan_out after the chain's length in
-  // edges, so scan_out just before edge n shows the bit driven length
-  // drives earlier.
+  // edges, so scan_out just before clk's rising edge n shows the bit driven
+  // length drives earlier. It must already show it at the falling edge
+  // before, the end of the 50% output budget.
   int edges = 0;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int unknown [CHAINS];
+  int late [CHAINS];
   int first_miss [CHAINS];
   int near_miss [CHAINS][5];
   initial begin
@@ -236,6 +237,7 @@ module scan_shift_tb;
       compared[i] = 0;
       mismatches[i] = 0;
       unknown[i] = 0;
+      late[i] = 0;
       first_miss[i] = -1;
       for (int k = 0; k < 5; k++) begin
         near_miss[i][k] = 0;
@@ -243,7 +245,7 @@ module scan_shift_tb;
     end
   end
 
-  always @(posedge reference) begin
+  always @(posedge clk) begin
     if (running) begin
       edges++;
       if (edges % 200 == 0) begin
@@ -265,6 +267,9 @@ module scan_shift_tb;
               first_miss[i] = edges;
             end
           end
+          if (settled[i] !== scan_out[i]) begin
+            late[i]++;
+          end
 
           // Lengths one or two flops off, which point at a bit that passed
           // two flops on one edge or was held for two
@@ -283,8 +288,9 @@ module scan_shift_tb;
 
   // Group clock offsets
   // The rising edge of each group clock at its mux, measured from the clk edge before it.
+  // Instance names are plain here, with dots and brackets written as underscores.
   realtime clock_rise = 0.0;
-  realtime group_offset [5];
+  realtime group_offset [5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
   always @(posedge clk) begin
     clock_rise = $realtime;
   end
@@ -299,23 +305,26 @@ module scan_shift_tb;
   end
 `endif
 
-  // Watchdog
-  // A group clock that never toggles, or one so slow that its pulses are lost, stops the edges.
-  initial begin
-    wait (running);
-    #((cycles + 100) * PERIOD);
-    $display("ERROR the reference clock gave %0d of %0d edges", edges, cycles);
-    $display("SCAN SHIFT FAIL the shift clock stopped");
-    $finish;
+  // Output timing
+  // Every change of scan_out, measured from the clk rising edge before it.
+  realtime output_earliest = 1.0e9;
+  realtime output_latest = -1.0;
+  always @(scan_out) begin
+    if (running && clock_rise > 0.0) begin
+      output_earliest = ($realtime - clock_rise < output_earliest) ? $realtime - clock_rise : output_earliest;
+      output_latest = ($realtime - clock_rise > output_latest) ? $realtime - clock_rise : output_latest;
+    end
   end
 
   task automatic report();
     int failed;
+    int stopped;
     failed = 0;
+    stopped = 0;
     for (int i = 0; i < CHAINS; i++) begin
-      $display("chain %0d length %0d inverted %0d compared %0d mismatches %0d unknown %0d first_miss_edge %0d",
-               i, length[i], invert[i], compared[i], mismatches[i], unknown[i], first_miss[i]);
-      if (mismatches[i] != 0 || compared[i] <= length[i]) begin
+      $display("chain %0d length %0d inverted %0d compared %0d mismatches %0d unknown %0d late %0d first_miss_edge %0d",
+               i, length[i], invert[i], compared[i], mismatches[i], unknown[i], late[i], first_miss[i]);
+      if (mismatches[i] != 0 || late[i] != 0 || compared[i] <= length[i]) begin
         failed++;
         for (int k = 0; k < 5; k++) begin
           if (k != 2 && near_miss[i][k] == 0) begin
@@ -325,12 +334,21 @@ module scan_shift_tb;
       end
     end
     $display("edges %0d time %0t", edges, $time);
+    $display("scan_out changes %.2f to %.2f ns after clk", output_earliest, output_latest);
 `ifndef PARTITION
     $display("group clocks rise %.2f %.2f %.2f %.2f %.2f ns after clk (G0 to G4)",
              group_offset[0], group_offset[1], group_offset[2], group_offset[3], group_offset[4]);
+    for (int g = 0; g < 5; g++) begin
+      if (group_offset[g] < 0.0) begin
+        $display("ERROR group clock G%0d never rose", g);
+        stopped++;
+      end
+    end
 `endif
-    if (failed == 0) begin
+    if (failed == 0 && stopped == 0) begin
       $display("SCAN SHIFT PASS %0d chains, %0d edges", CHAINS, edges);
+    end else if (stopped != 0) begin
+      $display("SCAN SHIFT FAIL %0d of %0d chains, %0d group clocks stopped", failed, CHAINS, stopped);
     end else begin
       $display("SCAN SHIFT FAIL %0d of %0d chains", failed, CHAINS);
     end

@@ -138,7 +138,9 @@ if { $::env(SDF_KEEP) eq "scan" } {
     }
   }
 
-  # Scan paths, from every scan input back through buffers and inverters
+  # Scan paths, from every scan input and scan_out port back through
+  # buffers, inverters and hold delays
+  set scan_nets {}
   foreach inst [$block getInsts] {
     set master [master_of $inst]
     if { [string match sg13g2_sdf* $master] } {
@@ -149,21 +151,28 @@ if { $::env(SDF_KEEP) eq "scan" } {
       continue
     }
     foreach pin $pins {
-      set net [[$inst findITerm $pin] getNet]
+      lappend scan_nets [[$inst findITerm $pin] getNet]
       dict set wired "[$inst getName] $pin" 1
-      while { $net ne "NULL" } {
-        set driver [driver_of $net]
-        if { $driver eq "" } {
-          break
-        }
-        set cell [$driver getInst]
-        if { ![regexp {^sg13g2_(buf|inv|dlygate)} [master_of $cell]] } {
-          break
-        }
-        dict set kept [$cell getName] 1
-        dict set wired "[$cell getName] A" 1
-        set net [[$cell findITerm A] getNet]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+      lappend scan_nets [$bterm getNet]
+    }
+  }
+  foreach net $scan_nets {
+    while { $net ne "NULL" } {
+      set driver [driver_of $net]
+      if { $driver eq "" } {
+        break
       }
+      set cell [$driver getInst]
+      if { ![regexp {^sg13g2_(buf|inv|dlygate)} [master_of $cell]] } {
+        break
+      }
+      dict set kept [$cell getName] 1
+      dict set wired "[$cell getName] A" 1
+      set net [[$cell findITerm A] getNet]
     }
   }
 } elseif { $::env(SDF_KEEP) ne "sequential" } {
