@@ -48,6 +48,8 @@
       "rtl/l1d_sram_256x32.sv",
       "rtl/l1d_tag_array.sv",
       "rtl/l1d_victim_buffer.sv",
+      "rtl/l1d_lockup_latch.sv",
+      "rtl/l1d_scan_ports.sv",
       "rtl/l1d_top.sv",
       "tb/l1d_ref_model.sv",
       "tb/l1d_tb.sv"
