@@ -53,7 +53,8 @@ ls_rsp_valid        out   1      a response is given in this cycle (no stall)
 ls_rsp_rdata        out   64     load data; zero for a store
 ls_rsp_replay       out   1      the access is being corrected; its final
                                  response follows
-ls_rsp_error        out   1      an uncorrectable error was found
+ls_rsp_error        out   1      an uncorrectable error was found, or a miss
+                                 found every way locked out
 ==================  ====  =====  ===============================================
 
 Every accepted access receives exactly one final response, a response with
@@ -74,8 +75,9 @@ Partial stores to words of one bank run slower, at the rates given under
 
 Stores. A store hit needs the line in state E or M. It writes only the bytes
 whose enables are set, the line becomes M, and its final response comes in
-cycle 4. A store with no byte enable set is a hit that changes nothing. A
-store to a line in state S is handled as a miss that asks for ownership.
+cycle 4. A store to a line in state S is handled as a miss that asks for
+ownership. A store with no byte enable set is answered in cycle 4 as a hit
+whatever the line's state and syndromes, and changes nothing.
 
 Corrected words. When the word that a load or a partial store reads, or any
 tag of its set, has a nonzero syndrome, the response in cycle 4 has
@@ -89,10 +91,12 @@ In both cases the corrected word or tag is written back to the array, and the
 error counters of the register port count it.
 
 Uncorrectable errors. Three flipped bits in a word, or a pattern the code
-cannot locate, give a final response with ``ls_rsp_error`` high. A load's
-data is then undefined, and a store is not performed. The word is left as it
-is. Three flipped bits in a tag give the same response, and that way of the
-set is invalidated, so a dirty line in it is lost and counted.
+cannot locate, give a final response with ``ls_rsp_error`` high. The final
+response with ``ls_rsp_error`` comes in cycle 7, after the replay in cycle 4.
+A load's data is then undefined, and a store is not performed. The word is
+left as it is. Three flipped bits in any tag of the set give the same
+response, a store is not performed, and that way of the set is invalidated,
+so a dirty line in it is lost and counted.
 
 Accesses behind a replay. Accesses accepted after an access whose cycle-4
 response carries ``ls_rsp_replay`` are cancelled without leaving state and run
@@ -179,7 +183,8 @@ crosses a snoop of the same line is taken by the directory as the snoop's data,
 and the acknowledge that follows it says dirty 0.
 
 The victim of a miss is chosen among the ways that are not locked out: an
-invalid way first, else in round-robin order. A clean victim is dropped
+invalid way first, else in round-robin order with one round-robin pointer
+for all sets. A clean victim is dropped
 silently. A dirty (M) victim is read into the victim buffer, corrected where
 needed, and sent as two beats with ``bus_vic_snoop`` low, before the miss
 request is sent.
@@ -202,8 +207,9 @@ The cache acknowledges every snoop exactly once, in the order the snoops were
 accepted. Snoop and eviction data are read through the same correction as
 loads: a word or tag with a nonzero syndrome is corrected and written back
 before the data or the acknowledge is given. An uncorrectable word is sent
-with ``bus_vic_poison`` set on its beat. A line whose tag is uncorrectable is
-treated as I.
+with ``bus_vic_poison`` set on its beat. A fill carries no poison, so the
+directory must never fill a line from a word that it received poisoned. A
+line whose tag is uncorrectable is treated as I.
 
 Instruction cache fill bus
 --------------------------
@@ -224,7 +230,8 @@ rp_ack          out   1      acknowledge
 rp_write        in    1      1: write, 0: read
 rp_addr         in    4      register number
 rp_wdata        in    32     write data
-rp_rdata        out   32     read data, valid while ``rp_ack`` is high
+rp_rdata        out   32     read data, valid while ``rp_ack`` is high, 0
+                             from the assertion of ``rst_n``
 ==============  ====  =====  =================================================
 
 All ``rp_`` ports belong to ``reg_clk``. The host raises ``rp_req`` with
@@ -239,27 +246,30 @@ cycles of synchronization.
 number     name              kind  fields (reset value)
 =========  ================  ====  ======================================================
 0          CTRL              rw    bit 0 enable (1); bits 7:4 way lockout, bit n for way n (0)
-1          STATUS            ro    bit 0 ready, bit 1 busy (initialisation or write-back),
+1          STATUS            ro    bit 0 ``ls_req_ready`` at the read, bit 1 busy (initialisation or write-back),
                                    bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed,
                                    bit 5 last BIST start refused
-2          ERR_DATA_CORR     rc    corrected data words, 16 bits, saturating
-3          ERR_DATA_UNCORR   rc    uncorrectable data words
-4          ERR_TAG_CORR      rc    corrected tags
-5          ERR_TAG_UNCORR    rc    uncorrectable tags
-6          INJECT            rw    bit 0 arm data, bit 1 arm tag, bits 3:2 flips (1 to 3),
-                                   bits 10:4 position 0, bits 17:11 position 1,
-                                   bits 24:18 position 2
-7          BIST_CTRL         wo    bit 0 start
-8          BIST_FAIL         ro    one bit per SRAM, see below
+2          ERR_DATA_CORR     rc    corrected data words (0)
+3          ERR_DATA_UNCORR   rc    reads that found an uncorrectable data word (0)
+4          ERR_TAG_CORR      rc    corrected tags (0)
+5          ERR_TAG_UNCORR    rc    uncorrectable tags (0)
+6          INJECT            rw    bit 0 arm data, bit 1 arm tag, bits 3:2 flips
+                                   (1 to 3; 0 flips nothing), bits 10:4 position 0,
+                                   bits 17:11 position 1, bits 24:18 position 2 (0)
+7          BIST_CTRL         wo    bit 0 start, reads 0
+8          BIST_FAIL         ro    one bit per SRAM, see below (0)
 =========  ================  ====  ======================================================
 
-"rc" registers read their count, and a write of any value clears them.
+"rc" registers are 16-bit counters that saturate at 0xFFFF. They read their
+count, and a write of any value clears them. A word left in error counts in
+ERR_DATA_UNCORR at each read that finds it.
 Unused bits read 0, and reads of unused numbers return 0.
 
 Enable and lockout. Clearing enable writes back every M line, invalidates every
 line and then holds ``ls_req_ready`` low until enable is set again. Setting a
 lockout bit writes back and invalidates the lines of that way, and the way is
-not filled again while its bit is set. Accesses already accepted, and those
+not filled again while its bit is set. With all four bits set, a miss is
+answered with ``ls_rsp_error`` and fetches nothing. Accesses already accepted, and those
 waiting to run again after a miss or a replay, receive their final responses
 before the write-back starts, and no new access is accepted until it has ended.
 STATUS bit 1 is high while such a write-back waits to start or runs. Snoops
@@ -271,13 +281,16 @@ into an array (a store-buffer drain, a fill word or a correction write-back)
 is written with the given number of codeword bits inverted. Positions 0 to 63
 are data bits and 64 to 78 the check bits; 79 to 127 are ignored. Arm tag does
 the same for the next tag entry written, with positions 0 to 20 for the tag
-and state bits and 21 to 31 for the check bits. An arm bit clears itself when
-it has been used.
+and state bits and 21 to 31 for the check bits; 32 to 127 are ignored. The
+positions used must differ. An arm bit clears itself when it has been used.
+The data arm takes the even word of a fill beat. BIST's own writes take no
+arm, and the tag clearing after ``rst_n`` or BIST takes the tag arm.
 
 BIST. A start is taken only while enable is 0, no write-back is running and
 BIST is idle; otherwise STATUS bit 5 is set and nothing happens. BIST runs a
 March C- test over all 20 SRAMs at once, then clears every tag again. While it
-runs, snoops are acknowledged as misses. BIST_FAIL bits are, for way n
+runs, snoops are acknowledged as misses. While BIST runs the port stays
+closed and a write-back waits, whatever is written to CTRL. BIST_FAIL bits are, for way n
 (n = 0 to 3), bit 4n even data, 4n+1 odd data, 4n+2 even check bits,
 4n+3 odd check bits, and bits 16 to 19 the tag SRAMs of ways 0 to 3. The SRAMs'
 contents are lost.
@@ -294,17 +307,18 @@ reset                   effect
 ======================  ==================================================================
 ``rst_n``               pipeline, store buffer, fill and victim buffers, registers of the
                         ``clk`` side of the register port (CTRL back to enable 1, counters
-                        to 0, INJECT disarmed, BIST idle). The tags are cleared after
+                        to 0, INJECT to 0, BIST idle). The tags are cleared after
                         release, which takes 260 cycles, and ``ls_req_ready``,
                         ``bus_snp_ready`` and ``bus_fill_ready`` stay low until then.
                         A register port transfer under way is completed with read data 0
-                        and no effect. The register port sees ``rst_n`` through a
-                        two-stage synchronizer on ``reg_clk``, so a request raised up to
-                        two ``reg_clk`` cycles after ``rst_n`` falls counts as under way.
-                        A later request waits until the ``clk`` side leaves reset.
+                        and no effect. A request raised after ``rst_n`` falls waits
+                        until the ``clk`` side leaves reset. Every line, dirty ones too,
+                        and the bus link's transfers under way are lost, so the
+                        directory's side of the link is reset with ``rst_n``.
 ``reg_rst_n``           the ``reg_clk`` side of the register port. ``rp_ack`` falls.
                         A write under way in the ``clk`` domain is completed there or not
-                        started, never half done.
+                        started, never half done. The host keeps ``rp_req`` low while
+                        ``reg_rst_n`` is low.
 ======================  ==================================================================
 
 Each reset must be held low for at least 4 cycles of its own clock and 4 cycles

@@ -130,8 +130,9 @@ so its check SRAM word is 0x1471. Elements of GF(2^7) are written below as
   S3 = α^75 = 1101111, p = 0 and D = α^122 = 0100110. The test
   S1 X (X + S1) = D holds for X = α^6 and X = α^19 only, so positions 70 and 5
   are found and d[5] is flipped back.
-* Flip position 40 as well. Then p = 1 and D ≠ 0, and the word is reported
-  uncorrectable in the cycle of its syndrome.
+* Flip position 40 as well. Then p = 1 and D ≠ 0, so the word is found
+  uncorrectable in the cycle of its syndrome. The access is replayed in
+  cycle 4 and its error response comes in cycle 7.
 
 Pipeline
 --------
@@ -296,9 +297,9 @@ up again before the snoop acts or is acknowledged. A line read for a snoop or
 an eviction reads one even and one odd word a cycle, which is one bus beat.
 If either word has a nonzero syndrome, the partition corrects one word, it is
 written back, and the beat is read again. A word that is still nonzero after
-its write-back (a stuck bit, say) is read once more and taken from the
-partition's corrector without another write-back, so the read always ends and
-a snoop is always acknowledged. An uncorrectable word is sent with
+its write-back (a stuck bit, say) is read once more, written back once more,
+and taken from the partition's corrector without a further read, so the read
+always ends and a snoop is always acknowledged. An uncorrectable word is sent with
 ``bus_vic_poison`` set on its beat, because the victim channel carries no
 check bits and the directory must not trust it. A snoop whose tag is
 uncorrectable treats that way as I.
@@ -478,7 +479,8 @@ Clocking and test
 ``clk`` runs at 8.47 ns in functional, capture and BIST modes and at 40 ns in
 shift. ``reg_clk`` runs at 40 ns and is asynchronous to ``clk``. The register
 port crosses between them by a four-phase handshake through two-flop
-synchronizers. In test mode the register-port flops are clocked from the top's
+synchronizers, so it works at any ratio of ``reg_clk`` to ``clk``. The
+testbench runs it at the nominal periods only. In test mode the register-port flops are clocked from the top's
 group clock through a clock mux, and the reset synchronizers are bypassed from
 the reset pins.
 
