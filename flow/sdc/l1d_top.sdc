@@ -145,9 +145,15 @@ if {$register_clock_runs} {
 # Functional paths between shift groups
 # A functional path into a later group ends at a flip-flop's D pin, which scan_en deselects, or at a later
 # partition's request and BIST pins, whose SRAMs are disabled, so its hold check is cut. Scan paths between
-# groups end at scan inputs and lockup latches, and keep theirs.
+# groups end at scan inputs and lockup latches, and keep theirs. The entry and middle flops of u_scan_ports
+# take scan_in and the G0 lockup latches at their D pins, so their hold stays timed.
 if {$group_clocks} {
-  set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
+  set data_pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"] {
+    if {![string match {u_scan_ports.*} [get_full_name $pin]]} {
+      lappend data_pins $pin
+    }
+  }
   set_false_path -hold -from [get_clocks {clk clk_g1}] -to $data_pins
   set later_requests {}
   foreach way {u_way2 u_way3} {
