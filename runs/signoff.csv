@@ -46,7 +46,7 @@ l1d_way-func,bench_fill_accesses_per_kcycle,151
 l1d_way-func,bench_fill_latency_cycles,2
 l1d_way-func,bench_hit_accesses_per_kcycle,999
 l1d_way-func,bench_hit_latency_cycles,4
-l1d_way-func,bench_random_accesses,6079
+l1d_way-func,bench_random_accesses,6027
 l1d_way-func,bench_register_write_ns,320
 l1d_way-func,bench_reset_to_ready_cycles,260
 l1d_way-func,bench_shift_cycles,2000
@@ -87,7 +87,7 @@ l1d_way-shift,bench_fill_accesses_per_kcycle,151
 l1d_way-shift,bench_fill_latency_cycles,2
 l1d_way-shift,bench_hit_accesses_per_kcycle,999
 l1d_way-shift,bench_hit_latency_cycles,4
-l1d_way-shift,bench_random_accesses,6079
+l1d_way-shift,bench_random_accesses,6027
 l1d_way-shift,bench_register_write_ns,320
 l1d_way-shift,bench_reset_to_ready_cycles,260
 l1d_way-shift,bench_shift_cycles,2000
@@ -117,7 +117,7 @@ l1d_way-shift,exceptions,4
 l1d_way-shift,hold_slack_ns,0.077491
 l1d_way-shift,max_delays_ns,1.9
 l1d_way-shift,period_ns,8.47
-l1d_way-shift,power_mw,2.98991
+l1d_way-shift,power_mw,2.98881
 l1d_way-shift,setup_slack_ns,0.084271
 l1d_way-shift,synth_cells,5787
 l1d_way-shift,timed_endpoints,5276
