@@ -3679,16 +3679,16 @@ module l1d_tb;
     #(80.0);
   endtask
 
-  // Scan outputs in shift. The RTL and the synthesized netlist tie scan_out
-  // low; in the final netlist each scan_out is the last flop of a stitched
-  // chain. So each chain's output must stay 0 in every shift cycle, or
-  // repeat the chain's scan_in a fixed number of cycles later in every cycle
-  // once the chain is flushed, or, where the chain passes through a
-  // partition that the simulation takes as its RTL (which ties the
-  // partition's scan_out low), flush to 0 and stay there; anything else
-  // fails. A chain stuck at 0 passes here as tied low; the scan shift
-  // simulation of the final netlist (scripts/scan_shift_sim.sh) checks
-  // chain lengths and contents with the partitions' netlists.
+  // Scan outputs in shift. Every chain runs from a G0 entry flop to a G0
+  // exit flop that drives its scan_out. Chains 8 and 9 hold top flops only,
+  // so in every netlist they repeat their scan_in a fixed number of cycles
+  // later once flushed (two in the RTL, where the flow has not yet stitched
+  // the top's flops between the stages). Chains 0 to 7 pass through a
+  // partition segment, which the RTL ties low, so their output may also stay
+  // 0, or flush to 0 and stay there where the partition is simulated as its
+  // RTL; anything else fails. The scan shift simulation of the final
+  // netlist (scripts/scan_shift_sim.sh) checks chain lengths and contents
+  // with the partitions' netlists.
   logic [9:0] scan_in_sent [2000];
   logic [9:0] scan_out_seen [2000];
 
@@ -3699,7 +3699,7 @@ module l1d_tb;
       for (int t = 0; t < cycles; t++)
         if (scan_out_seen[t][c] !== 1'b0)
           tied = 0;
-      if (tied)
+      if (tied && c < 8)
         continue;
       for (int l = 1; l < cycles - 200 && length == 0; l++) begin
         bit same = 1;
@@ -3718,7 +3718,9 @@ module l1d_tb;
       for (int t = 0; t < cycles; t++)
         if (scan_out_seen[t][c] !== 1'b0)
           length = t + 1;
-      if (length < cycles - 200)
+      if (c >= 8)
+        model.fail($sformatf("scan_out[%0d] in shift is not a delayed copy of scan_in[%0d], a chain of top flops", c, c));
+      else if (length < cycles - 200)
         $display("scan chain %0d: scan_out flushes to 0 after %0d shift cycles (its partition segment is RTL)", c, length);
       else
         model.fail($sformatf("scan_out[%0d] in shift is neither tied low nor a delayed copy of scan_in[%0d]", c, c));
