@@ -2147,19 +2147,44 @@ module l1d_tb;
     vic_ready_pct = 100;
     wait_quiet(8);
 
-    // snoop during a replay, replayed accesses see what the snoop left
-    model.no_exact = 1;
-    x = make_addr(19'h0e6, 8'd60, 2'd0);
-    id = store(make_addr(19'h0e7, 8'd61, 2'd1), 8'hff, rand64());
-    wait_quiet(8);
-    inject_data(x, rand64(), 1, 33, 0, 0);
-    id = load(x);
-    id2 = load(make_addr(19'h0e7, 8'd61, 2'd1));
-    id2 = store(make_addr(19'h0e7, 8'd61, 2'd0), 8'h80, rand64());
-    cycles(3);
-    id2 = snoop(make_addr(19'h0e7, 8'd61, 2'd0) >> 5, 1'b1);
-    wait_quiet(8);
-    model.no_exact = 0;
+    // Snoop during a replay, replayed accesses see what the snoop left. The snoop is offered in the cycle after
+    // the replay flag, before the cancelled accesses can enter the request register again at edge 8, so both
+    // run after it on an invalid line and the load misses.
+    begin
+      bit [31:0] y;
+      int        ids[2];
+      int        snoop_id;
+      snoop_t    s;
+
+      model.no_exact = 1;
+      x = make_addr(19'h0e6, 8'd60, 2'd0);
+      y = make_addr(19'h0e7, 8'd61, 2'd1);
+      id = store(y, 8'hff, rand64());
+      wait_quiet(8);
+      inject_data(x, rand64(), 1, 33, 0, 0);
+      id = load(x);
+      ids[0] = load(y);
+      ids[1] = store({y[31:5], 2'd0, 3'b000}, 8'h80, rand64());
+      wait_accepted(id);
+      repeat (3)
+        @(negedge clk);
+      snoop_id = snoop(y[31:5], 1'b1);
+      wait_quiet(8);
+      model.no_exact = 0;
+      check_corrected(id, "snoop during a replay");
+      s = model.snoop_results[snoop_id];
+      if (s.accept_cycle > result(id).accept_cycle + 6)
+        model.fail($sformatf("snoop during a replay: snoop taken %0d cycles after the replayed load, too late for the case",
+                             s.accept_cycle - result(id).accept_cycle));
+      if (!s.dirty)
+        model.fail("snoop during a replay: the M line was acknowledged clean");
+      for (int k = 0; k < 2; k++)
+        if (result(ids[k]).final_cycle <= s.ack_cycle)
+          model.fail($sformatf("snoop during a replay: replayed %0s answered in cycle %0d, before the acknowledge in cycle %0d",
+                               k == 0 ? "load" : "store", result(ids[k]).final_cycle, s.ack_cycle));
+      if (!result(ids[0]).missed)
+        model.fail("snoop during a replay: the replayed load hit the line that the snoop invalidated");
+    end
 
     // C: a flipped tag bit on an M line must not hide it from a snoop
     x = make_addr(19'h0e8, 8'd70, 2'd3);
