@@ -2412,6 +2412,31 @@ module l1d_tb;
                              victim_word(index, x[4:3]), victim_log[index].poison, expected));
     end
 
+    // A flip armed before the snoop is taken by the write-back of the corrected word, so the word is still
+    // nonzero when the line is read again. The snoop data must hold the corrected word all the same.
+    for (int w = 1; w < 4; w += 2) begin
+      longint    since;
+      int        index;
+      bit [63:0] expected;
+      bit [31:0] inject;
+      x = make_addr(19'h1c4, 8'(104 + w), 2'(w));
+      inject_data(x, rand64(), 1, 12 + w, 0, 0);
+      reg_write(REG_INJECT, inject_value(1'b1, 1'b0, 1, 44 + w, 0, 0));
+      since = cycle;
+      expected = model.arch(x[31:3]);
+      snoop_expect(x, 1'b1, 1'b1, "snoop of an M line whose corrected word is written back with a flip");
+      wait_quiet(8);
+      reg_read(REG_INJECT, inject);
+      if (inject[0])
+        model.fail("the write-back of a word corrected for a snoop did not take the armed flip");
+      index = victim_index(x[31:5], 1'b1, since);
+      if (index < 0)
+        model.fail("snoop of an M line whose corrected word took a flip sent no data");
+      else if (victim_word(index, x[4:3]) !== expected || victim_log[index].poison)
+        model.fail($sformatf("snoop data word %0d is %016h poison %0d after a flipped write-back, expected %016h and no poison",
+                             w, victim_word(index, x[4:3]), victim_log[index].poison, expected));
+    end
+
     // Line snooped away in every fill. The directory snoops the line of a miss once the fill's beat 0 is taken, up
     // to eight fills, with the snoop taken between the beats or together with beat 1. The access that the first
     // fill answers is performed on the line before the held snoop is served, so the snoop data holds a store, the
