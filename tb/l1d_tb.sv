@@ -2147,19 +2147,44 @@ module l1d_tb;
     vic_ready_pct = 100;
     wait_quiet(8);
 
-    // snoop during a replay, replayed accesses see what the snoop left
-    model.no_exact = 1;
-    x = make_addr(19'h0e6, 8'd60, 2'd0);
-    id = store(make_addr(19'h0e7, 8'd61, 2'd1), 8'hff, rand64());
-    wait_quiet(8);
-    inject_data(x, rand64(), 1, 33, 0, 0);
-    id = load(x);
-    id2 = load(make_addr(19'h0e7, 8'd61, 2'd1));
-    id2 = store(make_addr(19'h0e7, 8'd61, 2'd0), 8'h80, rand64());
-    cycles(3);
-    id2 = snoop(make_addr(19'h0e7, 8'd61, 2'd0) >> 5, 1'b1);
-    wait_quiet(8);
-    model.no_exact = 0;
+    // Snoop during a replay, replayed accesses see what the snoop left. The snoop is offered in the cycle after
+    // the replay flag, before the cancelled accesses can enter the request register again at edge 8, so both
+    // run after it on an invalid line and the load misses.
+    begin
+      bit [31:0] y;
+      int        ids[2];
+      int        snoop_id;
+      snoop_t    s;
+
+      model.no_exact = 1;
+      x = make_addr(19'h0e6, 8'd60, 2'd0);
+      y = make_addr(19'h0e7, 8'd61, 2'd1);
+      id = store(y, 8'hff, rand64());
+      wait_quiet(8);
+      inject_data(x, rand64(), 1, 33, 0, 0);
+      id = load(x);
+      ids[0] = load(y);
+      ids[1] = store({y[31:5], 2'd0, 3'b000}, 8'h80, rand64());
+      wait_accepted(id);
+      repeat (3)
+        @(negedge clk);
+      snoop_id = snoop(y[31:5], 1'b1);
+      wait_quiet(8);
+      model.no_exact = 0;
+      check_corrected(id, "snoop during a replay");
+      s = model.snoop_results[snoop_id];
+      if (s.accept_cycle > result(id).accept_cycle + 6)
+        model.fail($sformatf("snoop during a replay: snoop taken %0d cycles after the replayed load, too late for the case",
+                             s.accept_cycle - result(id).accept_cycle));
+      if (!s.dirty)
+        model.fail("snoop during a replay: the M line was acknowledged clean");
+      for (int k = 0; k < 2; k++)
+        if (result(ids[k]).final_cycle <= s.ack_cycle)
+          model.fail($sformatf("snoop during a replay: replayed %0s answered in cycle %0d, before the acknowledge in cycle %0d",
+                               k == 0 ? "load" : "store", result(ids[k]).final_cycle, s.ack_cycle));
+      if (!result(ids[0]).missed)
+        model.fail("snoop during a replay: the replayed load hit the line that the snoop invalidated");
+    end
 
     // C: a flipped tag bit on an M line must not hide it from a snoop
     x = make_addr(19'h0e8, 8'd70, 2'd3);
@@ -2385,6 +2410,31 @@ module l1d_tb;
       else if (victim_word(index, x[4:3]) !== expected || victim_log[index].poison)
         model.fail($sformatf("snoop data word is %016h poison %0d, expected the corrected %016h and no poison",
                              victim_word(index, x[4:3]), victim_log[index].poison, expected));
+    end
+
+    // A flip armed before the snoop is taken by the write-back of the corrected word, so the word is still
+    // nonzero when the line is read again. The snoop data must hold the corrected word all the same.
+    for (int w = 1; w < 4; w += 2) begin
+      longint    since;
+      int        index;
+      bit [63:0] expected;
+      bit [31:0] inject;
+      x = make_addr(19'h1c4, 8'(104 + w), 2'(w));
+      inject_data(x, rand64(), 1, 12 + w, 0, 0);
+      reg_write(REG_INJECT, inject_value(1'b1, 1'b0, 1, 44 + w, 0, 0));
+      since = cycle;
+      expected = model.arch(x[31:3]);
+      snoop_expect(x, 1'b1, 1'b1, "snoop of an M line whose corrected word is written back with a flip");
+      wait_quiet(8);
+      reg_read(REG_INJECT, inject);
+      if (inject[0])
+        model.fail("the write-back of a word corrected for a snoop did not take the armed flip");
+      index = victim_index(x[31:5], 1'b1, since);
+      if (index < 0)
+        model.fail("snoop of an M line whose corrected word took a flip sent no data");
+      else if (victim_word(index, x[4:3]) !== expected || victim_log[index].poison)
+        model.fail($sformatf("snoop data word %0d is %016h poison %0d after a flipped write-back, expected %016h and no poison",
+                             w, victim_word(index, x[4:3]), victim_log[index].poison, expected));
     end
 
     // Line snooped away in every fill. The directory snoops the line of a miss once the fill's beat 0 is taken, up
@@ -3679,16 +3729,16 @@ module l1d_tb;
     #(80.0);
   endtask
 
-  // Scan outputs in shift. The RTL and the synthesized netlist tie scan_out
-  // low; in the final netlist each scan_out is the last flop of a stitched
-  // chain. So each chain's output must stay 0 in every shift cycle, or
-  // repeat the chain's scan_in a fixed number of cycles later in every cycle
-  // once the chain is flushed, or, where the chain passes through a
-  // partition that the simulation takes as its RTL (which ties the
-  // partition's scan_out low), flush to 0 and stay there; anything else
-  // fails. A chain stuck at 0 passes here as tied low; the scan shift
-  // simulation of the final netlist (scripts/scan_shift_sim.sh) checks
-  // chain lengths and contents with the partitions' netlists.
+  // Scan outputs in shift. Every chain runs from a G0 entry flop to a G0
+  // exit flop that drives its scan_out. Chains 8 and 9 hold top flops only,
+  // so in every netlist they repeat their scan_in a fixed number of cycles
+  // later once flushed (two in the RTL, where the flow has not yet stitched
+  // the top's flops between the stages). Chains 0 to 7 pass through a
+  // partition segment, which the RTL ties low, so their output may also stay
+  // 0, or flush to 0 and stay there where the partition is simulated as its
+  // RTL; anything else fails. The scan shift simulation of the final
+  // netlist (scripts/scan_shift_sim.sh) checks chain lengths and contents
+  // with the partitions' netlists.
   logic [9:0] scan_in_sent [2000];
   logic [9:0] scan_out_seen [2000];
 
@@ -3699,7 +3749,7 @@ module l1d_tb;
       for (int t = 0; t < cycles; t++)
         if (scan_out_seen[t][c] !== 1'b0)
           tied = 0;
-      if (tied)
+      if (tied && c < 8)
         continue;
       for (int l = 1; l < cycles - 200 && length == 0; l++) begin
         bit same = 1;
@@ -3718,7 +3768,9 @@ module l1d_tb;
       for (int t = 0; t < cycles; t++)
         if (scan_out_seen[t][c] !== 1'b0)
           length = t + 1;
-      if (length < cycles - 200)
+      if (c >= 8)
+        model.fail($sformatf("scan_out[%0d] in shift is not a delayed copy of scan_in[%0d], a chain of top flops", c, c));
+      else if (length < cycles - 200)
         $display("scan chain %0d: scan_out flushes to 0 after %0d shift cycles (its partition segment is RTL)", c, length);
       else
         model.fail($sformatf("scan_out[%0d] in shift is neither tied low nor a delayed copy of scan_in[%0d]", c, c));
