@@ -335,8 +335,10 @@ port           dir   width  meaning
 test_mode      in    1      1 in shift and capture
 scan_en        in    1      1 in shift
 scan_in        in    10     chain inputs
-scan_out       out   10     chain outputs (low in the RTL; chains are
-                            inserted in the flow)
+scan_out       out   10     chain outputs, each from a G0 exit flop (the
+                            flow stitches the chains, so in the RTL
+                            chains 0 to 7 read low and chains 8 and 9
+                            repeat ``scan_in`` two shift cycles later)
 =============  ====  =====  ==============================================
 
 In functional and BIST mode both test inputs are 0. The tester changes
