@@ -51,6 +51,9 @@ l1d_way     c855ec3  final      +0.084    0           +0.077 / +0.142   0       
 l1d_top     c855ec3  det. rt.   -0.043    not read    +0.073 (flow)     27        163     not read      release
 l1d_way     bc9b3b2  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   release
 l1d_top     bc9b3b2  det. rt.   +0.115    not read    +0.083 (flow)     0         462     not read      release
+l1d_way     f67a6cc  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   hangs-and-scan
+l1d_top     8b4a238  glob. rt.  -0.286    not read    +0.080 (flow)     0         none    not read      hangs-and-scan
+l1d_top     8b4a238  det. rt.   -0.153    not read    -0.066 (fast)     0         171     not read      hangs-and-scan
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -85,6 +88,13 @@ detailed router's count after pass 15, when the run was stopped.
 The two rows of commit bc9b3b2 are the second timed ``make signoff``, with
 the rows kept clear of the strips' mouths: the partition signed again, and
 the top with the router's count after pass 11 (stopped in pass 12).
+The row of commit f67a6cc is the partition rebuilt from committed files and
+signed in both workloads (recorded, SIGNOFF PASS). The two rows of commit
+8b4a238 are the top of the present RTL: the flow's repair after the
+antenna hook at global routing, and run C's finished layout after its
+last pass of detailed routing, read by sign-off's slack check (worst of
+every mode; not recorded) with 171 violations left
+(``runs/hangs-and-scan.rst``).
 The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4

@@ -18,48 +18,56 @@ straps), and the top's layout of run F after the ECO stage's second round
 SRAMs at each end of the spine, and the TopMetal1 and TopMetal2 straps.
 
 **The design is not signed off.** The partition is: its whole sign-off
-run in every mode ends SIGNOFF PASS (commit 7ea9a20, with a diode beside
-each SRAM address pin after detailed routing: setup +0.084 ns, hold
-+0.077 ns, DRC 0, IR 0.034%, mutants 30 of 30; `runs/closure.rst`). The
-top is not. Its layout is run F's (flow of commit eae04f3) after the ECO
-stage's second round (`make eco-slew-top`, flow of commit 79fd8eb), which
-resized two cells, moved three buffers beside their drivers and took out
-three on the flag paths, put a buffer beside the driver of each slow net and
-diodes beside the partition pins whose gates failed the strict antenna deck.
-Its whole sign-off run, recorded, ends SIGNOFF OPEN with every check but
-one passing: slack in every mode and corner (setup +0.124 ns at slow, hold
-+0.037 ns at fast), DRC 0, LVS, antennas, grid, IR, clocks, equivalence,
-`rtl`, gatesim, mutants, the bench goals and every corner's slew and
-capacitance. Open, in `signoff/pending`: the 238 west and east feedthrough
-ports, which have no buffer of the top's own since the partitions stand at
-the core's edges (five trials that open strips of rows for those buffers,
-branches `edge-strips` to `edge-strips-h4`, overflowed at the first global
-route, in the passages beside the south tag SRAMs and in the strips); 3
-global-route overflows before detailed routing; and the mutants that the
-design's own bench alone catches at a release. `signoff run --release` on the recorded
-layouts ends SIGNOFF FAIL at both levels: the partition on mutants alone
-(80% by its own bench with the bench of commit 89f4888, 85% needed; the six
-left change the decoder only for words with four or more bad bits, which
-no port can write), the top on mutants (83.3%) and the feedthrough port
-buffers; every other check passes (`runs/release.rst`).
+run ends SIGNOFF PASS in both power workloads, recorded again at commit
+f67a6cc on the layout rebuilt from committed files (views equal to the
+committed ones; setup +0.084 ns, hold +0.077 ns, DRC 0, IR 0.034%, mutants
+24 of 30 and 17 of 20 by its own bench; `runs/hangs-and-scan.rst`).
 
-Two timed `make signoff` runs from a clean checkout rebuilt the partition
-exactly (SIGNOFF PASS in both workloads, views equal to the committed ones)
-and built the top against the views from sign-off's extraction. In the
-first (commit c855ec3) the top's global routing ended with 27 overflows at
-the mouths of the strips beside the south tag SRAMs and its detailed
-routing stalled at 163 violations there. Commit bc9b3b2 keeps the rows
-clear of those mouths (`runs/strip-mouths.rst`): in the second run global
-routing ended with no overflow and the flow's repair at +0.115 ns, but
-detailed routing went down to 462 violations after pass 11, now over the
-inner south tag SRAM, where a few nets had left their TopMetal1 guides for
-the gaps of the SRAM's abstract on Metal2 to Metal4, and it was stopped in
-pass 12 after 1 h 55 min. Closing those layers over the tag SRAMs only
-moved the violations to TopMetal1; their cause is the cells in the channel
-between the two south SRAMs whose nets cross the inner one northwards.
-Neither run has an end-to-end figure. **Release
-1.0 is not declared**: it waits for a clean `make signoff` that ends, and
-for the release bars.
+The top is not. Its RTL changed after its recorded layout: commit 3311cd1
+mends two hangs of the sequencer (a write-back started by a CTRL write
+against accesses waiting to run again, and a line snooped away during every
+fill), and commit af16fcf samples every `scan_in` and drives every
+`scan_out` by a G0 flop, so that both are timed against `clk`
+(`runs/hangs-and-scan.rst`). The present RTL passes its own bench, coverage
+and the function checks of `make ci`, and its scan chains trace and shift at
+both corners on the placed top, but its top layout is not finished. The
+flow of commit 8b4a238 ends global routing with no overflow, and detailed
+routing ends after its last pass with 171 violations, nearly all over the
+inner south tag SRAM on nets that the two south tag SRAMs share. Sign-off's
+slack check of that unfinished layout reads setup -0.151 ns in func and
+-0.153 ns in capture at slow (a `bus_vic_poison` output path) and hold -0.066 ns at fast in shift and
+capture, and the scan exit flops' clock arrives 0.59 ns before the mean of
+the port registers (`runs/hangs-and-scan.rst`). No whole sign-off run has
+judged a top layout of the present RTL.
+
+The recorded top sign-off is of the RTL before those commits. That layout
+is run F's (flow of commit eae04f3) after the ECO stage's second round
+(`make eco-slew-top`, flow of commit 79fd8eb). Its whole sign-off run,
+recorded, ends SIGNOFF OPEN with every check but one passing: slack in
+every mode and corner (setup +0.124 ns at slow, hold +0.037 ns at fast),
+DRC 0, LVS, antennas, grid, IR, clocks, equivalence, `rtl`, gatesim,
+mutants, the bench goals and every corner's slew and capacitance. Open, in
+`signoff/pending`: the 238 west and east feedthrough ports, which have no
+buffer of the top's own since the partitions stand at the core's edges
+(five trials that open strips of rows for those buffers, branches
+`edge-strips` to `edge-strips-h4`, overflowed at the first global route, in
+the passages beside the south tag SRAMs and in the strips); 3 global-route
+overflows before detailed routing; and the mutants that the design's own
+bench alone catches at a release. The rows of the targets table below that
+name run F or commit 79fd8eb are of that RTL. `signoff run --release` on
+those layouts ended SIGNOFF FAIL at both levels, on mutants and the
+feedthrough port buffers (`runs/release.rst`).
+
+Two timed `make signoff` runs from a clean checkout (commits c855ec3 and
+bc9b3b2) rebuilt the partition exactly and built the top against the views
+from sign-off's extraction; neither top routed to the end. In the second,
+global routing ended with no overflow and detailed routing stalled over the
+inner south tag SRAM, on nets from the cells in the channel between the two
+south SRAMs (`runs/strip-mouths.rst`). Commit 8b4a238 moves those cells
+north of the inner SRAM after global placement, which has not cleared the
+place. **Release 1.0 is not
+declared**: it waits for a clean `make signoff` that ends, and for the
+release bars.
 
 ## RTL freeze
 
@@ -76,28 +84,28 @@ a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit accesses per 1000 cycles | at least 990 | 999 | partition sign-off run, commit 7ea9a20 |
-| clean-hit latency | at most 4 cycles | 4 | partition sign-off run, commit 7ea9a20 |
-| corrected-word latency | at most 7 cycles | 7 | partition sign-off run, commit 7ea9a20 |
-| partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,902 placed | `signoff run signoff/l1d_way.toml -j 3 --record`, SIGNOFF PASS, recorded at commit 7ea9a20 (the layout of 7da80da with 36 SRAM address diodes after detailed routing) |
+| hit accesses per 1000 cycles | at least 990 | 999 | partition sign-off run, commit f67a6cc |
+| clean-hit latency | at most 4 cycles | 4 | partition sign-off run, commit f67a6cc |
+| corrected-word latency | at most 7 cycles | 7 | partition sign-off run, commit f67a6cc |
+| partition cells (synthesized / placed) | at most 30,000 | 5,154 logic / 7,902 placed | `signoff run signoff/l1d_way.toml -j 3 --record`, SIGNOFF PASS, recorded at commit 7ea9a20 (the layout of 7da80da with 36 SRAM address diodes after detailed routing) and again at commit f67a6cc on the layout rebuilt from committed files, in both workloads |
 | partition timing, every mode | met at slow and fast | setup +0.084 ns at slow, hold +0.077 ns at slow and +0.142 ns at fast | same run |
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck passes (0 gates; 2 at ratio 230.8 before the diodes) | same run; `scripts/antenna_strict.sh` on its GDS (`make antenna-strict-way`'s script) |
 | partition static IR drop | 0.8% | 0.034% at 9.78 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode | met at slow and fast | setup +0.124 ns at slow in func, capture and mbist, +1.750 ns at typical, +2.590 ns at fast, shift +4.847 ns (recovery); hold +0.037 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20, SIGNOFF OPEN, slack passes (`runs/closure.rst`) |
-| flat timing of both levels, every mode | met at slow and fast | 5 of 8 runs pass: setup -0.024 ns at slow in func, capture and mbist (a scan-input path into u_way2, and the flag group at -0.006 ns; was -0.262 ns), hold +0.016 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of those layouts and sign-off's parasitics |
-| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.71 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20 |
-| strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 0 gates (was 2 at 230.8 inside the partition's odd check SRAM address net; run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS with the partition of commit 7ea9a20 (1,397 s) |
-| static IR at 1.25 times the required rates | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; final layouts) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass; the flow of commit bc9b3b2 (rows clear of the strips' mouths): 0 overflows at global routing in the clean `make signoff`, its detailed routing not converged (462 violations after pass 11, stopped) | `runs/closure.rst`, `runs/release.rst` |
-| scan chains | ten, within 2% | ten of 491 to 492 flops (0.20%), 4,916 flops in both levels, on the final layouts | `make scan-chains` |
-| scan shift simulation | every chain shifts | partition and the top pass at slow and fast, all ten chains, on the final netlists | `make scan-sim` |
-| shift stagger | 3 ns at both corners | 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.312 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
-| utilization of the block | 54% | 56.0% on the final layout | `make layout-checks-top` |
+| top timing, every mode (RTL before commit 3311cd1) | met at slow and fast | setup +0.124 ns at slow in func, capture and mbist, +1.750 ns at typical, +2.590 ns at fast, shift +4.847 ns (recovery); hold +0.037 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20, SIGNOFF OPEN, slack passes (`runs/closure.rst`) |
+| flat timing of both levels, every mode (top RTL before 3311cd1) | met at slow and fast | 5 of 8 runs pass: setup -0.024 ns at slow in func, capture and mbist (a scan-input path into u_way2, and the flag group at -0.006 ns; was -0.262 ns), hold +0.016 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of those layouts and sign-off's parasitics |
+| top DRC, LVS, grid, IR, antennas (RTL before 3311cd1) | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.71 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20 |
+| strict antenna deck on the top's GDS (RTL before 3311cd1) | no gate over 200 (220 may stand) | 0 gates (was 2 at 230.8 inside the partition's odd check SRAM address net; run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS with the partition of commit 7ea9a20 (1,397 s) |
+| static IR at 1.25 times the required rates (top RTL before 3311cd1) | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; final layouts) | `make ir-scaled`, `runs/closure.rst` |
+| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass; the flow of commit bc9b3b2 (rows clear of the strips' mouths): 0 overflows at global routing in the clean `make signoff`, its detailed routing not converged (462 violations after pass 11, stopped); the present RTL with the flow of commit 8b4a238: 0 overflows, detailed routing 36,892 violations to 171 after its last pass (3 h 40 min on eight threads), over the inner south tag SRAM | `runs/closure.rst`, `runs/release.rst`, `runs/hangs-and-scan.rst` |
+| scan chains | ten, within 2% | present RTL: ten of 494 to 495 flops (0.20%), 4,941 flops in both levels, each beginning and ending on a G0 flop, on the top's tree database (flow of commit 8b4a238); before commit af16fcf ten of 491 to 492 on the final layouts | `make scan-chains`'s script, `runs/hangs-and-scan.rst` |
+| scan shift simulation | every chain shifts | present RTL: all ten chains pass at slow and fast on the top's tree database with placement-stage delays, `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge; before commit af16fcf the final netlists passed | `make scan-sim`'s script, `runs/hangs-and-scan.rst` |
+| shift stagger (top RTL before 3311cd1) | 3 ns at both corners | 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.312 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
+| utilization of the block (RTL before 3311cd1) | 54% | 56.0% on the final layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes on the RTL (gatesim) and on the final netlists of both levels with SDF at slow and fast (partition of commit 7ea9a20); fails on a stuck cell | `make bist-sim` |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 17, with the SRAM upset benches; by the design's bench alone 24 / 17 and 25 / 17 (the release's 85% is open) | `signoff run --only design,bench,coverage,mutants` of both levels and the partition's `signoff run --release`, commit 89f4888 |
-| coverage, lines and branches | 90% | top 96.6% / 96.2%, partition 100% / 100% | `signoff run --only coverage` |
+| memory BIST on all 20 SRAMs | passes | passes in the bench's test=bist on the present RTL and in the partition's gatesim at commit f67a6cc; on the final netlists of both levels with SDF at slow and fast for the top RTL before commit 3311cd1 (partition of commit 7ea9a20); fails on a stuck cell | `tb/run.sh`, the partition's sign-off runs, `make bist-sim` |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 18, with the SRAM upset benches; by the design's bench alone 24 / 17 and 25 / 18 (the release's 85% of the first class is open at both levels) | the partition's sign-off runs at commit f67a6cc; `make ci` at commit 02a5107 (the bench of commit 25d03c2) |
+| coverage, lines and branches | 90% | top 97.6% / 97.2%, partition 100% / 100% | `make ci` at commit 02a5107 |
 
 Open items stand in `signoff/pending`, each with its figure. The run records
 are in `runs/`.
@@ -152,4 +160,4 @@ The signoff command has shown no fault of its own so far, so there is no
 - `doc/integration.rst`: how the chip places, feeds and tests the block.
 - `doc/results.rst`: timing and IR results per level, mode and corner.
 - `doc/models.rst`: what the Murphi models cover and found.
-- `runs/`: run records (`runs/runs.rst` is the table; `runs/closure.rst` has this round of closure and the last sign-off runs of both levels, `runs/top-eco.rst` the ECO stage), figures recorded by `signoff run --record` in `runs/signoff.csv`, and the layout pictures.
+- `runs/`: run records (`runs/runs.rst` is the table; `runs/closure.rst` has this round of closure and the last sign-off runs of both levels, `runs/top-eco.rst` the ECO stage, `runs/hangs-and-scan.rst` the sequencer mends, the scan entry stages and the top layout of the present RTL), figures recorded by `signoff run --record` in `runs/signoff.csv`, and the layout pictures.
