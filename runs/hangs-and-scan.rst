@@ -124,9 +124,11 @@ by one buffer north of the inner SRAM (``net13678``, ``A_BIST_ADDR[6]``, 22
 violations; ``net14758``, ``A_ADDR[5]``, 22; ``net12584``, ``A_ADDR[6]``,
 12), and the BIST nets that run from the spine to the south partitions. So
 moving the channel's cells north did not clear the place: every net to the
-outer SRAM still crosses the inner one, over its supply straps. Giving the
-outer SRAM drivers of their own in the channel, or a path round the inner
-SRAM, has not been tried.
+outer SRAM still crosses the inner one, over its supply straps (the first
+shorts in the report are Metal4 against VSS at x = 1,332 um, y = 175 um,
+just inside the SRAM's south edge). Fewer straps over the inner SRAM, or a
+path for the outer SRAM's nets round it through the strips, have not been
+tried.
 
 ``runs/l1d_top_8b4a238_routed.png`` is run C's finished layout without its
 fillers, drawn by the script of ``make pictures-final`` from a copy of its
