@@ -148,9 +148,15 @@ layout of run C (``-D layout`` on a copy, not recorded) read:
 The same misses stand in capture and mbist. The exit flops of
 ``u_scan_ports`` are port registers of ``clk`` whose clock arrives about
 0.6 ns before the mean (20 of 1,242 port registers over the 0.5 ns limit),
-and one flow lockup latch's gate slew is 5 ps over. These are for the ECO
-stage's second round and the next floorplan; the electrical check's one
-failing item is the open feedthrough port-buffer row.
+and one flow lockup latch's gate slew is 5 ps over. The hold miss is a
+test-mode path: in capture and shift the register port runs on the top's
+group clock, so its request flop and the first synchronizer stage share a
+clock, while the flow's own mode holds the port's clock mux at ``reg_clk``,
+where that path is a crossing without a hold check, so the flow's hold
+repair never sees it. The setup miss is for the ECO stage's second round,
+the hold miss needs a hold repair in capture mode, and the exit flops' skew
+a tree that reaches them with the other port registers. The electrical
+check's one failing item is the open feedthrough port-buffer row.
 
 The ECO stage's first round (``make eco-top``) started on run C's routed
 database at 18:14 and was still in detailed routing when this record was
