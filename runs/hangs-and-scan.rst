@@ -158,9 +158,12 @@ the hold miss needs a hold repair in capture mode, and the exit flops' skew
 a tree that reaches them with the other port registers. The electrical
 check's one failing item is the open feedthrough port-buffer row.
 
-The ECO stage's first round (``make eco-top``) started on run C's routed
-database at 18:14 and was still in detailed routing when this record was
-written (269 violations after its pass 10). No sign-off run has judged a
+The ECO stage's first round (``make eco-top``: three antenna rounds, then
+detailed routing of the changed nets up to pass 21) started on run C's
+routed database and did not converge either: 5,486 violations after its
+first pass, 401 after pass 3, 269 after pass 10, 233 after pass 16 and 878
+after pass 17, and it was still in pass 18 after 20 minutes when this
+record was written. No sign-off run has judged a
 top layout of the present RTL, and the own checks of the final top (flat
 timing, stagger, scan trace and shift on the final netlist, BIST on the
 final netlists, the strict antenna deck) were not run on it.
