@@ -65,11 +65,32 @@ set tag_x [expr { round((($spine_x0 + $spine_x1 - $tag_w) / 2.0) / 0.48) * 0.48 
 set row_h 3.78
 set outer_north [expr { $core_y0 + floor(($core_y1 - $tag_h - $core_y0) / $row_h) * $row_h }]
 set outer_south $core_y0
+# A tag SRAM's signal pins are 0.26 um tall at its pin edge. Mirrored
+# (MX), that edge is its top, 118.78 um above the origin, which on the rows'
+# grid falls between two horizontal tracks (0.42 um pitch, flow/common/
+# tracks.tcl). Detailed routing of run C then found no on-grid access for
+# 86 pins of each south SRAM (DRT-0418), and none was missing at the north
+# ones, which sit in R0 with the pin edge on a row line; its last 167
+# violations stood over the inner south SRAM. Each mirrored SRAM therefore
+# moves up by the least amount that puts a track through the middle of its
+# pins.
+set track_y 0.42
+set pin_box [[lindex [[$tag_master findMTerm {A_ADDR[0]}] getMPins] 0] getBBox]
+set pin_mid [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+proc l1d_pin_edge_shift { y tag_h pin_mid track_y dbu } {
+  set centre [expr { $y + $tag_h - $pin_mid }]
+  set shift [expr { ceil($centre / $track_y - 1e-6) * $track_y - $centre }]
+  return [expr { round($shift * $dbu) / double($dbu) }]
+}
+set inner_south [expr { $outer_south + $tag_h + $tag_channel }]
+set inner_shift [l1d_pin_edge_shift $inner_south $tag_h $pin_mid $track_y $dbu]
+set outer_shift [l1d_pin_edge_shift $outer_south $tag_h $pin_mid $track_y $dbu]
+utl::info FLW 948 "South tag SRAMs moved up by $inner_shift um (inner) and $outer_shift um (outer) to the track grid"
 set tag_places [list \
   [lindex $tags 0] [expr { $outer_north - $tag_channel - $tag_h }] R0 \
   [lindex $tags 2] $outer_north R0 \
-  [lindex $tags 1] [expr { $outer_south + $tag_h + $tag_channel }] MX \
-  [lindex $tags 3] $outer_south MX]
+  [lindex $tags 1] [expr { $inner_south + $inner_shift }] MX \
+  [lindex $tags 3] [expr { $outer_south + $outer_shift }] MX]
 foreach {name y orient} $tag_places {
   place_macro -macro_name $name -location [list $tag_x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
