@@ -148,8 +148,20 @@ place-top: floorplan-top
 	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp -p $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
 
+# Hold repair in capture mode on the tree database (flow/l1d_top/test_hold.tcl),
+# in a session of its own, from 4_1_cts.odb to the 4_cts.odb that global
+# routing reads. It reruns only when the tree or the script changes, so that
+# a later call leaves the routed stages standing.
+$(TOP_RESULTS)/4_2_test_capture.odb: $(TOP_RESULTS)/4_1_cts.odb $(ROOT)/flow/l1d_top/test_hold.tcl $(TOP_SDC)
+	rm -f $@
+	$(ORFS_TOP) RUN_SCRIPT=$(ROOT)/flow/l1d_top/test_hold.tcl TEST_HOLD_MODE=capture \
+	  TEST_HOLD_IN=4_1_cts.odb TEST_HOLD_OUT=4_2_test_capture.odb RUN_LOG_NAME_STEM=4_2_test_capture run
+	test -s $@
+	cp -p $@ $(TOP_RESULTS)/4_cts.odb
+
 cts-top: place-top
 	$(ORFS_TOP) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_2_test_capture.odb
 
 route-top: cts-top
 	$(ORFS_TOP) route

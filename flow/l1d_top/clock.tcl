@@ -130,6 +130,84 @@ for {set index 0} {$index < $delay_count} {incr index} {
 utl::info FLW 964 [format "Register port test clock: group 2 tree %.3f ns, register tree with its mux %.3f ns, %d delay cells" \
   $group_tree $register_tree $delay_count]
 estimate_parasitics -placement
+
+# Scan port flops
+# The chains' entry and exit flops (u_scan_ports) hang on group G0, whose
+# tree from clk is shorter than the one of the top's own flops: on run C's
+# layout sign-off read their clock 0.59 ns before the mean of the port
+# registers at the slow corner, where the limit is 0.5 ns. On each leaf
+# net that reaches them, a buffer and as many delay cells as the gap asks
+# go ahead of them, to bring them to the mean arrival of the top's other
+# flops measured here. In shift they stay G0 flops: the stagger's steps are
+# counted from the group clocks' mean arrivals, and the test-mode hold
+# repair after this step (test_hold.tcl) sees the paths into them.
+set scan_port_pins {}
+set other_pins {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  if { [string match u_way* $name] } {
+    continue
+  }
+  if { [regexp {^u_scan_ports\.(entry_q|scan_out)\[} $name] } {
+    lappend scan_port_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+if { [llength $scan_port_pins] != 20 } {
+  utl::error FLW 917 "Expected 20 scan entry and exit flops, found [llength $scan_port_pins]"
+}
+set flop_mean [mean_arrival $other_pins]
+set scan_nets [dict create]
+foreach pin $scan_port_pins {
+  dict lappend scan_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set scan_buffer_master [lindex [get_lib_cells */sg13g2_buf_4] 0]
+set scan_buffer_delay 0.15
+set scan_group 0
+set scan_cells {}
+dict for {net pins} $scan_nets {
+  set gap [expr { $flop_mean - [mean_arrival $pins] }]
+  # Within a quarter of a nanosecond nothing is added; beyond it a buffer,
+  # and a delay cell for each further 0.6 ns, rounded.
+  set count [expr { max(0, int(round(($gap - $scan_buffer_delay) / $cell_delay))) }]
+  set added [expr { $gap > 0.25 }]
+  utl::info FLW 918 [format "Scan port flops on %s: %d flops, %.3f ns before the mean of the top's flops, %s" \
+    $net [llength $pins] $gap [expr { $added ? "a buffer and $count delay cells" : "nothing added" }]]
+  if { !$added } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set location [list [expr { $sum_x / [llength $pins] / $dbu }] [expr { $sum_y / [llength $pins] / $dbu }]]
+  # Each cell goes in next to the flops, so the first delay cell ends
+  # furthest up and the buffer drives the flops.
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_master -load_pins $pins -location $location \
+      -buffer_name "scan_port_clock_delay_${scan_group}_$index" -net_name "scan_port_clock_${scan_group}_$index"
+    lappend scan_cells "scan_port_clock_delay_${scan_group}_$index"
+  }
+  insert_buffer -buffer_cell $scan_buffer_master -load_pins $pins -location $location \
+    -buffer_name "scan_port_clock_buffer_${scan_group}" -net_name "scan_port_clock_${scan_group}"
+  lappend scan_cells "scan_port_clock_buffer_${scan_group}"
+  incr scan_group
+}
+global_connect
+# insert_buffer may append a number to the name given, so the cells are
+# found by their common prefix and counted.
+set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "scan_port_clock_*"]
+if { [llength $found] != [llength $scan_cells] } {
+  utl::error FLW 919 "Scan port clock cells: [llength $scan_cells] inserted, [llength $found] named scan_port_clock_*"
+}
+foreach name $found {
+  [$block findInst $name] setDoNotTouch 1
+}
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
