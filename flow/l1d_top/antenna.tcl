@@ -3,6 +3,12 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname $::env(FASTROUTE_TCL)] routing_regions.tcl]
 source [file join [file dirname $::env(FASTROUTE_TCL)] margins.tcl]
 
+# The south tag channel cleared again of cells with no net to the outer
+# SRAM (channel_cells.tcl), and every cell legalized
+source [file join [file dirname $::env(FASTROUTE_TCL)] channel_cells.tcl]
+detailed_placement
+check_placement
+
 # Feedthrough ports without port buffers of the top's own
 source [file join [file dirname $::env(FASTROUTE_TCL)] ports.tcl]
 

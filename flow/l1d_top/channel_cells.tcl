@@ -7,7 +7,17 @@
 # commit bc9b3b2 the detailed routing stalled over it (465 of 474
 # violations after pass 10). So every cell in the channel that has no net
 # to the outer SRAM goes to the spine just north of the inner SRAM's pin
-# strip, at its own x, for detailed placement to legalize.
+# strip, at its own x, for detailed placement to legalize. Clock tree
+# cells and held cells stay.
+#
+# The script runs twice: after global placement, and again ahead of global
+# routing (antenna.tcl), since port buffers, repair and hold buffers and
+# the flops that follow them fill the channel again in between. On the tree
+# database of the flow of commit f0a8c3e (run D) the channel held 25 output
+# and 14 input port buffers, 31 logic cells and six sequencer flops whose
+# nets reached north of the inner SRAM: 158 nets crossed it, against 106
+# across the inner north SRAM, and 338 of detailed routing's 345
+# violations after pass 10 stood over it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tags {}
@@ -35,7 +45,18 @@ set kept 0
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] || [$inst isFixed] } {
+  if { [$master isBlock] || [$inst isFixed] || [$inst isDoNotTouch] } {
+    continue
+  }
+  # Clock tree cells stay with the flops they drive
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      set drives_clock 1
+    }
+  }
+  if { $drives_clock } {
     continue
   }
   set box [$inst getBBox]
