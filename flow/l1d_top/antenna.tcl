@@ -4,9 +4,10 @@ source [file join [file dirname $::env(FASTROUTE_TCL)] routing_regions.tcl]
 source [file join [file dirname $::env(FASTROUTE_TCL)] margins.tcl]
 
 # The south tag channel cleared again of cells with no net to the outer
-# SRAM (channel_cells.tcl), and every cell legalized
+# SRAM, and its free sites held by fillers (channel_cells.tcl)
+set ::l1d_channel_fill 1
 source [file join [file dirname $::env(FASTROUTE_TCL)] channel_cells.tcl]
-detailed_placement
+set ::l1d_channel_fill 0
 check_placement
 
 # Feedthrough ports without port buffers of the top's own

@@ -10,6 +10,11 @@
 # strip, at its own x, for detailed placement to legalize. Clock tree
 # cells and held cells stay.
 #
+# Ahead of global routing (l1d_channel_fill set by antenna.tcl) every free
+# site of the channel then takes a fixed filler cell, so that no later
+# legalization puts another cell there: the repair at global routing and
+# its detailed placement would otherwise refill it.
+#
 # The script runs twice: after global placement, and again ahead of global
 # routing (antenna.tcl), since port buffers, repair and hold buffers and
 # the flops that follow them fill the channel again in between. On the tree
@@ -85,3 +90,24 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 967 "South tag channel: $kept cells with nets to [$outer getName] kept, $moved moved north of [$inner getName]"
+
+if { [info exists ::l1d_channel_fill] && $::l1d_channel_fill } {
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  set fixed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isFiller] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    } else {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  utl::info FLW 946 "South tag channel: $fixed filler cells hold its free sites ($removed outside it taken out again)"
+}
