@@ -93,7 +93,9 @@ utl::info FLW 967 "South tag channel: $kept cells with nets to [$outer getName] 
 
 if { [info exists ::l1d_channel_fill] && $::l1d_channel_fill } {
   detailed_placement
-  filler_placement $::env(FILL_CELLS)
+  # The flow's filler cells (FILL_CELLS in config.mk, which the global-route
+  # step is not given)
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   set fixed 0
   set removed 0
   foreach inst [$block getInsts] {
