@@ -167,3 +167,98 @@ record was written. No sign-off run has judged a
 top layout of the present RTL, and the own checks of the final top (flat
 timing, stagger, scan trace and shift on the final netlist, BIST on the
 final netlists, the strict antenna deck) were not run on it.
+
+Top layout again: the south tag SRAMs' pin grid, the scan port clock and test-mode hold
+---------------------------------------------------------------------------------------
+
+Run C's last violations stood over the inner south tag SRAM, and the north
+pair, laid out the same way, routed clean. Its detailed routing log named 86
+pins of each south tag SRAM, and none of a north one, that have no access
+point on the routing grid (DRT-0418). The south SRAMs are mirrored (MX), so
+their pin edge is their top, 118.78 um above the origin, and it fell between
+two horizontal tracks (the pins are 0.26 um tall; the tracks are 0.42 um
+apart). Commit f34ff0b moves the inner and the outer south SRAM up by 0.19
+and 0.21 um, so that a track runs through the middle of their pins; the
+detailed router then names no pin without access.
+
+Commit f0a8c3e adds two steps around the clock tree:
+
+- a buffer and a delay cell ahead of the scan entry and exit flops on each
+  G0 leaf net that reaches them. On run D's tree database eight leaf nets
+  carry the 20 flops, two or three each, 0.483 to 0.596 ns before the mean
+  of the top's other flops at the slow corner, and each got a buffer and one
+  delay cell (``flow/l1d_top/clock.tcl``, FLW-0918);
+- a hold repair in capture mode on the tree database, in a session of its
+  own (``flow/l1d_top/test_hold.tcl``, run by ``make cts-top``): on run D's
+  tree database 20 hold buffers took the worst test-mode hold from
+  -0.040 ns to +0.081 ns on placement parasitics, setup unchanged at
+  +0.239 ns. The same repair in shift mode, tried once on a tree database
+  with the flow's three corners loaded, read 1,583 hold misses down to
+  -8.63 ns, since the group clocks' latencies mix the corners there; sign-off,
+  one corner at a time, read -0.066 ns at worst on run C. The register port's
+  paths have the same cells and group clock at both ends in shift and
+  capture, so the step runs in capture only.
+
+On run D's tree database ``scripts/scan_shift_sim.sh`` (with
+``SCAN_TOP_ODB`` set to ``4_cts.odb`` and no SPEF) ends ``scan_shift_sim:
+PASS slow pass, fast pass, 10 chains, lengths 494-495``.
+
+Run D (flow of commit f0a8c3e, eight threads, from synthesis) ended global
+routing with no overflow and the flow's repair at setup +0.155 ns and hold
++0.080 ns. Its detailed routing went faster than run C's but did not
+converge either:
+
+======  ======  ======  ======  ======  ======  ======  ======  ======
+pass    0       3       5       10      14      15      16      17
+======  ======  ======  ======  ======  ======  ======  ======  ======
+run C   36,892  4,250   1,071   627     467     427     403     969
+run D   39,171  3,717   777     345     316     224     214     486
+======  ======  ======  ======  ======  ======  ======  ======  ======
+
+After pass 10, 338 of its 345 violations stood over the inner south SRAM
+again, now Metal4 wires on the SRAM's supply pin columns and the Metal5 jogs
+between them. Run D was stopped in pass 18. On its global-route database
+158 nets joined a pin north of the inner south SRAM to one in the channel
+between the two south SRAMs or on the outer one, against 106 across the
+inner north SRAM to the north channel. The channel, cleared after global
+placement (``channel_cells.tcl``), had filled again: 25 output and 14 input
+port buffers, 31 logic cells, six sequencer flops and repair and hold
+buffers whose nets reached north of the inner SRAM.
+
+Two trials from run D's tree database were stopped at global routing. The
+first took the global router's Metal4 capacity over the four tag SRAMs by a
+region adjustment of 1.0; a probe global route showed that the adjustment
+changed no layer's resources. The second moved the channel's cells with no
+net to the outer SRAM north again ahead of global routing (commit 0c26291):
+74 moved, and the repair at global routing and its legalization filled the
+channel again, leaving 154 crossing nets. Commit c4eb2c4 (with fbc1238)
+then holds every free site of the channel with a fixed filler cell once it
+is cleared, so that no later legalization puts another cell there.
+
+Run E (flow of commit fbc1238, eight threads) starts global routing from
+run D's tree database, which the flows of f0a8c3e and fbc1238 share; only
+the hook ahead of global routing differs. 74 cells left the channel and
+2,135 fillers hold its free sites. Global routing ended with no overflow,
+the flow's repair at setup -0.008 ns and hold +0.081 ns, and 100 nets
+crossing the inner south SRAM (against 158 in run D; 130 across the inner
+north one). Detailed routing took 1 h 22 min:
+
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+pass    0       3       5       10      16      17      19      20      21
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+run E   39,260  4,331   728     318     158     463     155     79      42
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Of the 42 violations after its last pass, 40 still stand over the inner
+south SRAM (shorts and spacing on Metal4 and Metal5), one over the inner
+north SRAM and one beside it. The ECO stage's first round (``make eco-top``:
+antenna rounds, each followed by detailed routing up to pass 21) was started
+on run E's routed database; its result is in the section below if it ended
+before this record was committed.
+
+The global-route step of run D, as of the stopped trials, reports 336
+capacity underflows (GRT-0114, a capacity of 0 reduced to 65,533). Probe
+global routes of the tree database with one region adjustment over the
+inner south SRAM (on Metal2, Metal4 or TopMetal1) and without the flow's
+other regions and keep-outs reported none. Where the 336 stand has not been
+read; they are listed as a weakness of the global-route setup.

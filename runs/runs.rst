@@ -54,6 +54,10 @@ l1d_top     bc9b3b2  det. rt.   +0.115    not read    +0.083 (flow)     0       
 l1d_way     f67a6cc  final      +0.084    0           +0.077 / +0.142   0         0       110,260 um2   hangs-and-scan
 l1d_top     8b4a238  glob. rt.  -0.286    not read    +0.080 (flow)     0         none    not read      hangs-and-scan
 l1d_top     8b4a238  det. rt.   -0.153    not read    -0.066 (fast)     0         171     not read      hangs-and-scan
+l1d_top     f0a8c3e  glob. rt.  +0.155    not read    +0.080 (flow)     0         none    not read      hangs-and-scan
+l1d_top     f0a8c3e  det. rt.   not read  not read    not read          0         486     not read      hangs-and-scan
+l1d_top     fbc1238  glob. rt.  -0.008    not read    +0.081 (flow)     0         none    not read      hangs-and-scan
+l1d_top     fbc1238  det. rt.   not read  not read    not read          0         42      not read      hangs-and-scan
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -94,7 +98,11 @@ signed in both workloads (recorded, SIGNOFF PASS). The two rows of commit
 antenna hook at global routing, and run C's finished layout after its
 last pass of detailed routing, read by sign-off's slack check (worst of
 every mode; not recorded) with 171 violations left
-(``runs/hangs-and-scan.rst``).
+(``runs/hangs-and-scan.rst``). The rows of commits f0a8c3e and fbc1238 are
+runs D and E: the flow's repair after the antenna hook at global routing,
+and the detailed router's own count, after pass 17 for run D (stopped in
+pass 18) and after its last pass (21) for run E, whose stages up to the
+tree are run D's.
 The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4

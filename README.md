@@ -30,14 +30,15 @@ fill), and commit af16fcf samples every `scan_in` and drives every
 `scan_out` by a G0 flop, so that both are timed against `clk`
 (`runs/hangs-and-scan.rst`). The present RTL passes its own bench, coverage
 and the function checks of `make ci`, and its scan chains trace and shift at
-both corners on the placed top, but its top layout is not finished. The
-flow of commit 8b4a238 ends global routing with no overflow, and detailed
-routing ends after its last pass with 171 violations, nearly all over the
-inner south tag SRAM on nets that the two south tag SRAMs share. Sign-off's
-slack check of that unfinished layout reads setup -0.151 ns in func and
--0.153 ns in capture at slow (a `bus_vic_poison` output path) and hold -0.066 ns at fast in shift and
-capture, and the scan exit flops' clock arrives 0.59 ns before the mean of
-the port registers (`runs/hangs-and-scan.rst`). No whole sign-off run has
+both corners on the top's tree database, but its top layout is not finished.
+Detailed routing has stalled over the inner south tag SRAM in every run of
+it. The flow now puts the mirrored south SRAMs' pins on the routing grid,
+delays the scan entry and exit flops' clock to the mean of the port
+registers, repairs hold in capture mode after the tree, and keeps the
+channel between the two south SRAMs to the outer SRAM's own cells. With
+that flow (run E, commit fbc1238) global routing ends with no overflow and
+detailed routing at 42 violations after its last pass, 40 of them over that
+SRAM (`runs/hangs-and-scan.rst`). No whole sign-off run has
 judged a top layout of the present RTL.
 
 The recorded top sign-off is of the RTL before those commits. That layout
@@ -97,9 +98,9 @@ a review or a failing test.
 | top DRC, LVS, grid, IR, antennas (RTL before 3311cd1) | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.71 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20 |
 | strict antenna deck on the top's GDS (RTL before 3311cd1) | no gate over 200 (220 may stand) | 0 gates (was 2 at 230.8 inside the partition's odd check SRAM address net; run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS with the partition of commit 7ea9a20 (1,397 s) |
 | static IR at 1.25 times the required rates (top RTL before 3311cd1) | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; final layouts) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass; the flow of commit bc9b3b2 (rows clear of the strips' mouths): 0 overflows at global routing in the clean `make signoff`, its detailed routing not converged (462 violations after pass 11, stopped); the present RTL with the flow of commit 8b4a238: 0 overflows, detailed routing 36,892 violations to 171 after its last pass (3 h 40 min on eight threads), over the inner south tag SRAM | `runs/closure.rst`, `runs/release.rst`, `runs/hangs-and-scan.rst` |
+| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass; the flow of commit bc9b3b2 (rows clear of the strips' mouths): 0 overflows at global routing in the clean `make signoff`, its detailed routing not converged (462 violations after pass 11, stopped); the present RTL with the flow of commit 8b4a238: 0 overflows, detailed routing 36,892 violations to 171 after its last pass (3 h 40 min on eight threads), over the inner south tag SRAM; run E (flow of commit fbc1238, stages up to the tree from run D, flow of f0a8c3e): 0 overflows, detailed routing 39,260 violations to 42 after its last pass (1 h 22 min on eight threads), 40 over the inner south tag SRAM | `runs/closure.rst`, `runs/release.rst`, `runs/hangs-and-scan.rst` |
 | scan chains | ten, within 2% | present RTL: ten of 494 to 495 flops (0.20%), 4,941 flops in both levels, each beginning and ending on a G0 flop, on the top's tree database (flow of commit 8b4a238); before commit af16fcf ten of 491 to 492 on the final layouts | `make scan-chains`'s script, `runs/hangs-and-scan.rst` |
-| scan shift simulation | every chain shifts | present RTL: all ten chains pass at slow and fast on the top's tree database with placement-stage delays, `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge; before commit af16fcf the final netlists passed | `make scan-sim`'s script, `runs/hangs-and-scan.rst` |
+| scan shift simulation | every chain shifts | present RTL: all ten chains pass at slow and fast on the top's tree database with placement-stage delays (flows of commits 8b4a238 and f0a8c3e, the second with the scan port flops' clock delay), `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge; before commit af16fcf the final netlists passed | `make scan-sim`'s script, `runs/hangs-and-scan.rst` |
 | shift stagger (top RTL before 3311cd1) | 3 ns at both corners | 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.312 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
 | utilization of the block (RTL before 3311cd1) | 54% | 56.0% on the final layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
