@@ -249,6 +249,12 @@ pass    0       3       5       10      16      17      19      20      21
 run E   39,260  4,331   728     318     158     463     155     79      42
 ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
+``runs/l1d_top_fbc1238_routed.png`` is run E's routed database (before its
+antenna rounds) without fillers, drawn by the script of ``make
+pictures-final`` from a DEF of ``5_route.odb``, with the partitions' straps
+from run C's GDS (the partition is the same); the channel between the south
+tag SRAMs holds only its own cells and the fixed fillers.
+
 Of the 42 violations after its last pass, 40 still stand over the inner
 south SRAM (shorts and spacing on Metal4 and Metal5), one over the inner
 north SRAM and one beside it. The ECO stage's first round (``make eco-top``:
