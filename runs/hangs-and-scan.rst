@@ -257,10 +257,16 @@ tag SRAMs holds only its own cells and the fixed fillers.
 
 Of the 42 violations after its last pass, 40 still stand over the inner
 south SRAM (shorts and spacing on Metal4 and Metal5), one over the inner
-north SRAM and one beside it. The ECO stage's first round (``make eco-top``:
-antenna rounds, each followed by detailed routing up to pass 21) was started
-on run E's routed database; its result is in the section below if it ended
-before this record was committed.
+north SRAM and one beside it. The ECO stage's first round (``make eco-top``, 27 min) on run E's routed
+database found 182 nets over the antenna ratio and put in 252 diodes, then
+7 and 2 more in two further rounds, each followed by detailed routing up to
+pass 21. It did not converge: 90 violations after the first round's last
+pass, then 904 at the second round's first pass and 163 after the third
+round's last, with one net still over the antenna ratio. That layout
+(``build/l1d_top/final.*``) is therefore not clean, and the second ECO
+round, the top's sign-off in every mode and the own checks of the final
+top (flat timing, stagger, scan trace and shift on the final netlist, BIST
+on the final netlists, the strict antenna deck) were not run on it.
 
 The global-route step of run D, as of the stopped trials, reports 336
 capacity underflows (GRT-0114, a capacity of 0 reduced to 65,533). Probe
