@@ -268,6 +268,29 @@ round, the top's sign-off in every mode and the own checks of the final
 top (flat timing, stagger, scan trace and shift on the final netlist, BIST
 on the final netlists, the strict antenna deck) were not run on it.
 
+Sign-off's ``--only parasitics,slack,clocks,electrical`` on that unclean
+layout (``-j 12``, not recorded, under 13 min) read:
+
+::
+
+    FAIL  slack   setup -0.168 ns at slow in func, capture and mbist, u_way0/rd_odd_ue
+                  to u_sequencer.line_flags[3] (1 endpoint); hold +0.046 ns
+    FAIL  clocks  port_skew 0.795 ns (at most 0.5), u_scan_ports.scan_out[4]$_DFF_P_/CLK
+                  at 3.489 ns, mean 2.695 ns, 20 of 1,242 port registers over;
+                  clock-pin slew 204.48 ps at typ (at most 150) at the same pin, 5 of 3,385
+    OPEN  electrical  the feedthrough port-buffer row, and 3 capacitance pins
+                  (outer south tag SRAM A_DOUT[21] 83.22 fF of 64 at slow) and
+                  one fanout of 9 (u_regs.inj_pos1[3]) at every corner
+
+The capture-mode hold repair did its part: no hold miss is left in any mode
+(run C: -0.066 ns). The scan port flops' clock delay did not: it overshoots,
+and the 20 entry and exit flops now clock 0.79 ns after the mean instead of
+0.59 ns before it, with a clock-pin slew over the limit. The step in
+``clock.tcl`` measured the gap at the tree with placement parasitics and
+took a delay cell for 0.6 ns; after routing the buffer, the delay cell and
+their wires add about 1.4 ns. It is to be sized from the routed delay, or
+replaced by moving the flops onto a later branch of the tree.
+
 The global-route step of run D, as of the stopped trials, reports 336
 capacity underflows (GRT-0114, a capacity of 0 reduced to 65,533). Probe
 global routes of the tree database with one region adjustment over the

@@ -38,7 +38,7 @@ registers, repairs hold in capture mode after the tree, and keeps the
 channel between the two south SRAMs to the outer SRAM's own cells. With
 that flow (run E, commit fbc1238) global routing ends with no overflow and
 detailed routing at 42 violations after its last pass, 40 of them over that
-SRAM; the ECO stage's antenna rounds on it end at 163 (`runs/hangs-and-scan.rst`). No whole sign-off run has
+SRAM; the ECO stage's antenna rounds on it end at 163. Sign-off's slack and clock checks of that unclean layout read no hold miss in any mode, setup -0.168 ns at slow on one flag path, and the scan entry and exit flops 0.79 ns after the port registers' mean (limit 0.5 ns), since the flow's clock delay ahead of them overshoots (`runs/hangs-and-scan.rst`). No whole sign-off run has
 judged a top layout of the present RTL.
 
 The recorded top sign-off is of the RTL before those commits. That layout
