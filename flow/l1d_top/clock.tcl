@@ -141,6 +141,10 @@ estimate_parasitics -placement
 # flops measured here. In shift they stay G0 flops: the stagger's steps are
 # counted from the group clocks' mean arrivals, and the test-mode hold
 # repair after this step (test_hold.tcl) sees the paths into them.
+# This sizing overshoots: on run E's routed layout (flow of commit fbc1238)
+# sign-off read the flops 0.79 ns after the mean, with 204 ps of clock-pin
+# slew at the typical corner, since the buffer, the delay cell and their
+# wires add about 1.4 ns once routed. An open item.
 set scan_port_pins {}
 set other_pins {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
