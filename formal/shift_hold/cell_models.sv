@@ -25,3 +25,19 @@ module sg13g2_slgcp_1 (
 );
   assign GCLK = CLK & (GATE | SCE);
 endmodule
+
+// Scan lockup latch: transparent while GATE_N is low
+module sg13g2_dllrq_1 (
+  input  logic D,
+  input  logic GATE_N,
+  input  logic RESET_B,
+  output logic Q
+);
+  always_latch begin
+    if (!RESET_B) begin
+      Q = 1'b0;
+    end else if (!GATE_N) begin
+      Q = D;
+    end
+  end
+endmodule
