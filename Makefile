@@ -181,9 +181,14 @@ ECO_HOLD_MARGIN ?= 0.05
 # and no SRAM-pin buffers (a limit of 100 ns takes none). The first run's
 # routing lacked the flow's global-route reserves, and the second's held at
 # 95 violations beside the SRAM-pin buffers.
-# Detailed routing in the stage stops after pass 20, as in the base flow.
-ECO_DRT_END_ITERATION ?= 21
+# Detailed routing in the stage runs up to the router's default of 64
+# passes. At 21, as in the base flow, the antenna rounds on run E's layout
+# (flow of commit fbc1238) ended at 163 violations; with 64 the first of
+# them went from 6,103 to 3 (runs/hangs-and-scan.rst).
+ECO_DRT_END_ITERATION ?= 64
 ECO_ANTENNA_ITERATIONS ?= 3
+# Rounds that route the nets of the remaining violations again
+ECO_REROUTE_ROUNDS ?= 3
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
 ECO_SRAM_SLEW ?= 100
@@ -223,7 +228,7 @@ eco-top:
 	ECO_SPEF_TYP=$(firstword $(wildcard $(ECO_SPEF_DIR)/typ*.spef)) \
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
 	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
+	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_HOLD=$(ECO_SKEW_HOLD) \

@@ -99,6 +99,46 @@ proc eco_drt_args { } {
     -droute_end_iter $::env(ECO_DRT_END_ITERATION) -drc_report_iter_step 5]
 }
 
+# Guides that the global router marked as congested stop detailed routing
+# (DRT-0352). The stage routes with -allow_congestion, which leaves its own
+# guides unmarked, but the incremental route inside repair_antennas marks
+# the guides it writes when the global route holds an overflow: in the
+# second round on run E's layout (flow of commit fbc1238) the antenna
+# round's routing stopped so after the stage's routing had reached 0
+# violations. Each marked guide is written again unmarked, with its other
+# flags, and the count is logged.
+proc eco_clear_guide_congestion { } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set marked 0
+    foreach guide $guides {
+      if { [$guide isCongested] } {
+        set marked 1
+        break
+      }
+    }
+    if { !$marked } {
+      continue
+    }
+    set kept {}
+    foreach guide $guides {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach item $kept {
+      lassign $item layer via_layer box jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr cleared
+  }
+  utl::info FLW 904 "ECO: congestion marks taken off the guides of $cleared nets"
+}
+
 # Antenna rounds on the routed wires (ECO_ANTENNA_ITERATIONS of them at
 # most): a diode beside each gate that the check names, and detailed
 # routing again. The fillers must be out.
@@ -109,9 +149,78 @@ proc eco_antenna_rounds { } {
     if { ![repair_antennas] } {
       break
     }
+    eco_clear_guide_congestion
     log_cmd detailed_route {*}[eco_drt_args]
   }
   utl::info FLW 997 "ECO: $rounds antenna rounds"
+}
+
+# Nets that detailed routing left in violations are routed again
+# (ECO_REPAIR=slew, ECO_REROUTE_ROUNDS rounds at most): their wires are taken off, they are
+# routed globally and in detail again, and the other nets keep theirs. On
+# run E's layout (flow of commit fbc1238) the antenna rounds with 64 passes
+# each ended at 4 violations, Metal5 shorts of BIST and outer tag SRAM nets
+# against the inner south tag SRAM's topmost supply strap, which stood from
+# the 40th pass on. The nets come from the router's report, and a report
+# line that names no net is an error.
+proc eco_drc_nets { report } {
+  set nets {}
+  set count 0
+  set file [open $report r]
+  while { [gets $file line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} } {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [lsort -unique $nets]]
+}
+
+proc eco_reroute_violations { rounds } {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  # A stage in which no net was routed has no report yet: the router's
+  # passes over the whole top then write one
+  if { ![file exists $report] } {
+    log_cmd detailed_route {*}[eco_drt_args]
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if { ![file exists $report] } {
+      utl::error FLW 906 "ECO: no detailed-routing report $report"
+    }
+    lassign [eco_drc_nets $report] count names
+    if { $count == 0 } {
+      break
+    }
+    if { [llength $names] == 0 } {
+      utl::warn FLW 907 "ECO: $count routing violations name no signal net, none routed again"
+      break
+    }
+    global_route -start_incremental
+    set taken 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 908 "ECO: net $name of the routing report not found"
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+    utl::info FLW 909 "ECO: routing again round $round: $count violations, $taken nets routed again"
+    global_route -end_incremental -allow_congestion
+    log_cmd detailed_route {*}[eco_drt_args]
+  }
+  lassign [eco_drc_nets $report] count names
+  utl::info FLW 905 "ECO: $count routing violations after the rounds of routing again"
 }
 
 # With ECO_REPAIR=0 the stage keeps every cell, takes off the channel's pin
@@ -315,6 +424,10 @@ proc eco_skew_buffers { margin hold_keep cells } {
       utl::info FLW 924 "ECO: $name is on a port path; no clock buffer"
       continue
     }
+    set before 1.0
+    foreach pin $data_pins {
+      set before [expr { min($before, [get_property $pin slack_max]) }]
+    }
     set net [get_nets -of_objects $clock_pin]
     lassign [$inst getLocation] x y
     set prefix "eco_skew_buffer_$added"
@@ -324,6 +437,8 @@ proc eco_skew_buffers { margin hold_keep cells } {
     set buffer [eco_instance_by_prefix $prefix]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     set kept ""
+    set best ""
+    set best_setup $before
     foreach master $cells {
       if { $master ne [[$buffer getMaster] getName] } {
         replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
@@ -334,9 +449,19 @@ proc eco_skew_buffers { margin hold_keep cells } {
         set setup [expr { min($setup, [get_property $pin slack_max]) }]
         set hold [expr { min($hold, [get_property $pin slack_min]) }]
       }
+      # the paths it launches, read at their endpoints (find_timing_paths
+      # -from an output pin returned none in this stage, so that this
+      # check read 1.0 whatever the paths)
       set launched 1.0
-      foreach pe [find_timing_paths -from $outputs -path_delay max -sort_by_slack -group_path_count 1] {
-        set launched [expr { min($launched, [$pe slack] * 1e9) }]
+      set endpoints [get_fanout -from $outputs -endpoints_only -flat]
+      if { [llength $endpoints] == 0 } {
+        utl::error FLW 927 "ECO: $name launches no path"
+      }
+      foreach pin $endpoints {
+        set slack [get_property $pin slack_max]
+        if { $slack ne "" && $slack ne "INF" } {
+          set launched [expr { min($launched, $slack) }]
+        }
       }
       utl::info FLW 920 [format "ECO: %s behind %s: setup %.3f ns, hold %.3f ns, launched paths %.3f ns" \
         $name $master $setup $hold $launched]
@@ -344,6 +469,21 @@ proc eco_skew_buffers { margin hold_keep cells } {
         set kept $master
         break
       }
+      if { $hold >= $hold_keep && $launched >= $margin && $setup >= 0.0 && $setup > $best_setup + 0.005 } {
+        set best $master
+        set best_setup $setup
+      }
+    }
+    # Where no cell reaches the margin, the one that gives the most setup
+    # slack stays, if that slack is positive and the hold and launched
+    # paths keep theirs: on run E's layout the flag register
+    # u_sequencer.line_flags[3] went from -0.168 ns to +0.026 ns behind an
+    # sg13g2_dlygate4sd1_1 with 0.127 ns of hold, and no cell gave 0.1 ns.
+    if { $kept eq "" && $best ne "" } {
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$best] 0]
+      set kept $best
+      utl::info FLW 926 [format "ECO: %s behind %s, the best of the cells: setup %.3f ns (was %.3f ns), under the margin of %.3f ns" \
+        $name $best $best_setup $before $margin]
     }
     if { $kept eq "" } {
       remove_buffers [$buffer getName]
@@ -628,6 +768,116 @@ proc eco_strict_diodes { file } {
   utl::info FLW 915 "ECO: $added diodes for the strict antenna deck from $file"
 }
 
+# Scan port flops' clock (ECO_REPAIR=slew, first)
+# clock.tcl puts a buffer and delay cells ahead of the 20 scan entry and
+# exit flops, sized from placement estimates. On run E's layout (flow of
+# commit fbc1238) sign-off read those flops 0.79 ns after the mean of the
+# port registers at the slow corner (limit 0.5 ns), with 204 ps of clock
+# slew at the typical corner (limit 150 ps) behind the buffers that drive
+# flops up to 300 um apart, while the leaf nets that feed the cells arrived
+# within 0.13 ns of that mean. For each group the stage estimates, on the
+# parasitics read above, the flops' mean arrival with the cells and with
+# none (the flops back on their leaf net, whose wire is estimated by the
+# buffer's), and keeps the one nearer the mean clock arrival of the top's
+# other registers (clock.tcl's reference). The delay cells alone are not
+# taken out, since the buffer's slew is the second miss.
+proc eco_scan_port_clock { } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if { [string match u_way* $name] || [string match u_scan_ports.entry_q* $name]
+         || [string match u_scan_ports.scan_out* $name] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 911 "ECO: no register of the top on clk"
+  }
+  set mean [expr { $sum / $count }]
+  set kept 0
+  set all_out 0
+  set buffers [get_cells -quiet scan_port_clock_buffer_*]
+  if { [llength $buffers] == 0 } {
+    utl::info FLW 910 "ECO: no scan port clock buffer in the database"
+    return
+  }
+  foreach buffer $buffers {
+    set buffer_a [get_pins -of_objects $buffer -filter "lib_pin_name == A"]
+    set buffer_x [get_pins -of_objects $buffer -filter "lib_pin_name == X"]
+    set out_net [get_nets -of_objects $buffer_x]
+    # the delay cells up the chain, to the leaf net
+    set delays {}
+    set leaf [get_nets -of_objects $buffer_a]
+    while { 1 } {
+      set driver [get_pins -quiet -of_objects $leaf -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if { ![string match scan_port_clock_delay_* [get_full_name $cell]] } {
+        break
+      }
+      lappend delays $cell
+      set leaf [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
+    }
+    set flops [get_pins -of_objects $out_net -filter "direction == input"]
+    if { [llength $flops] == 0 } {
+      utl::error FLW 912 "ECO: scan port clock buffer [get_full_name $buffer] drives no flop"
+    }
+    set flop_sum 0.0
+    foreach pin $flops {
+      set flop_sum [expr { $flop_sum + [get_property $pin arrival_max_rise] }]
+    }
+    set flop_now [expr { $flop_sum / [llength $flops] }]
+    set buffer_in [get_property $buffer_a arrival_max_rise]
+    set buffer_out [get_property $buffer_x arrival_max_rise]
+    if { [llength $delays] > 0 } {
+      set leaf_at [get_property [get_pins -of_objects [lindex $delays end] -filter "lib_pin_name == A"] arrival_max_rise]
+    } else {
+      set leaf_at $buffer_in
+    }
+    set wire [expr { $flop_now - $buffer_out }]
+    set without [expr { $leaf_at + $wire }]
+    set best [expr { abs($without - $mean) < abs($flop_now - $mean) ? "all" : "keep" }]
+    utl::info FLW 913 [format "ECO: scan port clock %s, %d flops, %d delay cells: %.3f ns now, %.3f without the cells, mean %.3f ns: %s" \
+      [get_full_name $buffer] [llength $flops] [llength $delays] $flop_now $without $mean \
+      [expr { $best eq "all" ? "cells out" : "kept" }]]
+    if { $best eq "keep" } {
+      incr kept
+      continue
+    }
+    set leaf_db [sta::sta_to_db_net $leaf]
+    set dead_insts {}
+    set dead_nets {}
+    foreach pin $flops {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf_db
+    }
+    lappend dead_insts [sta::sta_to_db_inst $buffer]
+    lappend dead_nets [sta::sta_to_db_net $out_net]
+    incr all_out
+    foreach cell $delays {
+      set inst [sta::sta_to_db_inst $cell]
+      lappend dead_nets [[$inst findITerm X] getNet]
+      lappend dead_insts $inst
+    }
+    foreach inst $dead_insts {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    foreach net [lsort -unique $dead_nets] {
+      if { $net ne "NULL" && $net ne $leaf_db && [llength [$net getITerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  utl::info FLW 914 "ECO: scan port clock groups: $kept kept, $all_out with their cells taken out"
+}
+
 # Global-route capacity as in the flow's own routing: layers, reserves and
 # the region reserves over the spine's rows
 source $::env(FASTROUTE_TCL)
@@ -783,6 +1033,8 @@ if { $::env(ECO_REPAIR) eq "slew" } {
   # wires between pins, whose parasitics then no longer match (on run F's
   # layout the stage read a swap at +0.001 ns that sign-off read at
   # -0.123 ns).
+  eco_scan_port_clock
+  eco_report "mode $mode after the scan port clock"
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   eco_size_worst_path $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 20
@@ -885,11 +1137,14 @@ if { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) } {
 global_route -end_incremental -allow_congestion
 global_connect
 
-# Detailed routing of the changed nets, with the flow's settings
+# Detailed routing of the changed nets, with the flow's settings; the
+# routed database is kept, so that a later step can start from it
 log_cmd detailed_route {*}[eco_drt_args]
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
 
 # Antennas on the routed wires, each round routed again
 eco_antenna_rounds
+eco_reroute_violations $::env(ECO_REROUTE_ROUNDS)
 
 # Filler cells again
 log_cmd filler_placement $::env(FILL_CELLS)

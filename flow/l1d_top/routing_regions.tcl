@@ -31,4 +31,14 @@ foreach region [list [list $spine_x0 $strip_y1 $spine_x1 $die_y1] [list $tag_x0 
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
 }
+# The spine's region reaches the die's north edge, where the last row of
+# global-route cells has no vertical edge above it (capacity 0): reducing
+# those 84 edges on Metal2 and on Metal4 is what the router's 168 capacity
+# underflows (GRT-0114) report ("cap, reducedCap: 0, 65532"). Probe global routes of run E's
+# tree database gave 84 each with this region on Metal2 or on Metal4 alone,
+# 84 with only a 40 um band of it at the die's north edge, none with it
+# ending 10 um short of that edge, none on TopMetal1, none with the south
+# column's region and none with routing.tcl alone (runs/hangs-and-scan.rst).
+# The edges lead nowhere, so no route uses them; the region is left as the
+# signed layout was routed with it.
 utl::info FLW 988 "Global-route reserves of the vertical layers only over the spine's rows"
