@@ -143,8 +143,12 @@ estimate_parasitics -placement
 # repair after this step (test_hold.tcl) sees the paths into them.
 # This sizing overshoots: on run E's routed layout (flow of commit fbc1238)
 # sign-off read the flops 0.79 ns after the mean, with 204 ps of clock-pin
-# slew at the typical corner, since the buffer, the delay cell and their
-# wires add about 1.4 ns once routed. An open item.
+# slew at the typical corner. With sign-off's parasitics the leaf nets
+# reached the cells within 0.13 ns of the port registers' mean, the delay
+# cell took 0.6 to 0.7 ns and the buffer, which drives flops up to 300 um
+# apart, 0.15 to 0.4 ns. The ECO stage's second round (eco.tcl,
+# eco_scan_port_clock) reads the routed arrivals and takes the cells out
+# again where the flops come nearer the mean without them.
 set scan_port_pins {}
 set other_pins {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
