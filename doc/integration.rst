@@ -9,12 +9,13 @@ feed it and time it. The ports and registers themselves are specified in
 *Shuozhou-L1D timing budgets*.
 
 The block is not signed off (see the README's status and
-``signoff/pending``). Figures on this page come from the final layout that the
-top's last whole sign-off run judged (``signoff run signoff/l1d_top.toml -j 9
---record`` on run F's layout after the ECO stage's second round, flow of
-commit 79fd8eb, with the partition of commit 7ea9a20, SIGNOFF OPEN, in the
-run record *Shuozhou-L1D top closure*, section "Both levels recorded after
-the flag-path round and the diodes"), unless the text names another run.
+``signoff/pending``). Figures on this page come from the top's final layout
+(run E with the ECO stage's two rounds, flow of commit 43409d0, with the
+partition's final layout recorded at commit f67a6cc) and its recorded
+sign-off runs in both power workloads (``signoff run
+signoff/l1d_top.toml -j 6 --record`` and its shift workload, SIGNOFF OPEN,
+in the run record *Sequencer mends and scan entry stages*, section "Sign-off
+of the final top"), unless the text names another run.
 
 Hand-off files
 --------------
@@ -47,7 +48,7 @@ each corner with the capacitance scaled (``slow_1p08V_125C`` with maximum RC,
 ``build/signoff/l1d_top-func/parasitics``, and ``make handoff`` refuses a SPEF
 that is older than its level's ``final.odb``. So the hand-off follows a
 sign-off run of both levels. The SPEF names the physical cells as well. The
-top's 1,448 antenna diodes and the partition's 290 are in the ``.pg.v``
+top's 2,480 antenna diodes and the partition's 290 are in the ``.pg.v``
 netlists but not in the logical ones, so a timer that reads the logical
 netlist warns about their pins and leaves out their capacitance.
 
@@ -111,35 +112,33 @@ these points. The drop figures hold for that feed and no other.
 
 The currents were summed by ``scripts/tap_currents.tcl`` from the grid
 currents of sign-off's IR runs at the typical corner (1.20 V), for the
-functional workload of the run above (81.71 mW, drop 0.325% on VDD and 0.275%
-on VSS) and for the shift workload of ``signoff run signoff/l1d_top.toml -D
-variant=shift -D run=shift -D "period= +period_ns=40.0" --only power,ir
---out build/signoff/l1d_top-shift`` on the same layout (10.11 mW, drop 0.056%
-and 0.044%).
+functional workload (86.11 mW, drop 0.353% on VDD and 0.293% on VSS) and
+for the shift workload (22.81 mW, drop 0.086% and 0.080%).
 The specification's limit is 0.8% a level.
 
 ====  ==========  ==================  ===============  ==========
 rail  tap         position (um)       functional (mA)  shift (mA)
 ====  ==========  ==================  ===============  ==========
-VDD   north-west  675.48, 1791.34     12.666           1.595
-VDD   north-east  2026.44, 1791.34    12.779           1.609
-VDD   south-west  675.48, 51.34       11.665           1.304
-VDD   south-east  2026.44, 51.34      11.505           1.275
-VDD   centre      1350.96, 891.34     19.480           2.641
-VDD   total                           68.095           8.424
-VSS   north-west  675.48, 1761.34     12.705           1.584
-VSS   north-east  2026.44, 1761.34    12.876           1.625
-VSS   south-west  675.48, 21.34       11.907           1.320
-VSS   south-east  2026.44, 21.34      11.827           1.315
-VSS   centre      1350.96, 921.34     18.784           2.581
-VSS   total                           68.099           8.424
+VDD   north-west  675.48, 1791.34     13.323           3.536
+VDD   north-east  2026.44, 1791.34    13.353           3.541
+VDD   south-west  675.48, 51.34       12.408           3.296
+VDD   south-east  2026.44, 51.34      12.164           3.250
+VDD   centre      1350.96, 891.34     20.510           5.385
+VDD   total                           71.758           19.008
+VSS   north-west  675.48, 1761.34     13.369           3.549
+VSS   north-east  2026.44, 1761.34    13.459           3.577
+VSS   south-west  675.48, 21.34       12.657           3.361
+VSS   south-east  2026.44, 21.34      12.531           3.347
+VSS   centre      1350.96, 921.34     19.739           5.174
+VSS   total                           71.755           19.008
 ====  ==========  ==================  ===============  ==========
 
 The functional power is the sign-off bench's workload at its own access
 rate, not the scaled rate that the specification's "Power workloads"
-describes. ``make ir-scaled`` runs that scaled case on the same layout (an
-estimate at the typical corner from the bench's activity): 1.01% on VDD and
-1.36% on VSS for both levels together, against 2%.
+describes. ``make ir-scaled`` runs that scaled case (an estimate at the
+typical corner from the bench's activity); it has not been run on the
+present layout, and on the layouts of the RTL before commit 3311cd1 it read
+1.01% on VDD and 1.36% on VSS for both levels together, against 2%.
 
 Keep-outs
 ---------
@@ -166,12 +165,15 @@ sign-off's clock check measured in the functional mode.
 =============  ==============================  =========  =========  =========
 clock          period                          slow (ns)  typ (ns)   fast (ns)
 =============  ==============================  =========  =========  =========
-``clk``        8.47 ns, 40 ns in shift         2.299      1.440      0.962
-``reg_clk``    40 ns (``func`` and ``mbist``)  1.596      0.983      0.633
+``clk``        8.47 ns, 40 ns in shift         2.699      1.729      1.187
+``reg_clk``    40 ns (``func`` and ``mbist``)  1.559      0.950      0.605
 =============  ==============================  =========  =========  =========
 
-The farthest port register stood 0.137 ns from the mean arrival for ``clk``
-and 0.011 ns for ``reg_clk`` in the functional mode at the slow corner. In test
+The farthest port register stood 0.225 ns from the mean arrival for ``clk``
+(a scan exit flop) and 0.006 ns for ``reg_clk`` in the functional mode at
+the slow corner. In shift the only port registers on ``clk`` are the 20
+scan entry and exit flops, whose mean arrival is 2.952, 1.868 and 1.257 ns
+at slow, typical and fast. In test
 mode the register port takes the top's group clock, and ``reg_clk`` need not
 stop. ``rst_n`` (south) and ``reg_rst_n`` (east) are asserted asynchronously
 and bounded to 8.47 ns from their pins, with no hold check. Their minimum
@@ -216,7 +218,14 @@ which in shift takes ``clk`` through the stagger line's gate and its mux and
 no delay cell. So ``scan_in`` and ``scan_out`` keep the budgets of the table
 above against ``clk``: the chip or tester drives ``scan_in`` at most 20 ns
 after ``clk``'s mean arrival at those flops and holds it until that arrival,
-and ``scan_out`` is launched by the exit flops at that arrival. The later
+and ``scan_out`` is launched by the exit flops at that arrival. Timed flat
+with both levels (``make flat-timing``), the reference of the port budgets
+is the register nearest the mean of both levels' port registers, a
+``u_way0`` SRAM clock pin that ``u_way0``'s tree puts 0.4 ns after the top's
+G0 flops: against it ``scan_out`` changes 0.146 ns before the hold bound at
+the fast corner and 0.092 ns at the slow one in shift, so the chip's
+capture of ``scan_out`` must allow that much (row ``flat-timing`` of
+``signoff/pending``). The later
 groups (G1 ``u_way1``, G2 the top's own flops, G3 ``u_way2``, G4 ``u_way3``)
 shift one delay step apart from taps of a delay line inside the block, so
 the chip gives one ``clk`` and the block spreads it.
@@ -227,9 +236,8 @@ than two steps at once: G3 and G4 follow G0 by more than half the shift
 period at the slow corner, so those chains pass through a G2 flop and a
 latch on G2 first. Behind the segments of ``u_way0`` and ``u_way1`` a latch
 on their own group leads into the top's flops. The table is the output of
-``scripts/scan_chains.tcl`` on the placed top of the present RTL (its clock
-tree database) and the partition's final layout; the top's final layout is
-not built yet.
+``scripts/scan_chains.tcl`` (``make scan-chains``) on the final layouts of
+both levels.
 
 ======  ========================  ================  =========  ===============
 chains  partition segment         groups in order   flops      lockup latches
@@ -244,16 +252,22 @@ chains  partition segment         groups in order   flops      lockup latches
 ======  ========================  ================  =========  ===============
 
 The chains hold all 4,941 flops of both levels, and their lengths differ by
-0.20%. The shift simulation (``scripts/scan_shift_sim.sh``) drives every
-``scan_in`` on ``clk``'s falling edge at the pin and compares ``scan_out`` at
-its rising edge; on the same tree database, with placement-stage delays, all
+0.20%. The shift simulation (``make scan-sim``, ``scripts/scan_shift_sim.sh``)
+runs the final netlists of both levels with delays from the flow's
+extraction of the final layouts, drives every ``scan_in`` on ``clk``'s
+falling edge at the pin and compares ``scan_out`` at its rising edge: all
 ten chains shift at the slow and the fast corner. The group clocks rose
-1.28, 10.31, 18.48, 26.86 and 34.86 ns after the ``clk`` pin at the slow
-corner and 0.67, 4.53, 8.08, 11.69 and 15.13 ns at the fast one (G0 to G4),
-and ``scan_out`` changed 3.02 to 3.80 ns and 1.50 to 1.82 ns after it. The stagger between the closest rising edges, which the
-specification bounds to 3 ns at both corners, is judged by
-``scripts/stagger.tcl`` on the final layout, which the present RTL does not
-have yet.
+1.46, 10.58, 18.70, 27.03 and 35.08 ns after the ``clk`` pin at the slow
+corner and 0.72, 4.62, 8.14, 11.72 and 15.19 ns at the fast one (G0 to G4),
+and ``scan_out`` changed 3.15 to 4.37 ns and 1.46 to 2.23 ns after it.
+The stagger between the closest rising edges, which the specification
+bounds to 3 ns at both corners, is ``scripts/stagger.tcl``'s (``make
+stagger``) on sign-off's parasitics of the final top: at the slow corner
+the closest rising edges are 4.106 ns apart (G4 to the next period's G0)
+and the widest two-step offset is 19.145 ns of the 20 ns half period; at
+the fast corner G1's earliest rising edge comes 2.900 ns after G0's latest
+and G3's 2.954 ns after G2's, short of 3 ns (row ``stagger`` of
+``signoff/pending``).
 
 Memory BIST. BIST is run through the register port in the ``mbist`` mode
 (``test_mode`` and ``scan_en`` low, both clocks running). The host clears

@@ -297,3 +297,175 @@ global routes of the tree database with one region adjustment over the
 inner south SRAM (on Metal2, Metal4 or TopMetal1) and without the flow's
 other regions and keep-outs reported none. Where the 336 stand has not been
 read; they are listed as a weakness of the global-route setup.
+
+The top closed by the ECO stage on run E
+----------------------------------------
+
+Run E's routed database (flow of commit fbc1238) is the base of the top's
+final layout; nothing before its detailed routing was run again. One trial
+of global routing and two changes of the ECO stage came first.
+
+Trial F1, stopped at global routing: a reserve of 0.45 on TopMetal1 over
+each of the four tag SRAMs, on the ground that TopMetal1's tracks stand
+2.28 um apart while a wire and its spacing take 3.28 um, so that global
+routing counts about 1.44 times the wires that fit over an SRAM, where
+TopMetal1 is the only vertical layer (``git diff`` kept with the run's
+files, not committed). From run E's tree database the first global route
+ended with 18 overflows and the one after the diodes with 27, all at the
+inner south SRAM's corners (x 1130 to 1202 um and 1504 to 1562 um, y 266 to
+338 um), where the nets sent round it turn, and the flow's repair read
+setup -0.843 ns and hold -0.114 ns before it ran (run E: no overflow,
+-0.008 ns). It was stopped there.
+
+The ECO stage's first round (``make eco-top``, flow of commit 43409d0,
+eight threads, 1 h) ran detailed routing up to the router's default of 64
+passes instead of 21. It found the same 182 nets over the antenna ratio on
+run E's routed database and put in 252 diodes, then 7 and 2:
+
+=============  ==============  ============  ==========  =======
+antenna round  diodes          after pass 0  last pass   time
+=============  ==============  ============  ==========  =======
+1              252             6,103         3           32 min
+2              7               741           4           18 min
+3              2               316           6           9 min
+=============  ==============  ============  ==========  =======
+
+The 6 that stood were Metal5 shorts against the inner south tag SRAM's
+topmost VDD strap (y 281.15 to 283.15 um), on two BIST nets to the
+partitions, an outer tag SRAM data input and ``bus_vic_data[41]``; one net
+stayed over the antenna ratio.
+
+The second round (``make eco-slew-top``, flow of commit 43409d0, eight
+threads) read sign-off's extraction of the first round's layout for the
+three corners (``--only parasitics``, 6 min) and the strict antenna deck on
+its GDS (850 s on eight threads: 88 items on 20 gates, mapped to 10 load
+pins of the top, 25 diodes). The stage then:
+
+- took the buffer and the delay cell out of all eight scan port clock
+  groups (``eco_scan_port_clock``): on sign-off's parasitics their flops
+  clocked at 3.46 to 3.73 ns, against 2.64 to 2.72 ns estimated without the
+  cells and 2.870 ns for the mean of the top's other registers (the stage
+  reads the latest arrival over its three corners);
+- resized nothing on the worst path, and put an ``sg13g2_dlygate4sd1_1`` in
+  front of the clock pin of ``u_sequencer.line_flags[3]``, the endpoint of
+  the -0.168 ns flag path: +0.026 ns by the stage's timing, with 0.127 ns of
+  hold at its data pins and 1.70 ns of setup on the paths it launches
+  (``sg13g2_buf_1`` gave -0.062 ns, and no cell reached the stage's margin
+  of 0.1 ns, so the best one stays); ``u_pipeline.rsp_data_replay`` is on a
+  port path and got none;
+- moved one buffer beside its driver (32.9 um), found no load slew over
+  2.0 ns on 25,742 nets, and put in the 25 diodes;
+- changed 53 cells, took out 16 and routed 100 nets again: detailed routing
+  2,699 violations after pass 0 and 0 after pass 53 (39 min); two antenna
+  rounds (3 and 1 diodes) routed to 0 after 6 and 5 passes; no net over the
+  antenna ratio and no violation left, so no net was routed again.
+
+The round's first run stopped in its antenna round with DRT-0352 ("Input
+route guides are congested"), after its routing had reached 0: the
+stage's own global routes carry no congestion mark (``-allow_congestion``),
+but the incremental route inside ``repair_antennas`` marked the guides of
+the net it changed. The stage now writes such guides again unmarked
+(``eco_clear_guide_congestion``, one net in each antenna round here) and
+keeps the routed database before its antenna rounds
+(``5_3_eco_routed.odb``). The routing of the run that ended repeated the
+first run's pass for pass.
+
+The 168 capacity underflows that global routing reports (GRT-0114, "cap,
+reducedCap: 0, 65532") are located: probe global routes of run E's tree
+database gave 84 with the spine's region reserve on Metal2 alone and 84 on
+Metal4 alone, none on TopMetal1, none with the south column's region, none
+with the layer reserves of ``routing.tcl`` alone, 84 with only a 40 um band
+of the spine's region at the die's north edge, and none with the region
+ending 10 um short of that edge. They are the vertical edges above the last
+row of global-route cells, which lead nowhere; the region stays as the
+layout was routed with it (``flow/l1d_top/routing_regions.tcl``).
+
+Commit 6698228 mends the shift-mode proof of the top, which had stopped at
+elaboration since commit af16fcf (``l1d_scan_ports`` and
+``l1d_lockup_latch`` were not in its file list, and the lockup latch cell
+had no logic model); ``make formal-shift`` then passes all three proofs.
+
+Sign-off of the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout is the second round's (``build/l1d_top/final.*``, from
+the variant ``eco2``). The first sign-off runs on it ended SIGNOFF FAIL
+with ``crossings`` failed and ``electrical`` open: the configuration's
+entry for a crossing from the register port's ``u_regs.hold_*`` flops to
+``scan_out`` and the exit flops matched none, and the run's
+``crossings/crossings.tsv`` lists no crossing into them in any mode (the
+entry dates from the RTL before commit af16fcf, whose chain 9 ended there).
+The entry is taken out of ``signoff/l1d_top.toml``. The recorded runs, ``signoff run
+signoff/l1d_top.toml -j 6 --record`` and the same with ``-D variant=shift
+-D run=shift -D "period= +period_ns=40.0"``, side by side, took 26 min
+each and end ``SIGNOFF OPEN ... 30 passed; open: electrical``:
+
+=======  ===============  ===============  ===============
+mode     slow setup/hold  typ setup/hold   fast setup/hold
+=======  ===============  ===============  ===============
+func     +0.056 / +0.198  +1.686 / +0.108  +2.554 / +0.042
+capture  +0.056 / +0.198  +1.682 / +0.108  +2.551 / +0.042
+mbist    +0.056 / +0.198  +1.686 / +0.108  +2.554 / +0.042
+shift    +1.879 / +0.279  +5.640 / +0.150  +6.703 / +0.080
+=======  ===============  ===============  ===============
+
+DRC 0, LVS, antennas, routing, grid, IR 0.353% (4.24 mV) at 86.11 mW in
+the workload and 0.086% at 22.81 mW in shift, clocks (port skew 0.233 ns;
+the scan port flops are no longer over, where run E's first round read
+0.795 ns; clock-pin slew 139 ps, was 204 ps), crossings, equivalence,
+``rtl``, gatesim, mutants (90% and 90% of the control class) and the bench
+goals pass. The stage's own estimate of the flag path after its clock cell
+was +0.026 ns; sign-off's extraction of the routed result reads +0.056 ns
+at worst. ``electrical`` is open on the feedthrough port buffers and on
+five pins at slow, which the second round does not repair:
+
+::
+
+    slew         u_tag_array.g_way[3].u_sram.u_macro/A_MEN      0.798 ns of 0.595 (slow)
+    capacitance  u_tag_array.g_way[3].u_sram.u_macro/A_DOUT[21] 85.09 / 76.34 / 67.63 fF of 64
+                 u_tag_array.g_way[3].u_sram.u_macro/A_DOUT[23] 77.53 / 69.60 fF (slow / typ)
+                 one more pin at slow (the timer's own check names A_DOUT[22])
+    fanout       u_regs.inj_pos1[3]$_DFFE_PN0P_/Q               9 of 8, every corner
+
+Own checks of the final top, each by its make target on
+``build/l1d_top/final.*`` and the partition's final layout: ``scan-check-top``
+(3,369 flops, all scan flops on ``scan_en``), ``scan-chains`` (ten chains
+of 494 to 495 flops, 0.20%), ``layout-checks-top`` (hold buffers 0.78% of
+the top's cell area, 222 cells; block utilization 56.0%, channels 19.74
+um; TM2.bR; clock-pin slew within Liberty's limits in every mode and
+corner), ``scan-sim`` (all ten chains at slow and fast), ``reset-xcheck``
+(10 control outputs known for 400 cycles), ``bist-sim`` (20 SRAMs at slow
+and fast) and ``antenna-strict-top`` (0 gates, 870 s) pass. Two fail:
+
+``make flat-timing`` (both levels flat, sign-off's SPEF of both): 0 of 8
+runs pass.
+
+=======  =====================  =====================
+mode     slow setup / hold      fast setup / hold
+=======  =====================  =====================
+func     -0.161 (3) / +0.228    +2.541 / -0.007 (1)
+capture  -0.161 (3) / +0.228    +2.538 / -0.007 (1)
+mbist    -0.161 (3) / +0.228    +2.541 / -0.007 (1)
+shift    +1.835 / -0.092 (3)    +6.686 / -0.146 (6)
+=======  =====================  =====================
+
+The setup miss is the flag path from ``u_way0/rd_odd_data[61]`` to
+``u_sequencer.line_flags[3]``, which sign-off through the partition's views
+reads as met; the fast hold miss is ``u_regs.inj_pos0[1]`` to
+``u_way0/u_odd_data.u_macro/A_DIN[56]``; the shift misses are the
+``scan_out`` ports, whose output delay flat timing counts from a ``u_way0``
+SRAM clock pin (the register nearest the mean arrival of both levels'
+port registers, at 1.570 ns at fast), while the exit flops that launch
+them clock at 1.17 ns. Before the second round's scan port clock step those
+flops clocked about 0.4 ns later at fast, which sign-off at the top reads
+as a port skew miss at slow (0.795 ns).
+
+``make stagger`` (flat, shift, sign-off's SPEF): FAIL at fast, where G1's
+earliest rising edge (``scan_lockup_1``) comes 2.900 ns after G0's latest
+(a ``u_way0`` flop) and G3's 2.954 ns after G2's, against 3 ns; G1 to G2
+3.123 ns, G3 to G4 3.137 ns. The slow corner passes: closest rising edges
+4.106 ns (G4 to the next period's G0), widest two-step offset 19.145 ns of
+20.
+
+``runs/l1d_top_final.png`` is the final layout without fillers (``make
+pictures-final``).

@@ -58,6 +58,7 @@ l1d_top     f0a8c3e  glob. rt.  +0.155    not read    +0.080 (flow)     0       
 l1d_top     f0a8c3e  det. rt.   not read  not read    not read          0         486     not read      hangs-and-scan
 l1d_top     fbc1238  glob. rt.  -0.008    not read    +0.081 (flow)     0         none    not read      hangs-and-scan
 l1d_top     fbc1238  det. rt.   not read  not read    not read          0         42      not read      hangs-and-scan
+l1d_top     43409d0  final      +0.056    0           +0.042 (fast)     0         0       478,987 um2   hangs-and-scan
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted
@@ -102,7 +103,10 @@ every mode; not recorded) with 171 violations left
 runs D and E: the flow's repair after the antenna hook at global routing,
 and the detailed router's own count, after pass 17 for run D (stopped in
 pass 18) and after its last pass (21) for run E, whose stages up to the
-tree are run D's.
+tree are run D's. The row of commit 43409d0 is the top's final layout, run
+E's routed database after the ECO stage's two rounds, read by its recorded
+sign-off runs (worst of every mode and corner, SIGNOFF OPEN; cell area as
+sign-off counts it).
 The row of commit 084ee9f is trial H (branch ``edge-strips``), the first global
 route of the edge strips with the region reserves mended, before the hook. The rows of
 commits 597e6ad, 11fccc8, f7ceb13 and e816bac are trials J, J2, H3 and H4

@@ -128,12 +128,6 @@ from = ["u_regs.request"]
 reason = "request level from reg_clk to clk"
 
 [[crossing]]
-scheme = "other"
-from = ["u_regs.hold_*"]
-to = ["scan_out*", "u_scan_ports.scan_out*"]
-reason = "scan chain 9 ends on register-port flops, which feed the scan input of the chain's exit flop; that path shifts only in shift, where the register port's flops take their clock from clk, and the exit flop's data input and scan_out are read by nothing in functional mode"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "payload held from the request's rise until its answer, and read only once the synchronized request is seen"

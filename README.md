@@ -13,9 +13,9 @@ one hardened way partition (`l1d_way`) and 20 SRAMs.
 The pictures show the final layouts without their filler cells, drawn by
 `make pictures-final`: the partition (SRAM rows north and south in beige,
 its cells in blue with the spine edge to the east, Metal5 and TopMetal1
-straps), and the top's layout of run F after the ECO stage's second round
-(flow of commit 79fd8eb) with the four partitions in two columns, two tag
-SRAMs at each end of the spine, and the TopMetal1 and TopMetal2 straps.
+straps), and the top's final layout (run E with the ECO stage's two rounds,
+below) with the four partitions in two columns, two tag SRAMs at each end
+of the spine, and the TopMetal1 and TopMetal2 straps.
 
 **The design is not signed off.** The partition is: its whole sign-off
 run ends SIGNOFF PASS in both power workloads, recorded again at commit
@@ -23,52 +23,48 @@ f67a6cc on the layout rebuilt from committed files (views equal to the
 committed ones; setup +0.084 ns, hold +0.077 ns, DRC 0, IR 0.034%, mutants
 24 of 30 and 17 of 20 by its own bench; `runs/hangs-and-scan.rst`).
 
-The top is not. Its RTL changed after its recorded layout: commit 3311cd1
-mends two hangs of the sequencer (a write-back started by a CTRL write
-against accesses waiting to run again, and a line snooped away during every
-fill), and commit af16fcf samples every `scan_in` and drives every
-`scan_out` by a G0 flop, so that both are timed against `clk`
-(`runs/hangs-and-scan.rst`). The present RTL passes its own bench, coverage
-and the function checks of `make ci`, and its scan chains trace and shift at
-both corners on the top's tree database, but its top layout is not finished.
-Detailed routing has stalled over the inner south tag SRAM in every run of
-it. The flow now puts the mirrored south SRAMs' pins on the routing grid,
-delays the scan entry and exit flops' clock to the mean of the port
-registers, repairs hold in capture mode after the tree, and keeps the
-channel between the two south SRAMs to the outer SRAM's own cells. With
-that flow (run E, commit fbc1238) global routing ends with no overflow and
-detailed routing at 42 violations after its last pass, 40 of them over that
-SRAM; the ECO stage's antenna rounds on it end at 163. Sign-off's slack and clock checks of that unclean layout read no hold miss in any mode, setup -0.168 ns at slow on one flag path, and the scan entry and exit flops 0.79 ns after the port registers' mean (limit 0.5 ns), since the flow's clock delay ahead of them overshoots (`runs/hangs-and-scan.rst`). No whole sign-off run has
-judged a top layout of the present RTL.
+The top's final layout is run E's routed database (flow of commit fbc1238,
+with the stages up to the clock tree from run D, flow of commit f0a8c3e)
+after the ECO stage's two rounds (`make eco-top` and `make eco-slew-top`,
+flow of commit 43409d0). Global routing ended with no overflow and detailed
+routing at 42 violations; the first round's antenna rounds, with up to 64
+passes each, took it to 6, and the second round (the scan port flops back
+on their leaf nets, one clock cell on the flag path, 25 diodes for the
+strict antenna deck, 100 nets routed again) to 0, with no net over the
+antenna ratio. Its whole sign-off runs in both
+power workloads (`signoff run signoff/l1d_top.toml -j 6 --record`, and the
+same with the shift workload), recorded, end SIGNOFF OPEN with 30 checks
+passing: slack in every mode and corner (setup +0.056 ns at slow in func,
+capture and mbist, +1.682 ns at typical, +2.551 ns at fast, shift +1.879 ns
+at slow; hold +0.042 ns at fast in func, capture and mbist, +0.080 ns in
+shift), DRC 0, LVS, antennas, routing, grid, IR 0.353% at 86.11 mW
+(workload) and 0.086% at 22.81 mW (shift), clocks (port skew 0.233 ns,
+clock-pin slew 139 ps), crossings, equivalence, `rtl`, gatesim, mutants
+(27 of 30 and 18 of 20 with the SRAM upset benches), coverage and the
+bench goals. Open, in `signoff/pending`, is `electrical`: the 238 west and
+east feedthrough ports, which have no buffer of the top's own since the
+partitions stand at the core's edges, and five pins over their limits at
+slow that no ECO round has repaired (the outer south tag SRAM's `A_MEN`
+slew, 0.798 ns of 0.595 ns; the load on three of its outputs, up to
+85.09 fF of 64 fF at `A_DOUT[21]`; a fanout of 9 of 8 at
+`u_regs.inj_pos1[3]`).
 
-The recorded top sign-off is of the RTL before those commits. That layout
-is run F's (flow of commit eae04f3) after the ECO stage's second round
-(`make eco-slew-top`, flow of commit 79fd8eb). Its whole sign-off run,
-recorded, ends SIGNOFF OPEN with every check but one passing: slack in
-every mode and corner (setup +0.124 ns at slow, hold +0.037 ns at fast),
-DRC 0, LVS, antennas, grid, IR, clocks, equivalence, `rtl`, gatesim,
-mutants, the bench goals and every corner's slew and capacitance. Open, in
-`signoff/pending`: the 238 west and east feedthrough ports, which have no
-buffer of the top's own since the partitions stand at the core's edges
-(five trials that open strips of rows for those buffers, branches
-`edge-strips` to `edge-strips-h4`, overflowed at the first global route, in
-the passages beside the south tag SRAMs and in the strips); 3 global-route
-overflows before detailed routing; and the mutants that the design's own
-bench alone catches at a release. The rows of the targets table below that
-name run F or commit 79fd8eb are of that RTL. `signoff run --release` on
-those layouts ended SIGNOFF FAIL at both levels, on mutants and the
-feedthrough port buffers (`runs/release.rst`).
-
-Two timed `make signoff` runs from a clean checkout (commits c855ec3 and
-bc9b3b2) rebuilt the partition exactly and built the top against the views
-from sign-off's extraction; neither top routed to the end. In the second,
-global routing ended with no overflow and detailed routing stalled over the
-inner south tag SRAM, on nets from the cells in the channel between the two
-south SRAMs (`runs/strip-mouths.rst`). Commit 8b4a238 moves those cells
-north of the inner SRAM after global placement, which has not cleared the
-place. **Release 1.0 is not
-declared**: it waits for a clean `make signoff` that ends, and for the
-release bars.
+The project's own checks of that layout: every flop a scan flop, the chain
+trace (ten chains of 494 to 495 flops), the shift simulation at slow and
+fast, the four-state reset check, memory BIST on the final netlists at slow
+and fast, the hold-buffer area (0.78%), the floorplan (56.0%), TM2.bR, the
+clock-pin slew and the strict antenna deck on the GDS (0 gates) pass. Two fail and are listed in
+`signoff/pending`: flat timing of both levels (0 of 8 runs pass: setup
+-0.161 ns at slow on the flag path from `u_way0/rd_odd_data[61]` to
+`u_sequencer.line_flags[3]`, which sign-off through the partition's views
+reads as met; hold -0.007 ns at fast on one SRAM data pin of `u_way0`; in
+shift, hold -0.146 ns at fast and -0.092 ns at slow on `scan_out`, whose
+flat reference is a `u_way0` SRAM clock pin 0.4 ns after the top's G0
+flops), and the shift stagger (2.900 ns between G0 and G1 and 2.954 ns
+between G2 and G3 at the fast corner, against 3 ns; the slow corner
+passes). **Release 1.0 is not declared**: it waits for those, for a clean
+`make signoff` from a clean checkout that ends (none has for the present
+RTL), and for the release bars. The runs are in `runs/hangs-and-scan.rst`.
 
 ## RTL freeze
 
@@ -93,18 +89,18 @@ a review or a failing test.
 | partition DRC, LVS, antennas | clean | 0 violations, LVS and antenna pass; the strict antenna deck passes (0 gates; 2 at ratio 230.8 before the diodes) | same run; `scripts/antenna_strict.sh` on its GDS (`make antenna-strict-way`'s script) |
 | partition static IR drop | 0.8% | 0.034% at 9.78 mW (workload), 0.025% at 2.99 mW (shift) | same run, and `-D variant=shift --only power,ir` |
 | partition hold buffers | under 10% of cell area | 1.94% (129 cells) | `scripts/hold_buffers.tcl` on `build/l1d_way/final.odb` |
-| top timing, every mode (RTL before commit 3311cd1) | met at slow and fast | setup +0.124 ns at slow in func, capture and mbist, +1.750 ns at typical, +2.590 ns at fast, shift +4.847 ns (recovery); hold +0.037 ns at fast (capture and shift), +0.280 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 9 --record` on run F's layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20, SIGNOFF OPEN, slack passes (`runs/closure.rst`) |
-| flat timing of both levels, every mode (top RTL before 3311cd1) | met at slow and fast | 5 of 8 runs pass: setup -0.024 ns at slow in func, capture and mbist (a scan-input path into u_way2, and the flag group at -0.006 ns; was -0.262 ns), hold +0.016 ns at fast, shift passes (open) | `make flat-timing` on the final netlists of those layouts and sign-off's parasitics |
-| top DRC, LVS, grid, IR, antennas (RTL before 3311cd1) | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.325% (VDD) and 0.275% (VSS) at 81.71 mW (workload), 0.056% and 0.044% at 10.11 mW (shift, `--only power,ir`); slew and capacitance pass at every corner | `signoff run signoff/l1d_top.toml -j 9 --record` on the layout after the second ECO round (flow of commit 79fd8eb) with the partition of commit 7ea9a20 |
-| strict antenna deck on the top's GDS (RTL before 3311cd1) | no gate over 200 (220 may stand) | 0 gates (was 2 at 230.8 inside the partition's odd check SRAM address net; run F: 16, worst 1,677.4) | `scripts/antenna_strict.sh` on the final GDS with the partition of commit 7ea9a20 (1,397 s) |
-| static IR at 1.25 times the required rates (top RTL before 3311cd1) | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; final layouts) | `make ir-scaled`, `runs/closure.rst` |
-| top routing | no overflow | run F (commit 82af57d, routed again at eae04f3): 3 gcell overflows at global routing (open), detailed routing 36,742 violations to 0 after pass 16 (2 h 25 min on eight threads), three antenna rounds (191 diodes) routed to 0 in the ECO stage's first round; its second round (flow of commit 79fd8eb) routed its 50 changed nets to 0 after the fifth pass; the flow of commit bc9b3b2 (rows clear of the strips' mouths): 0 overflows at global routing in the clean `make signoff`, its detailed routing not converged (462 violations after pass 11, stopped); the present RTL with the flow of commit 8b4a238: 0 overflows, detailed routing 36,892 violations to 171 after its last pass (3 h 40 min on eight threads), over the inner south tag SRAM; run E (flow of commit fbc1238, stages up to the tree from run D, flow of f0a8c3e): 0 overflows, detailed routing 39,260 violations to 42 after its last pass (1 h 22 min on eight threads), 40 over the inner south tag SRAM | `runs/closure.rst`, `runs/release.rst`, `runs/hangs-and-scan.rst` |
-| scan chains | ten, within 2% | present RTL: ten of 494 to 495 flops (0.20%), 4,941 flops in both levels, each beginning and ending on a G0 flop, on the top's tree database (flow of commit 8b4a238); before commit af16fcf ten of 491 to 492 on the final layouts | `make scan-chains`'s script, `runs/hangs-and-scan.rst` |
-| scan shift simulation | every chain shifts | present RTL: all ten chains pass at slow and fast on the top's tree database with placement-stage delays (flows of commits 8b4a238 and f0a8c3e, the second with the scan port flops' clock delay), `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge; before commit af16fcf the final netlists passed | `make scan-sim`'s script, `runs/hangs-and-scan.rst` |
-| shift stagger (top RTL before 3311cd1) | 3 ns at both corners | 3.114 ns closest at fast (G1-G2), 3.308 ns at slow (G4 to G0's next edge); widest two-step offset 19.312 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
-| utilization of the block (RTL before 3311cd1) | 54% | 56.0% on the final layout | `make layout-checks-top` |
+| top timing, every mode | met at slow and fast | setup +0.056 ns at slow in func, capture and mbist, +1.682 ns at typical, +2.551 ns at fast, shift +1.879 ns at slow; hold +0.042 ns at fast (func, capture and mbist), +0.080 ns in shift, +0.198 ns at slow; through the partition's views from sign-off's extraction | `signoff run signoff/l1d_top.toml -j 6 --record` and its shift workload on the final layout (run E with the ECO stage's two rounds, flow of commit 43409d0), with the partition of commit f67a6cc, SIGNOFF OPEN (`runs/hangs-and-scan.rst`) |
+| flat timing of both levels, every mode | met at slow and fast | 0 of 8 runs pass: setup -0.161 ns at slow in func, capture and mbist (the flag path from `u_way0`, 3 endpoints), hold -0.007 ns at fast in the same modes (1 endpoint), shift hold -0.146 ns at fast and -0.092 ns at slow on `scan_out` (open) | `make flat-timing` on the final netlists of both levels and sign-off's parasitics of the run above |
+| top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.353% at 86.11 mW (workload), 0.086% at 22.81 mW (shift); slew, load and fanout: 5 pins over at slow, 3 at typical, 2 at fast (open, row `l1d_top:electrical`) | `signoff run signoff/l1d_top.toml -j 6 --record` and its shift workload on the final layout (run E with the ECO stage's two rounds, flow of commit 43409d0), with the partition of commit f67a6cc, SIGNOFF OPEN (`runs/hangs-and-scan.rst`) |
+| strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 0 gates (870 s) | `make antenna-strict-top` on the final GDS |
+| static IR at 1.25 times the required rates (top RTL before 3311cd1; not run on the present layout) | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; the layouts of that RTL) | `make ir-scaled`, `runs/closure.rst` |
+| top routing | no overflow | run E (flow of commit fbc1238, its stages up to the tree from run D, flow of f0a8c3e): 0 overflows at global routing, detailed routing 39,260 violations to 42 after pass 21 (1 h 22 min on eight threads); the ECO stage's first round (three antenna rounds of up to 64 passes) to 6, its second round (100 nets routed again) to 0 after pass 53 (39 min), and its two antenna rounds to 0 | `runs/hangs-and-scan.rst` |
+| scan chains | ten, within 2% | ten of 494 to 495 flops (0.20%), 4,941 flops in both levels, each beginning and ending on a G0 flop | `make scan-chains` on the final layouts of both levels |
+| scan shift simulation | every chain shifts | all ten chains pass at slow and fast on the final netlists with delays from the flow's extraction, `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge | `make scan-sim` |
+| shift stagger | 3 ns at both corners | fast: 2.900 ns between G0 and G1 and 2.954 ns between G2 and G3 (open); slow: closest 4.106 ns (G4 to the next G0), widest two-step offset 19.145 ns of 20 | `make stagger` on sign-off's parasitics of the final top |
+| utilization of the block | 54% | 56.0% on the final layout | `make layout-checks-top` |
 | channels between partitions | at most 30 um | 19.74 um | `scripts/floorplan_metrics.tcl` |
-| memory BIST on all 20 SRAMs | passes | passes in the bench's test=bist on the present RTL and in the partition's gatesim at commit f67a6cc; on the final netlists of both levels with SDF at slow and fast for the top RTL before commit 3311cd1 (partition of commit 7ea9a20); fails on a stuck cell | `tb/run.sh`, the partition's sign-off runs, `make bist-sim` |
+| memory BIST on all 20 SRAMs | passes | passes on the final netlists of both levels with SDF at slow and fast (`make bist-sim`), in the bench's test=bist on the RTL and in the partition's gatesim at commit f67a6cc; fails on a stuck cell | `tb/run.sh`, the partition's sign-off runs, `make bist-sim` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 30 / 20, top 27 / 18, with the SRAM upset benches; by the design's bench alone 24 / 17 and 25 / 18 (the release's 85% of the first class is open at both levels) | the partition's sign-off runs at commit f67a6cc; `make ci` at commit 02a5107 (the bench of commit 25d03c2) |
 | coverage, lines and branches | 90% | top 97.6% / 97.2%, partition 100% / 100% | `make ci` at commit 02a5107 |
 
@@ -131,7 +127,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. Detailed routing in the stage runs up to 64 passes. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then takes the scan port flops' clock cells out where the flops come nearer the mean clock without them, resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew, the best cell where none reaches the margin), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again, then the nets of any violation left; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
