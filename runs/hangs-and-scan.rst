@@ -469,3 +469,11 @@ earliest rising edge (``scan_lockup_1``) comes 2.900 ns after G0's latest
 
 ``runs/l1d_top_final.png`` is the final layout without fillers (``make
 pictures-final``).
+
+``make ir-scaled`` on the final layouts (1.25 times the power at the
+required rates from the bench's activity, typical corner, an estimate):
+FAIL on the top's own drop in the function workload, 1.19% on VDD
+(14.30 mV at 264.4 mW) and 1.01% on VSS against 1% a level; both levels
+together 1.38% and 1.56% against 2%, the partition 0.19% and 0.55%, shift
+0.24% and 0.32%. On the layouts of the RTL before commit 3311cd1 the top
+alone read 0.82% and 0.81%.

@@ -53,8 +53,10 @@ The project's own checks of that layout: every flop a scan flop, the chain
 trace (ten chains of 494 to 495 flops), the shift simulation at slow and
 fast, the four-state reset check, memory BIST on the final netlists at slow
 and fast, the hold-buffer area (0.78%), the floorplan (56.0%), TM2.bR, the
-clock-pin slew and the strict antenna deck on the GDS (0 gates) pass. Two fail and are listed in
-`signoff/pending`: flat timing of both levels (0 of 8 runs pass: setup
+clock-pin slew and the strict antenna deck on the GDS (0 gates) pass. Three fail and are listed in
+`signoff/pending`: the static IR estimate at 1.25 times the required
+rates (the top's own drop 1.19% on VDD and 1.01% on VSS in the function
+workload, over 1% a level; both levels 1.38% and 1.56%, within 2%), flat timing of both levels (0 of 8 runs pass: setup
 -0.161 ns at slow on the flag path from `u_way0/rd_odd_data[61]` to
 `u_sequencer.line_flags[3]`, which sign-off through the partition's views
 reads as met; hold -0.007 ns at fast on one SRAM data pin of `u_way0`; in
@@ -93,7 +95,7 @@ a review or a failing test.
 | flat timing of both levels, every mode | met at slow and fast | 0 of 8 runs pass: setup -0.161 ns at slow in func, capture and mbist (the flag path from `u_way0`, 3 endpoints), hold -0.007 ns at fast in the same modes (1 endpoint), shift hold -0.146 ns at fast and -0.092 ns at slow on `scan_out` (open) | `make flat-timing` on the final netlists of both levels and sign-off's parasitics of the run above |
 | top DRC, LVS, grid, IR, antennas | clean, 0.8% | DRC 0, LVS, routing, grid and antennas pass; IR 0.353% at 86.11 mW (workload), 0.086% at 22.81 mW (shift); slew, load and fanout: 5 pins over at slow, 3 at typical, 2 at fast (open, row `l1d_top:electrical`) | `signoff run signoff/l1d_top.toml -j 6 --record` and its shift workload on the final layout (run E with the ECO stage's two rounds, flow of commit 43409d0), with the partition of commit f67a6cc, SIGNOFF OPEN (`runs/hangs-and-scan.rst`) |
 | strict antenna deck on the top's GDS | no gate over 200 (220 may stand) | 0 gates (870 s) | `make antenna-strict-top` on the final GDS |
-| static IR at 1.25 times the required rates (top RTL before 3311cd1; not run on the present layout) | 2% for both levels, each rail | function: VDD 1.01%, VSS 1.36% (partition 0.19% and 0.55%, top 0.82% and 0.81%); shift: 0.18% and 0.29% (estimates, typical corner, bench activity; the layouts of that RTL) | `make ir-scaled`, `runs/closure.rst` |
+| static IR at 1.25 times the required rates | 2% for both levels, each rail (1% a level) | function: both levels VDD 1.38%, VSS 1.56%; the top alone 1.19% and 1.01%, over 1% a level (open, row `ir-scaled`), the partition 0.19% and 0.55%; shift: 0.24% and 0.32% (estimates, typical corner, bench activity, final layouts) | `make ir-scaled` |
 | top routing | no overflow | run E (flow of commit fbc1238, its stages up to the tree from run D, flow of f0a8c3e): 0 overflows at global routing, detailed routing 39,260 violations to 42 after pass 21 (1 h 22 min on eight threads); the ECO stage's first round (three antenna rounds of up to 64 passes) to 6, its second round (100 nets routed again) to 0 after pass 53 (39 min), and its two antenna rounds to 0 | `runs/hangs-and-scan.rst` |
 | scan chains | ten, within 2% | ten of 494 to 495 flops (0.20%), 4,941 flops in both levels, each beginning and ending on a G0 flop | `make scan-chains` on the final layouts of both levels |
 | scan shift simulation | every chain shifts | all ten chains pass at slow and fast on the final netlists with delays from the flow's extraction, `scan_in` driven on the `clk` pin's falling edge and `scan_out` compared at its rising edge | `make scan-sim` |
