@@ -55,9 +55,7 @@ Open items
 ----------
 
 Typical corner figures are given for sign-off's timing only. Flat timing and
-the stagger run at slow and fast, which are the corners that bind. The
-shift-variant run of the top has so far been a ``--only power,ir`` run in a
-folder of its own, as its table line says. Where a sign-off folder has been
+the stagger run at slow and fast, which are the corners that bind. Where a sign-off folder has been
 run again after a flat timing or stagger log was written, the table says so
 and names no commit, because the layout that the log read is gone. Those
 tables stand until ``make flat-timing`` and ``make stagger`` run on the new
