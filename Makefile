@@ -200,6 +200,10 @@ ECO_DRY_RUN ?= 0
 # exceeds ECO_SLEW_LIMIT ns with sign-off's parasitics, nothing else
 ECO_SLEW_LIMIT ?= 2.0
 ECO_SLEW_CELL ?= sg13g2_buf_4
+# ECO_REPAIR=electrical: fanout limit (IHP's Liberty) and the delay cell
+# ahead of each scan_out buffer
+ECO_FANOUT_LIMIT ?= 8
+ECO_SCAN_OUT_CELL ?= sg13g2_dlygate4sd3_1
 # ECO_REPAIR=slew: a capture register still short of ECO_SETUP_MARGIN after
 # resizing gets the first of ECO_SKEW_CELLS in front of its clock pin that
 # brings it there while its data pins keep ECO_SKEW_HOLD ns of hold slack
@@ -231,6 +235,7 @@ eco-top:
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
+	ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_HOLD=$(ECO_SKEW_HOLD) \
 	ECO_PATH_MOVE_UM=$(ECO_PATH_MOVE_UM) ECO_PATH_HOLD=$(ECO_PATH_HOLD) \
 	  $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -272,7 +277,30 @@ eco-slew-top:
 	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco-parasitics/parasitics \
 	  ECO_DIODE_FILE=$(ECO1_ANTENNA)/top_diodes.tsv
 
-.PHONY: eco-top eco-slew-top
+# Third ECO round on the second round's layout (ECO_REPAIR=electrical): with
+# sign-off's extraction of that layout, a buffer for each pin over its slew
+# or load limit and for each driver over the fanout limit, and a delay cell
+# ahead of each scan_out buffer; its layout would come from eco3. Not part
+# of top-final, and the final layout is the second round's: neither of its
+# two runs on that layout (runs/hangs-and-scan.rst) routed to the end. The
+# first took the wires off 744 nets for 20 new cells and was stopped after
+# pass 10 (224 violations); with the wires taken off only the changed pins'
+# nets (40) the second stood at 48 to 176 violations from pass 21 to pass
+# 26, over the inner tag SRAMs again, with passes of over five minutes on
+# one thread, and was stopped.
+ECO2_LAYOUT := $(TOP_WORK)/round2
+ECO2_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco2
+eco-electrical-top:
+	rm -rf $(ECO2_LAYOUT)
+	mkdir -p $(ECO2_LAYOUT)
+	for ext in odb gds v sdc spef; do cp -p $(ECO2_RESULTS)/6_final.$$ext $(ECO2_LAYOUT)/final.$$ext || exit 1; done
+	signoff run signoff/l1d_top.toml -D layout=$(ECO2_LAYOUT) --only parasitics -j $(TOP_SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/top-eco2-parasitics
+	$(MAKE) eco-top ECO_REPAIR=electrical ECO_VARIANT=eco3 \
+	  ECO_INPUT=$(ECO2_RESULTS)/5_route.odb \
+	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco2-parasitics/parasitics
+
+.PHONY: eco-top eco-slew-top eco-electrical-top
 
 check-top: place-top
 	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top CHECK_WAY_ODB=$(WAY_WORK)/final.odb \

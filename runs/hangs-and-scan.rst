@@ -477,3 +477,23 @@ FAIL on the top's own drop in the function workload, 1.19% on VDD
 together 1.38% and 1.56% against 2%, the partition 0.19% and 0.55%, shift
 0.24% and 0.32%. On the layouts of the RTL before commit 3311cd1 the top
 alone read 0.82% and 0.81%.
+
+A third ECO round for the electrical misses (``make eco-electrical-top``,
+``ECO_REPAIR=electrical``, not part of ``make top-final``) ran twice on the
+second round's layout with sign-off's extraction of it (``--only
+parasitics``, build/signoff/top-eco2-parasitics). It put a buffer beside
+the outer south tag SRAM's ``A_MEN`` and beside its ``A_DOUT[21]``,
+``A_DOUT[22]`` and ``A_DOUT[23]``, a buffer on the two farthest loads of
+six register-port drivers with nine load cells, and an
+``sg13g2_dlygate4sd3_1`` ahead of each ``scan_out`` buffer (for the flat
+shift hold): 20 cells. The first run took the wires off 744 nets, since
+the stage takes off every net of a cell whose pins changed and a buffer at
+an SRAM or partition pin changes that macro; its detailed routing stood at
+13,219 violations after pass 0 and 224 after pass 10 and was stopped. With
+the wires taken off only the nets of the changed pins in this round (40
+nets), the second run went from 903 after pass 0 to 48 after pass 21 and
+then 176 after pass 25, over the inner tag SRAMs again (Metal5 and
+TopMetal1 shorts and spacing on the new buffers' nets and their
+neighbours), with passes of over five minutes on one thread; it was
+stopped in pass 26. The final layout stays the second round's, and the
+electrical, flat-timing and stagger misses stay open.

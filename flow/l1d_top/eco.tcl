@@ -878,6 +878,168 @@ proc eco_scan_port_clock { } {
   utl::info FLW 914 "ECO: scan port clock groups: $kept kept, $all_out with their cells taken out"
 }
 
+# Electrical repair (ECO_REPAIR=electrical, a round of its own on the second
+# round's layout)
+# On the second round's layout sign-off read four pins over their limits,
+# none of which the second round repairs: the slew at the outer south tag
+# SRAM's A_MEN (0.798 ns of 0.595 ns at slow, from an sg13g2_buf_1 across
+# the inner SRAM), the load on its A_DOUT[21] and A_DOUT[23] (85.09 and
+# 77.53 fF of 64 at slow) and a fanout of 9 at u_regs.inj_pos1[3]. The
+# violations come from the timer's own check on the parasitics read above,
+# at every loaded corner:
+# - an input pin of a macro (an SRAM) over its slew limit gets a buffer of
+#   its own beside it, which the long wire then drives;
+# - an output pin over its load limit gets a buffer beside it that drives
+#   every load of its net;
+# - a driver with more than ECO_FANOUT_LIMIT loads (antenna diodes not
+#   counted, as sign-off counts) keeps its nearest ECO_FANOUT_LIMIT - 1, and
+#   a buffer at the others' centre drives them.
+# A pin over a limit that none of these rules takes is named and left.
+proc eco_check_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set section ""
+  set slew {}
+  set cap {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^max slew} $line] } {
+      set section slew
+    } elseif { [regexp {^max capacitance} $line] } {
+      set section cap
+    } elseif { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      if { $section eq "slew" } {
+        lappend slew $pin
+      } elseif { $section eq "cap" } {
+        lappend cap $pin
+      } else {
+        utl::error FLW 903 "ECO: a violation outside a known section: $line"
+      }
+    }
+  }
+  return [list [lsort -unique $slew] [lsort -unique $cap]]
+}
+
+proc eco_pin_location { pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+proc eco_electrical { cell fanout_limit } {
+  set added 0
+  set left 0
+  lassign [eco_check_violators] slew_pins cap_pins
+  foreach name $slew_pins {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [get_property $pin direction] ne "input" || ![[$inst getMaster] isBlock] } {
+      utl::warn FLW 902 "ECO: slew at $name is not at a macro input; left as it is"
+      incr left
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    utl::info FLW 901 [format "ECO: slew %.3f ns at %s: buffer eco_elec_buffer_%d beside it" \
+      [get_property $pin slew_max] $name $added]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [eco_pin_location $pin] \
+      -buffer_name "eco_elec_buffer_$added" -net_name "eco_elec_net_$added"
+    incr added
+  }
+  foreach name $cap_pins {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      utl::warn FLW 902 "ECO: load at $name is not at an output; left as it is"
+      incr left
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [eco_pin_location $pin] \
+      -buffer_name "eco_elec_buffer_$added" -net_name "eco_elec_net_$added"
+    utl::info FLW 901 [format "ECO: load at %s: buffer eco_elec_buffer_%d beside it drives its %d loads" \
+      $name $added [llength $loads]]
+    incr added
+  }
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || ![string match sg13g2_* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      continue
+    }
+    # the loads by cell, as sign-off counts fanout (a cell with two pins on
+    # the net counts once)
+    set loads {}
+    set cells [dict create]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $pin]
+      if { ![string match sg13g2_antenna* [get_property $load_cell ref_name]] } {
+        lappend loads $pin
+        dict set cells [get_full_name $load_cell] 1
+      }
+    }
+    if { [dict size $cells] <= $fanout_limit } {
+      continue
+    }
+    lassign [eco_pin_location $driver] dx dy
+    set sorted [lsort -real -index 0 [lmap pin $loads {
+      lassign [eco_pin_location $pin] x y
+      list [expr { abs($x - $dx) + abs($y - $dy) }] $pin $x $y
+    }]]
+    set far [lrange $sorted [expr { $fanout_limit - 1 }] end]
+    set sx 0.0
+    set sy 0.0
+    foreach item $far {
+      set sx [expr { $sx + [lindex $item 2] }]
+      set sy [expr { $sy + [lindex $item 3] }]
+    }
+    set location [list [expr { $sx / [llength $far] }] [expr { $sy / [llength $far] }]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins [lmap item $far { lindex $item 1 }] -location $location \
+      -buffer_name "eco_elec_buffer_$added" -net_name "eco_elec_net_$added"
+    utl::info FLW 901 [format "ECO: fanout %d cells at %s: buffer eco_elec_buffer_%d drives its %d farthest load pins" \
+      [dict size $cells] [get_full_name $driver] $added [llength $far]]
+    incr added
+  }
+  utl::info FLW 900 "ECO: $added buffers for slew, load and fanout, $left violations left"
+}
+
+# scan_out in shift, timed flat (ECO_REPAIR=electrical)
+# Flat timing of both levels reads each scan_out's output delay from a
+# u_way0 SRAM clock pin, the register nearest the mean of both levels' port
+# registers, which u_way0's tree puts 0.4 ns after the top's G0 flops that
+# launch scan_out: in shift, hold -0.146 ns at fast and -0.092 ns at slow on
+# the second round's layout. A delay cell ahead of each scan_out port's
+# output buffer holds the port later; its setup budget is 20 ns in shift
+# and 4.235 ns in the other modes, against a launch about 1 ns after the
+# clock at slow.
+proc eco_scan_out_delay { cell } {
+  set added 0
+  set block [ord::get_db_block]
+  foreach port [get_ports scan_out*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      utl::error FLW 899 "ECO: [get_full_name $port] has no net"
+    }
+    set net [get_nets [[$bterm getNet] getName]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      utl::error FLW 899 "ECO: [get_full_name $port] has no single driver"
+    }
+    set buffer [get_cells -of_objects $driver]
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    if { [llength $input] != 1 || ![string match sg13g2_buf* [get_property $buffer ref_name]] } {
+      utl::error FLW 899 "ECO: [get_full_name $port] is not driven by a buffer"
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input \
+      -location [eco_pin_location $input] \
+      -buffer_name "eco_scan_out_delay_$added" -net_name "eco_scan_out_net_$added"
+    incr added
+  }
+  utl::info FLW 898 "ECO: $added delay cells ahead of the scan_out buffers"
+}
+
 # Global-route capacity as in the flow's own routing: layers, reserves and
 # the region reserves over the spine's rows
 source $::env(FASTROUTE_TCL)
@@ -1046,6 +1208,9 @@ if { $::env(ECO_REPAIR) eq "slew" } {
   if { [info exists ::env(ECO_DIODE_FILE)] && $::env(ECO_DIODE_FILE) ne "" } {
     eco_strict_diodes $::env(ECO_DIODE_FILE)
   }
+} elseif { $::env(ECO_REPAIR) eq "electrical" } {
+  eco_electrical $::env(ECO_SLEW_CELL) $::env(ECO_FANOUT_LIMIT)
+  eco_scan_out_delay $::env(ECO_SCAN_OUT_CELL)
 } else {
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   proc eco_sram_pins { limit } {
@@ -1104,6 +1269,33 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  # In the electrical round a cell that kept its place, master and
+  # orientation loses only the wires of the nets on its changed pins, old
+  # and new: a buffer at one pin of an SRAM or a partition otherwise took
+  # the wires off every net of that macro (744 nets in the round's first
+  # run, against 20 new cells). The other rounds keep the rule they were
+  # run with.
+  set by_pin [expr { $::env(ECO_REPAIR) eq "electrical" && [dict exists $before $name]
+                     && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $after $name] 0 2] }]
+  if { $by_pin } {
+    set old_pins [lindex [dict get $before $name] 3]
+    set new_pins [lindex [dict get $after $name] 3]
+    foreach {pin old_net} $old_pins {pin2 new_net} $new_pins {
+      if { $pin ne $pin2 } {
+        utl::error FLW 897 "ECO: the pins of $name changed order"
+      }
+      if { $old_net eq $new_net } {
+        continue
+      }
+      foreach net_name [list $old_net $new_net] {
+        set net [$block findNet $net_name]
+        if { $net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+          dict set touched $net_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {

@@ -129,7 +129,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. Detailed routing in the stage runs up to 64 passes. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then takes the scan port flops' clock cells out where the flops come nearer the mean clock without them, resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew, the best cell where none reaches the margin), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again, then the nets of any violation left; sign-off judges the result. `make top-final` runs both. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. Detailed routing in the stage runs up to 64 passes. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then takes the scan port flops' clock cells out where the flops come nearer the mean clock without them, resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew, the best cell where none reaches the margin), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again, then the nets of any violation left; sign-off judges the result. `make top-final` runs both. `make eco-electrical-top` (`ECO_REPAIR=electrical`: a buffer for each pin over its slew or load limit and each driver over the fanout limit, and a delay cell ahead of each `scan_out` buffer) is not part of `make top-final`: neither of its two runs on the second round's layout routed to the end. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
