@@ -135,10 +135,11 @@ VSS   total                           71.755           19.008
 
 The functional power is the sign-off bench's workload at its own access
 rate, not the scaled rate that the specification's "Power workloads"
-describes. ``make ir-scaled`` runs that scaled case (an estimate at the
-typical corner from the bench's activity); it has not been run on the
-present layout, and on the layouts of the RTL before commit 3311cd1 it read
-1.01% on VDD and 1.36% on VSS for both levels together, against 2%.
+describes. ``make ir-scaled`` runs that scaled case on the final layouts
+(an estimate at the typical corner from the bench's activity): 1.38% on VDD
+and 1.56% on VSS for both levels together, against 2%, with the top's own
+drop 1.19% and 1.01%, over the 1% a level (row ``ir-scaled`` of
+``signoff/pending``).
 
 Keep-outs
 ---------
