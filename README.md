@@ -53,8 +53,9 @@ The project's own checks of that layout: every flop a scan flop, the chain
 trace (ten chains of 494 to 495 flops), the shift simulation at slow and
 fast, the four-state reset check, memory BIST on the final netlists at slow
 and fast, the hold-buffer area (0.78%), the floorplan (56.0%), TM2.bR, the
-clock-pin slew and the strict antenna deck on the GDS (0 gates) pass. Three fail and are listed in
-`signoff/pending`: the static IR estimate at 1.25 times the required
+clock-pin slew and the strict antenna deck on the GDS (0 gates) pass, as
+do the shift-mode proofs of `make formal-shift` on the RTL. Three fail and
+are listed in `signoff/pending`: the static IR estimate at 1.25 times the required
 rates (the top's own drop 1.19% on VDD and 1.01% on VSS in the function
 workload, over 1% a level; both levels 1.38% and 1.56%, within 2%), flat timing of both levels (0 of 8 runs pass: setup
 -0.161 ns at slow on the flag path from `u_way0/rd_odd_data[61]` to
