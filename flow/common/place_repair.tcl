@@ -1,7 +1,6 @@
 # Setup repair at placement
 # Weak cells that the mapper left on long placed wires set the worst paths
-# here (a nor4_1 at 2.0 ns on the top's trial), so they are sized before the
-# placement is legalized.
+# here, so they are sized before the placement is legalized.
 if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
   source $::env(LAYER_PARASITICS_FILE)
 } else {

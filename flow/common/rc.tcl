@@ -2,21 +2,16 @@
 
 # Sign-off extracts the routed layout with the kit's rules and scales its
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one. Global
-# routing's estimates with the platform's values miss the detours of
-# detailed routing as well: nets estimated at 100 fF or more came out of
-# extraction 1.23 to 1.33 times as large. On the top's global-route
-# database of commit 0aab6ea, the estimate read a worst setup slack of
-# +0.004 ns at the slow corner with the platform's values and -1.380 ns
-# with 1.30 of its capacitance and 1.10 of its resistance, where sign-off
-# read -1.403 ns on the same design routed. The fast corner keeps 0.88,
+# routing's estimates with the platform's values also miss the detours of
+# detailed routing, so the slow corner takes 1.30 of the platform's
+# capacitance and 1.10 of its resistance. The fast corner keeps 0.88,
 # since more capacitance there would only hide hold misses. The typical
-# corner keeps the platform's values: the top's layout of run E was built
-# so (a typical scale of 1.16 was written after its tree and never run).
+# corner keeps the platform's values.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform gives TopMetal1 no values, so the estimates counted its
-# wires as free. It takes them from the technology LEF: sheet resistance,
-# area and edge capacitance at the default width.
+# The platform gives TopMetal1 no values, so the estimates would count its
+# wires as free. It takes them from the technology LEF (sheet resistance,
+# area and edge capacitance at the default width).
 set rc_scales {slow {1.30 1.10} fast {0.88 1.00}}
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {

@@ -69,10 +69,10 @@ detailed_placement -max_displacement {400 100}
 global_connect
 
 # Clock nets without non-default rules
-# With a few overflows left, the router takes the tree's non-default rules
-# off one clock net at a time and routes again after each, which did not
-# end within 20 minutes with 700 clock nets. The tree's nets take the
-# default width and spacing from the start.
+# With overflows left, the router takes the tree's non-default rules off
+# one clock net at a time and routes again after each, which takes far too
+# long with some 700 clock nets. The tree's nets take the default width
+# and spacing from the start.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {
@@ -84,11 +84,10 @@ utl::info FLW 966 "$ndr_nets nets routed without a non-default rule"
 
 # Incremental routes with congestion
 # The global-route stage's later incremental routes take none of the
-# stage's arguments, so the few overflows that the main route leaves stop
-# the stage there, and each of them, and the antenna repair after them,
-# would run 50 rounds of rip-up over the whole design. Every call takes
-# -allow_congestion while the overflows remain an open item, and a call
-# that names no rounds takes two.
+# stage's arguments, so the few overflows that the main route leaves would
+# stop the stage there, and each of those routes and the antenna repair
+# after them would run 50 rounds of rip-up over the whole design. Every
+# call takes -allow_congestion, and a call that names no rounds takes two.
 if { [info commands ::grt_global_route] eq "" } {
   rename ::global_route ::grt_global_route
   proc ::global_route { args } {
@@ -103,11 +102,10 @@ if { [info commands ::grt_global_route] eq "" } {
 }
 
 # Legalization after repair at global routing
-# Repair at global routing put wire buffers on nets that global routing
-# had sent round the partitions through the die's margins, with no row
-# within the legalizer's default reach (DPL-0036 on 15 and then 8 of them).
-# The margins are now kept out, and a buffer may still move across a
-# partition's width to the spine.
+# Repair at global routing puts wire buffers on nets that global routing
+# sends round the partitions, far from any row within the legalizer's
+# default reach (DPL-0036). A buffer may move across a partition's width to
+# the spine.
 if { [info commands ::dpl_detailed_placement] eq "" } {
   rename ::detailed_placement ::dpl_detailed_placement
   proc ::detailed_placement { args } {

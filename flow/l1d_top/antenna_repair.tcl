@@ -1,8 +1,7 @@
-# Antenna diodes from the global routes, global routing again, and repair
-# on the new routes
+# Antenna diodes on the global routes, then repair on the new routes
 
-# The port nets that the pre-route step held from timing repair are
-# released first: their gates need diodes as much as any.
+# Port nets held from timing repair are released first, since their gates
+# need diodes as much as any.
 set block [ord::get_db_block]
 set released 0
 foreach bterm [$block getBTerms] {
@@ -14,13 +13,11 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 972 "$released port nets released for antenna repair"
 
-# The flow's repair_antennas here reroutes the changed nets incrementally,
-# and over the remaining overflows that did not end (three runs, 20 to 25
-# minutes each), while after detailed routing each round routes the whole
-# top again (13,029 violations after its first pass, an hour in all). So
-# the diodes go in here, each beside an input pin of a net that the
-# antenna check finds over the ratio on the global routes, the cells are
-# legalized, and the whole top is routed globally again, not incrementally.
+# The flow's repair_antennas at this point reroutes incrementally and does
+# not finish over the remaining overflows, and after detailed routing each
+# of its rounds routes the whole top again. So the diodes go in here, each
+# beside an input pin of a net over the ratio on the global routes, the
+# cells are legalized, and the whole top is routed globally again.
 set report $::env(REPORTS_DIR)/grt_antennas_before.log
 check_antennas -report_file $report
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -59,21 +56,18 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# The whole top routed again, with the diodes; the guides that detailed
-# routing reads come from this route
+# Global route of the whole top with the diodes, which gives the guides
+# for detailed routing
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on the routes that detailed routing follows. The new route gives
-# nets other paths than the one that the flow's repair saw: in run E,
-# without this repair, a nand4_1 at the head of the store buffer's data
-# path drove 170 fF here and 249 fF once routed (4.39 ns slew at sign-off,
-# the worst setup path at -1.048 ns), and the estimate read -0.498 ns
-# after the new route where the repair had left +0.064 ns. The port nets
-# are held again, as for the flow's repair (routing.tcl).
+# Repair on the new routes
+# The new route gives nets other paths than the flow's repair saw, so the
+# repair runs again on the routes that detailed routing follows. The port
+# nets are held again, as for the flow's repair.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {

@@ -1,28 +1,18 @@
 # Cells in the channel between the south tag SRAMs
 # The channel holds the outer SRAM's pin register. Global placement also
-# puts there the logic between the spine and the south pins: in the flow
-# of commit 4dce779, 208 cells whose nets reached 136 times north of the
-# inner SRAM, of which only 42 touched an outer SRAM pin. Those nets can
-# cross the inner SRAM on TopMetal1 alone, and in the clean build of
-# commit bc9b3b2 the detailed routing stalled over it (465 of 474
-# violations after pass 10). So every cell in the channel that has no net
-# to the outer SRAM goes to the spine just north of the inner SRAM's pin
-# strip, at its own x, for detailed placement to legalize. Clock tree
-# cells and held cells stay.
+# puts there logic between the spine and the south pins, whose nets can
+# cross the inner SRAM only on TopMetal1 and stall detailed routing over
+# it. So every cell in the channel that has no net to the outer SRAM goes
+# to the spine just north of the inner SRAM's pin strip, at its own x, for
+# detailed placement to legalize. Clock tree cells and held cells stay.
 #
 # Ahead of global routing (l1d_channel_fill set by antenna.tcl) every free
-# site of the channel then takes a fixed filler cell, so that no later
-# legalization puts another cell there: the repair at global routing and
-# its detailed placement would otherwise refill it.
+# site of the channel takes a fixed filler cell, because the repair at
+# global routing and its detailed placement would otherwise fill it again.
 #
-# The script runs twice: after global placement, and again ahead of global
-# routing (antenna.tcl), since port buffers, repair and hold buffers and
-# the flops that follow them fill the channel again in between. On the tree
-# database of the flow of commit f0a8c3e (run D) the channel held 25 output
-# and 14 input port buffers, 31 logic cells and six sequencer flops whose
-# nets reached north of the inner SRAM: 158 nets crossed it, against 106
-# across the inner north SRAM, and 338 of detailed routing's 345
-# violations after pass 10 stood over it.
+# The script runs after global placement and again ahead of global
+# routing, since port buffers, repair and hold buffers and the flops behind
+# them fill the channel again in between.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tags {}
@@ -93,8 +83,8 @@ utl::info FLW 967 "South tag channel: $kept cells with nets to [$outer getName] 
 
 if { [info exists ::l1d_channel_fill] && $::l1d_channel_fill } {
   detailed_placement
-  # The flow's filler cells (FILL_CELLS in config.mk, which the global-route
-  # step is not given)
+  # The flow's filler cells (FILL_CELLS), which the global-route step is not
+  # given
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   set fixed 0
   set removed 0

@@ -2,12 +2,13 @@
 #
 # The grid generator lays one more VSS strap on TopMetal2 in the channel
 # between the partition rows, 4.66 um from the regular VDD strap beside it,
-# where TM2.bR wants 5 um. Nothing in the channel needs it: its rows keep
-# only their spine part, and every partition joins the regular straps. The
-# strap's shapes, its vias and the port pins that the grid made of it
-# (-pins TopMetal2) all go; a pin left behind stands alone as a piece of
-# VSS with no metal under it. Used by pdn_trim.tcl after the grid is built
-# and by eco.tcl on routed databases made before the pins were taken too.
+# where TM2.bR wants 5 um. Nothing in the channel needs it, because its
+# rows keep only their spine part and every partition joins the regular
+# straps. The strap's shapes, its vias and the port pins that the grid made
+# of it (-pins TopMetal2) all go, since a pin left behind would stand alone
+# as a piece of VSS with no metal under it. pdn_trim.tcl runs this after
+# the grid is built, and eco.tcl on routed databases that still hold the
+# pins.
 proc l1d_trim_channel_tm2 { } {
   set block [ord::get_db_block]
   set channel_y0 [[[$block findInst u_way1] getBBox] yMax]

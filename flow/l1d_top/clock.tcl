@@ -7,9 +7,8 @@ foreach name $::delay_line_cells {
 # Register port test clock
 # In test mode the register port's flops belong to group 2, through a
 # second clock mux behind the group's own. The tree builder hangs that mux
-# on a leaf of the group's tree, so its flops came 1 ns after the group's
-# others at the fast corner, which the stagger cannot afford. The mux takes
-# the group clock at the root of its tree instead.
+# on a leaf of the group's tree, which puts its flops too late for the
+# stagger, so the mux takes the group clock at the root of the tree.
 set group_mux [$block findInst {u_clocking.g_group\[2\].u_mux.u_mux}]
 set register_mux [$block findInst {u_clocking.u_reg_clk_mux.u_mux}]
 if { $group_mux eq "NULL" || $register_mux eq "NULL" } {
@@ -23,8 +22,8 @@ utl::info FLW 962 "Register port clock mux taken to [$root_net getName]"
 
 # Single-sink group clocks
 # A group whose only sink is its partition's clock pin gets no tree, which
-# left 750 um of wire from the mux with a 0.73 ns slew at the pin. Two
-# buffers along the way match the two levels of the groups that have trees.
+# leaves a long wire and a slow edge at the pin. Two buffers along the way
+# match the two levels of the groups that have trees.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set buffer_master [lindex [get_lib_cells */sg13g2_buf_16] 0]
@@ -118,8 +117,8 @@ for {set index 0} {$index < $delay_count} {incr index} {
 # The cells take their supplies before they are held, since global
 # connection skips held cells.
 global_connect
-# insert_buffer may append a number to the name given, so the cells are
-# found by prefix; each must be found once.
+# Cells found by prefix, since insert_buffer may append a number to the
+# name
 for {set index 0} {$index < $delay_count} {incr index} {
   set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "reg_test_clock_delay_${index}*"]
   if { [llength $found] != 1 } {
@@ -133,22 +132,15 @@ estimate_parasitics -placement
 
 # Scan port flops
 # The chains' entry and exit flops (u_scan_ports) hang on group G0, whose
-# tree from clk is shorter than the one of the top's own flops: on run C's
-# layout sign-off read their clock 0.59 ns before the mean of the port
-# registers at the slow corner, where the limit is 0.5 ns. On each leaf
-# net that reaches them, a buffer and as many delay cells as the gap asks
-# go ahead of them, to bring them to the mean arrival of the top's other
-# flops measured here. In shift they stay G0 flops: the stagger's steps are
-# counted from the group clocks' mean arrivals, and the test-mode hold
-# repair after this step (test_hold.tcl) sees the paths into them.
-# This sizing overshoots: on run E's routed layout (flow of commit fbc1238)
-# sign-off read the flops 0.79 ns after the mean, with 204 ps of clock-pin
-# slew at the typical corner. With sign-off's parasitics the leaf nets
-# reached the cells within 0.13 ns of the port registers' mean, the delay
-# cell took 0.6 to 0.7 ns and the buffer, which drives flops up to 300 um
-# apart, 0.15 to 0.4 ns. The ECO stage's second round (eco.tcl,
-# eco_scan_port_clock) reads the routed arrivals and takes the cells out
-# again where the flops come nearer the mean without them.
+# tree from clk is shorter than the one of the top's own flops. On each
+# leaf net that reaches them, a buffer and as many delay cells as the gap
+# asks go ahead of them, to bring them to the mean arrival of the top's
+# other flops. In shift they stay G0 flops, because the stagger's steps are
+# counted from the group clocks' mean arrivals and the test-mode hold
+# repair after this step sees the paths into them.
+# This sizing from placement estimates overshoots on the routed layout, and
+# the ECO stage (eco_scan_port_clock) takes the cells out again where the
+# flops come nearer the mean without them.
 set scan_port_pins {}
 set other_pins {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -206,8 +198,7 @@ dict for {net pins} $scan_nets {
   incr scan_group
 }
 global_connect
-# insert_buffer may append a number to the name given, so the cells are
-# found by their common prefix and counted.
+# Cells found by prefix and counted
 set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "scan_port_clock_*"]
 if { [llength $found] != [llength $scan_cells] } {
   utl::error FLW 919 "Scan port clock cells: [llength $scan_cells] inserted, [llength $found] named scan_port_clock_*"

@@ -2,10 +2,9 @@
 
 # Every group clock leaves the centre, so that the five groups share the
 # clock's path from the south edge and the delay line, and the top's own
-# tree starts where its registers are balanced. Placed freely, the group 2
-# mux followed a partition pin and its tree reached 1.3 mm south with 2 ns
-# of insertion, against 1 ns for a partition's. The cells are fixed before
-# global placement, clear of the tap cells.
+# tree starts where its registers are balanced. Placed freely, a mux
+# follows a partition pin and its tree grows far longer than a partition's.
+# The cells are fixed before global placement, clear of the tap cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

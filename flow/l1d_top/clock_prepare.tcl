@@ -14,14 +14,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 960 "Delay line: [llength $::delay_line_cells] cells released for the tree"
 
 # Stagger step after group 0
-# On the routed top group 1 rose only 2.940 ns after group 0 at the fast
-# corner, where the other steps are 3.03 to 3.14 ns: group 0's latest
-# sinks (its partition's flops) come late and group 1's earliest (the
-# lockup latch at its partition's scan output) early. One more delay cell
-# between group 0's tap and the rest of the line moves groups 1 to 4 later
-# together, which widens only that step, and shortens the wrap from group
-# 4 to the next shift edge of group 0 (4.251 ns at the slow corner) by as
-# much.
+# Group 0's latest sinks (its partition's flops) come late and group 1's
+# earliest (the lockup latch at its partition's scan output) early, which
+# makes this the shortest step. One more delay cell between group 0's tap
+# and the rest of the line moves groups 1 to 4 later together. That widens
+# only this step and shortens the wrap from group 4 to the next shift edge
+# of group 0 by as much.
 set block [ord::get_db_block]
 set first [$block findInst {u_clocking.g_delay\[0\].u_cell.u_delay}]
 if { $first eq "NULL" } {

@@ -103,36 +103,26 @@ export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
-# Global routing ends with about 100 gcell overflows, spread over the
-# spine's Metal4 and TopMetal1, and detailed routing goes on from there
-# (an open item). Repair at global routing took the worst setup slack
-# from -5.57 ns to -0.20 ns.
+# Global routing may end with overflows (-allow_congestion), so that
+# detailed routing, which can clear a few, still runs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
-# Antennas. The flow's repair at global routing reroutes the changed nets
-# incrementally, and over the remaining overflows that did not end in three
-# runs; each round after detailed routing routes the whole top again. So
-# the hook after global routing (antenna_repair.tcl) puts a diode beside
-# each input pin that the antenna check names on the global routes, routes
-# the whole top globally again and repairs design rules and timing on the
-# new routes; one round after detailed routing takes the rest (run E: 140
-# nets found there, 7 left; runs/closure.rst). That round runs in the ECO
-# stage (make eco-top), not in the flow's detailed-routing step, so that the
-# detailed routes before any diode are saved (5_2_route.odb) and the round
-# can start again from them: in run F it took 2 h 20 min to reach them, and
-# the routing after the round's 173 diodes was stopped at 49 violations.
+# Antennas. The hook after global routing (antenna_repair.tcl) puts a
+# diode beside each input pin that the antenna check names on the global
+# routes, routes the whole top globally again and repairs design rules and
+# timing on the new routes. The rounds after detailed routing run in the
+# ECO stage (make eco-top), not in the flow's detailed-routing step, so
+# that the detailed routes before any diode are saved (5_2_route.odb) and
+# the rounds can start again from them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export TOP_ANTENNA_ITERATIONS = 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing reached 56 violations in its 20th pass, one to three
-# minutes a pass from the fourth on, and then held at 54 to 55 for four
-# passes of two to four minutes each. It stops after pass 20 so that the
-# top reaches its GDS, with the remaining violations an open item. Each
-# routing that follows an antenna round stops there too: in run B2 that
-# left 58 violations at the inner south tag SRAM's corners.
+# The base flow's detailed routing stops after pass 20, where its
+# violations have stopped falling; the ECO stage, with up to 64 passes,
+# takes the rest.
 export DETAILED_ROUTE_END_ITERATION = 21
 
 # Filler cells
@@ -145,9 +135,8 @@ export NUM_CORES ?= 8
 # the SDC's reference pins); timing is read by the project's own reports.
 export SKIP_REPORT_METRICS = 1
 
-# The flow's own drop analysis of VSS stops the final report (PSM-0069):
-# it reads two TopMetal2 VSS shapes along the partition channel, x 10 to
-# 1104 um and 1640 to 2692 um at y 901 to 911 um, as unconnected, although
-# the database holds no TopMetal2 wire there. VDD is still analysed here,
-# and sign-off's grid and IR checks judge both supplies. An open item.
+# The flow's own drop analysis of VSS stops the final report (PSM-0069)
+# on the two TopMetal2 VSS pin shapes along the partition channel, which
+# the ECO stage's first round takes off (channel_trim.tcl). VDD is still
+# analysed here; sign-off's grid and IR checks judge both supplies.
 export GND_NETS_VOLTAGES =

@@ -1,4 +1,4 @@
-# Top floorplan: partition columns, tag SRAMs in the spine, keep-outs, pins and scan flops
+# Top floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,14 +66,11 @@ set row_h 3.78
 set outer_north [expr { $core_y0 + floor(($core_y1 - $tag_h - $core_y0) / $row_h) * $row_h }]
 set outer_south $core_y0
 # A tag SRAM's signal pins are 0.26 um tall at its pin edge. Mirrored
-# (MX), that edge is its top, 118.78 um above the origin, which on the rows'
-# grid falls between two horizontal tracks (0.42 um pitch, flow/common/
-# tracks.tcl). Detailed routing of run C then found no on-grid access for
-# 86 pins of each south SRAM (DRT-0418), and none was missing at the north
-# ones, which sit in R0 with the pin edge on a row line; its last 167
-# violations stood over the inner south SRAM. Each mirrored SRAM therefore
-# moves up by the least amount that puts a track through the middle of its
-# pins.
+# (MX), that edge is its top, 118.78 um above the origin, which on the
+# rows' grid falls between two horizontal tracks (0.42 um pitch), and
+# detailed routing then finds no on-grid access to the pins (DRT-0418).
+# Each mirrored SRAM therefore moves up by the least amount that puts a
+# track through the middle of its pins.
 set track_y 0.42
 set pin_box [[lindex [[$tag_master findMTerm {A_ADDR[0]}] getMPins] 0] getBBox]
 set pin_mid [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
@@ -144,18 +141,14 @@ foreach box $keepouts {
 # pins past the SRAMs, some 600 nets in 170 um. They keep no rows, since
 # each rail's via stack up to a TopMetal1 strap blocks Metal2 to Metal5
 # tracks. The north strips carry only the icache bus outputs and the outer
-# SRAM's nets, so they keep their rows. Detailed routing of the spine
-# failed at 62% cell density with them empty (Metal2 shorts all over the
-# spine), and they take about 50,000 um2 of its cells. The two rows along
+# SRAM's nets, so they keep their rows, which take about 50,000 um2 of
+# cells off the spine, too dense to route without them. The two rows along
 # the core's edge stay whole, for the south pins' port buffers.
 #
 # Where the strips open into the spine, north of the inner SRAM and into
-# the channel between the two, their nets turn towards the centre. Cells
-# at those mouths took the tracks of the turns: a clean build of commit
-# c855ec3 ended global routing with 27 overflows there and its detailed
-# routing stalled at 163 violations, 160 of them at the inner SRAM's north
-# corners. So the rows stop 20 um short of the SRAMs' sides up to six rows
-# above the strips.
+# the channel between the two, their nets turn towards the centre. Cells at
+# those mouths would take the tracks of the turns, so the rows stop 20 um
+# short of the SRAMs' sides up to six rows above the strips.
 set strip_top [expr { $outer_south + 2 * $tag_h + $tag_channel + $tag_halo }]
 set port_rows_top [expr { $core_y0 + 2 * $row_h }]
 set mouth_w 20.0

@@ -1,6 +1,6 @@
 # Routing keep-outs beside the partitions
-# Global routing sent spine nets round the partitions through the die's
-# margins and the partition channel, where each partition's abstract
+# Global routing would send spine nets round the partitions through the
+# die's margins and the partition channel, where each partition's abstract
 # leaves 3.56 um free at its top and bottom edges. Outside the spine those
 # bands carry only the register port's east-edge pins on Metal3.
 set block [ord::get_db_block]

@@ -28,7 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # wide and 20 um apart, clear of the 5 um spacing that TM2.bR asks of
 # lines over 5 um wide. Each TopMetal1 strap takes a via stack down to
 # every rail, which blocks Metal2 to Metal5 tracks under it, so TopMetal1
-# is pitched at 60 um: at 30 um the stacks cost the spine 28% of its
+# is pitched at 60 um. At 30 um the stacks would cost the spine 28% of its
 # vertical Metal2 and Metal4 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

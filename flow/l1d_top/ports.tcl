@@ -79,7 +79,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 942 "Removed $removed port buffers of feedthrough ports"
 
-# Every feedthrough port must now reach partition pins alone. The tied
+# Every feedthrough port must reach partition pins alone. The tied
 # read bits above the widest register take no feedthrough.
 set stray {}
 foreach bterm [$block getBTerms] {

@@ -2,12 +2,10 @@
 # Read ahead of global routing, after routing.tcl, whose reserves the
 # floorplan and placement keep. The vertical layers' reserves apply only to
 # the spine north of the south tag SRAMs and to the channel between those
-# SRAMs. The strips beside them hold no rows and carry some 600 port nets
-# north, and the same reserves there left 83 of the 103 overflows of commit
-# f156190 in them; without them global routing of that tree database ended
-# with 28. Region reserves on the horizontal layers made the router read
-# Metal3 at 58 times its tracks (GRT-0114 underflows), so Metal3 keeps its
-# reserve everywhere and Metal5 has none.
+# SRAMs, because the strips beside them hold no rows and carry some 600 port
+# nets north. Region reserves on the horizontal layers make the router
+# misread Metal3's capacity (GRT-0114), so Metal3 keeps its reserve
+# everywhere and Metal5 has none.
 foreach {layer adjustment} {Metal2 0.0 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,13 +30,8 @@ foreach region [list [list $spine_x0 $strip_y1 $spine_x1 $die_y1] [list $tag_x0 
   }
 }
 # The spine's region reaches the die's north edge, where the last row of
-# global-route cells has no vertical edge above it (capacity 0): reducing
-# those 84 edges on Metal2 and on Metal4 is what the router's 168 capacity
-# underflows (GRT-0114) report ("cap, reducedCap: 0, 65532"). Probe global routes of run E's
-# tree database gave 84 each with this region on Metal2 or on Metal4 alone,
-# 84 with only a 40 um band of it at the die's north edge, none with it
-# ending 10 um short of that edge, none on TopMetal1, none with the south
-# column's region and none with routing.tcl alone (runs/hangs-and-scan.rst).
-# The edges lead nowhere, so no route uses them; the region is left as the
-# signed layout was routed with it.
+# global-route cells has no vertical edge above it. Reducing those edges on
+# Metal2 and Metal4 gives the router's capacity underflow warnings
+# (GRT-0114). The edges lead nowhere and no route uses them, so the
+# warnings are harmless and the region stays whole.
 utl::info FLW 988 "Global-route reserves of the vertical layers only over the spine's rows"

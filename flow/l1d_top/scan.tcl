@@ -204,10 +204,10 @@ foreach inst $flops {
   lappend keyed [list $band $key $inst]
 }
 # The register port's flops take their test clock through a second mux
-# and a tree of their own, which comes 1.5 ns ahead of the rest of group 2
-# at the fast corner. A shift from one of them into a later-clocked flop
-# would break hold, so they all go to the tail of the last chain, where
-# only the scan output follows them.
+# and a tree of their own, which comes well ahead of the rest of group 2.
+# A shift from one of them into a later-clocked flop would break hold, so
+# they all go to the tail of the last chain, where only the scan output
+# follows them.
 set register_mux [$block findInst {u_clocking.u_reg_clk_mux.u_mux}]
 if { $register_mux eq "NULL" } {
   utl::error FLW 959 "No register port clock mux"

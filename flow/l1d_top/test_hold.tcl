@@ -1,26 +1,16 @@
 # Hold repair of the top in capture mode, on the tree database
 #
-# Run by 'make cts-top' after the flow's tree step, in a session of its
-# own: the flow SDC's port delays with reference pins cannot be replaced
-# within one session. The flow's own mode holds the clock muxes at their
-# functional inputs, where the register port runs on reg_clk and its paths
+# The session is its own because the flow SDC's port delays with reference
+# pins cannot be replaced within one session. The flow's own mode holds the
+# clock muxes at their functional inputs, where the register port's paths
 # into the core are crossings without a hold check. In test mode both ends
-# hang on group G2's clock, and on run C's layout sign-off read hold
-# -0.066 ns at the fast corner in shift and capture on one of them
-# (u_regs.u_port.request to u_regs.u_request.stage1), which the flow's hold
-# repair had never seen.
+# hang on group G2's clock, so those paths get their hold repair here.
 #
-# Capture only: in shift, with the flow's three corners loaded, the group
-# clocks' latencies mix the corners, and a trial of this script in shift
-# mode on a tree database read 1,583 hold misses down to -8.63 ns where
-# sign-off, one corner at a time, read -0.066 ns on run C at worst. The
-# register port's paths have the same cells and the same group clock at
-# both ends in shift as in capture, so the buffers of capture serve both.
-#
-# The session reads TEST_HOLD_IN, repairs hold with the flow's margin
-# (HOLD_SLACK_MARGIN) on placement parasitics, leaves setup as it was
-# (repair_timing keeps setup slack), legalizes only the cells that the
-# repair added or resized, and writes TEST_HOLD_OUT.
+# Capture only, because in shift with the flow's three corners loaded the
+# group clocks' latencies mix the corners and hold reads far worse than
+# sign-off does. The register port's paths have the same cells and the same
+# group clock at both ends in shift as in capture, so the buffers of
+# capture serve both.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -1,9 +1,9 @@
 # Shared tie cells
 
 # Every flop has a reset pin, so each flop without a reset gets a tie cell
-# of its own from synthesis, 2,902 of them in the spine. Flops within one
-# 40 um square share a tie cell, up to the library's fanout of eight, to
-# free the sites and the Metal2 pin accesses that the extra cells take.
+# of its own from synthesis. Flops within one 40 um square share a tie
+# cell, up to the library's fanout of eight, to free the sites and the
+# Metal2 pin accesses that the extra cells take.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set square [expr { round(40.0 * $dbu) }]

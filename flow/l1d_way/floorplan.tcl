@@ -1,4 +1,4 @@
-# Partition floorplan: SRAM rows, keep-outs, pins and scan flops
+# Partition floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

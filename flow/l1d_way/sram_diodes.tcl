@@ -1,21 +1,17 @@
 # Antenna diodes at the SRAMs' address pins, after detailed routing
 # (POST_DETAIL_ROUTE_TCL)
 #
-# The kit's deck, the flow's check and sign-off's antenna check pass the
-# partition, but the stricter copy of the kit's deck (scripts/antenna_strict.sh,
-# which counts only a diode that the net itself reaches) read a ratio of 230.8
-# on Metal4 to TopMetal2 at two gates of the odd check SRAM's address input
-# A_ADDR[6], inside the macro about 40 um from its pin, against 220 that may
-# stand. The four SRAMs share one address input design, and each address net
-# runs from the partition's logic to the macro's bottom edge, so each A_ADDR
-# pin of each SRAM gets a diode beside it.
+# The stricter copy of the kit's deck counts only a diode that the net
+# itself reaches, and it finds the SRAMs' address inputs over the ratio at
+# gates inside the macro. The four SRAMs share one address input design,
+# and each address net runs from the partition's logic to the macro's
+# bottom edge, so each A_ADDR pin of each SRAM gets a diode beside it.
 #
-# The diodes come after detailed routing, as an ECO: placed before global
-# routing (a trial of this change), they led the flow's routing and repair to
-# another result, whose slow clock-to-rd_odd_nz arc was 0.19 ns longer, which
-# the top's flag paths do not have to spare. Here every other cell stays where
-# it is, only the address nets lose their wires, and they are routed again
-# incrementally.
+# The diodes go in after detailed routing, as an ECO, because placed
+# earlier they change the flow's routing and repair and can lengthen the
+# slow clock-to-rd_odd_nz arc, which the top's flag paths cannot spare.
+# Every other cell stays where it is, and only the address nets lose their
+# wires and are routed again incrementally.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
