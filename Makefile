@@ -73,14 +73,12 @@ final-way: route-way
 	$(ORFS_WAY) finish
 	for ext in odb gds v sdc spef; do cp -p $(WAY_RESULTS)/6_final.$$ext $(WAY_WORK)/final.$$ext || exit 1; done
 
-# Timing views are written one corner a session: with several corners
-# loaded, the fast view takes the slow corner's clock-to-output. They come
-# from the routed partition with sign-off's extraction of it, one file a
-# corner, under the stem 6_signoff (a copy of 6_final): from the flow's own
-# extraction (6_final.spef) the slow view's clock to rd_odd_nz was 0.22 ns
-# shorter than with sign-off's, and the top's sign-off read the flag paths
-# +0.097 ns where flat timing of both levels read -0.279 ns. CI, which
-# stops at placement, takes them from the placed partition.
+# Timing views are written one corner a session, since with several
+# corners loaded the fast view takes the slow corner's clock-to-output.
+# They come from sign-off's extraction of the routed partition, one file a
+# corner, under the stem 6_signoff (a copy of 6_final), because the flow's
+# own extraction gives a shorter clock to the partition's outputs. CI,
+# which stops at placement, takes them from the placed partition.
 VIEW_SOURCE ?= 6_final
 WAY_VIEW_PARASITICS := $(BUILD)/signoff/l1d_way-views
 
@@ -177,14 +175,10 @@ ECO_SPEF_DIR ?= $(BUILD)/signoff/l1d_top-func/parasitics
 ECO_MODE ?= func
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
-# Repair settings of the third ECO run (runs/top-eco.rst): no port buffers
-# and no SRAM-pin buffers (a limit of 100 ns takes none). The first run's
-# routing lacked the flow's global-route reserves, and the second's held at
-# 95 violations beside the SRAM-pin buffers.
+# ECO_REPAIR=1 settings: no port buffers and no SRAM-pin buffers (a limit
+# of 100 ns takes none)
 # Detailed routing in the stage runs up to the router's default of 64
-# passes. At 21, as in the base flow, the antenna rounds on run E's layout
-# (flow of commit fbc1238) ended at 163 violations; with 64 the first of
-# them went from 6,103 to 3 (runs/hangs-and-scan.rst).
+# passes, which the antenna rounds need.
 ECO_DRT_END_ITERATION ?= 64
 ECO_ANTENNA_ITERATIONS ?= 3
 # Rounds that route the nets of the remaining violations again
@@ -220,6 +214,9 @@ ECO_INPUT ?= $(TOP_RESULTS)/5_route.odb
 # With ECO_REPAIR=slew: top-level load pins whose gates fail the strict
 # antenna deck, each to get a diode (scripts/antenna_strict_nets.py)
 ECO_DIODE_FILE ?=
+ECO_IR_POWERS ?=
+ECO_IR_TAPS_VDD ?=
+ECO_IR_TAPS_VSS ?=
 ECO_VARIANT ?= eco
 
 eco-top:
@@ -233,74 +230,114 @@ eco-top:
 	ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef)) \
 	ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR=$(ECO_REPAIR) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_STAGGER_CELLS=$(ECO_STAGGER_CELLS) ECO_REPAIR="$(ECO_REPAIR)" ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_DRY_RUN) ECO_DIODE_FILE=$(ECO_DIODE_FILE) \
 	ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_HOLD=$(ECO_SKEW_HOLD) \
 	ECO_PATH_MOVE_UM=$(ECO_PATH_MOVE_UM) ECO_PATH_HOLD=$(ECO_PATH_HOLD) \
+	ECO_ELEC_MARGIN=$(ECO_ELEC_MARGIN) ECO_LOCKUP_CELL=$(ECO_LOCKUP_CELL) ECO_LOCKUP_GROUP=$(ECO_LOCKUP_GROUP) ECO_LINE_CELLS="$(ECO_LINE_CELLS)" \
+	ECO_FLAT_MARGIN=$(ECO_FLAT_MARGIN) ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) ECO_WIRE_CELL=$(ECO_WIRE_CELL) \
+	ECO_PARTITION_HOLD=$(ECO_PARTITION_HOLD) ECO_PARTITION_SETUP=$(ECO_PARTITION_SETUP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_PORT_SKEW_KEEP=$(ECO_PORT_SKEW_KEEP) \
+	ECO_IR_POWERS=$(ECO_IR_POWERS) ECO_IR_TAPS_VDD=$(ECO_IR_TAPS_VDD) ECO_IR_TAPS_VSS=$(ECO_IR_TAPS_VSS) ECO_IR_VOLTS=1.2 \
+	ECO_IR_TARGET_MV=$(ECO_IR_TARGET_MV) ECO_IR_ROUNDS=$(ECO_IR_ROUNDS) ECO_IR_WINDOW_UM=$(ECO_IR_WINDOW_UM) ECO_IR_SLACK=$(ECO_IR_SLACK) \
 	  $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/l1d_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/5_route.odb
 	$(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 	for ext in odb gds v sdc spef; do cp -p $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_VARIANT)/6_final.$$ext $(TOP_WORK)/final.$$ext || exit 1; done
 
-# Second ECO round on the first round's layout: sign-off's extraction of
-# it and the strict antenna deck on its GDS, then setup repair by resizing
-# and by clock buffers in front of registers that resizing left short, with
-# a margin of 0.1 ns for the wires routed again, a buffer beside the driver
-# of each net whose load slew exceeds ECO_SLEW_LIMIT, a diode beside each
-# partition or macro pin of each net whose gate fails the strict deck, and
-# no other change (ECO_REPAIR=slew). The final layout then comes from the
-# variant eco2. When the strict deck's gates all lie inside the partition,
-# the list of top-level pins is empty. The round's inputs (sign-off's extraction, the strict deck)
-# are taken from a copy of the first round's final files, so that a second
-# call reads the same ones.
-ECO1_ANTENNA := $(BUILD)/antenna-eco1
-ECO1_LAYOUT := $(TOP_WORK)/round1
-ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco
-eco-slew-top:
-	rm -rf $(ECO1_LAYOUT) $(ECO1_ANTENNA)
-	mkdir -p $(ECO1_LAYOUT)
-	for ext in odb gds v sdc spef; do cp -p $(ECO1_RESULTS)/6_final.$$ext $(ECO1_LAYOUT)/final.$$ext || exit 1; done
-	signoff run signoff/l1d_top.toml -D layout=$(ECO1_LAYOUT) --only parasitics -j $(TOP_SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/top-eco-parasitics
-	if ANTENNA_OUT=$(ECO1_ANTENNA) ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(ECO1_LAYOUT)/final.gds l1d_top; then \
-	  printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO1_ANTENNA)/top_diodes.tsv; \
+# Inputs of a repair round, from a copy of the final files of the variant
+# it starts from (ECO_FROM), so that a second call reads the same ones:
+# sign-off's extraction for every corner, the strict antenna deck's
+# findings on the GDS (top-level load pins whose gates fail it, each to get
+# a diode, and an empty list when they all lie inside the partition) and
+# the scaled power table and feed points of make ir-scaled's function
+# workload on that layout. ECO_INPUTS_READY=1 takes them as they stand.
+ECO_FROM ?= base
+ECO_FROM_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(ECO_FROM)
+ECO_FROM_LAYOUT = $(TOP_WORK)/from-$(ECO_FROM)
+ECO_FROM_ANTENNA = $(BUILD)/antenna-$(ECO_FROM)
+ECO_FROM_IR = $(BUILD)/ir-scaled-$(ECO_FROM)
+ECO_FROM_PARASITICS = $(BUILD)/signoff/top-$(ECO_FROM)-parasitics
+ECO_INPUTS_READY ?= 0
+ECO_INPUT_CORES ?= 4
+eco-inputs:
+	rm -rf $(ECO_FROM_LAYOUT) $(ECO_FROM_ANTENNA) $(ECO_FROM_IR)
+	mkdir -p $(ECO_FROM_LAYOUT)
+	for ext in odb gds v sdc spef; do cp -p $(ECO_FROM_RESULTS)/6_final.$$ext $(ECO_FROM_LAYOUT)/final.$$ext || exit 1; done
+	$(MAKE) -j 3 eco-inputs-parasitics eco-inputs-antenna eco-inputs-ir
+
+eco-inputs-parasitics:
+	signoff run signoff/l1d_top.toml -D layout=$(ECO_FROM_LAYOUT) --only parasitics -j $(ECO_INPUT_CORES) \
+	  --out $(ECO_FROM_PARASITICS)
+
+eco-inputs-antenna:
+	if ANTENNA_OUT=$(ECO_FROM_ANTENNA) ANTENNA_TIMEOUT=5400 $(ROOT)/scripts/antenna_strict.sh $(ECO_FROM_LAYOUT)/final.gds l1d_top; then \
+	  printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO_FROM_ANTENNA)/top_diodes.tsv; \
 	else \
-	  $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict_nets.py --report $(ECO1_ANTENNA)/l1d_top.lyrdb \
-	    --gds $(ECO1_LAYOUT)/final.gds --top-odb $(ECO1_LAYOUT)/final.odb --partition-odb $(WAY_WORK)/final.odb \
-	    --allow-partition-internal --out $(ECO1_ANTENNA)/top_diodes.tsv || exit 1; \
-	  test -f $(ECO1_ANTENNA)/top_diodes.tsv || \
-	    printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO1_ANTENNA)/top_diodes.tsv; \
+	  $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict_nets.py --report $(ECO_FROM_ANTENNA)/l1d_top.lyrdb \
+	    --gds $(ECO_FROM_LAYOUT)/final.gds --top-odb $(ECO_FROM_LAYOUT)/final.odb --partition-odb $(WAY_WORK)/final.odb \
+	    --allow-partition-internal --out $(ECO_FROM_ANTENNA)/top_diodes.tsv || exit 1; \
+	  test -f $(ECO_FROM_ANTENNA)/top_diodes.tsv || \
+	    printf 'top_net\tload_instance\tload_pin\tpin_x_um\tpin_y_um\tworst_ratio\tgates\n' > $(ECO_FROM_ANTENNA)/top_diodes.tsv; \
 	fi
-	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.1 \
-	  ECO_INPUT=$(ECO1_RESULTS)/5_route.odb \
-	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco-parasitics/parasitics \
-	  ECO_DIODE_FILE=$(ECO1_ANTENNA)/top_diodes.tsv
 
-# Third ECO round on the second round's layout (ECO_REPAIR=electrical): with
-# sign-off's extraction of that layout, a buffer for each pin over its slew
-# or load limit and for each driver over the fanout limit, and a delay cell
-# ahead of each scan_out buffer; its layout would come from eco3. Not part
-# of top-final, and the final layout is the second round's: neither of its
-# two runs on that layout (runs/hangs-and-scan.rst) routed to the end. The
-# first took the wires off 744 nets for 20 new cells and was stopped after
-# pass 10 (224 violations); with the wires taken off only the changed pins'
-# nets (40) the second stood at 48 to 176 violations from pass 21 to pass
-# 26, over the inner tag SRAMs again, with passes of over five minutes on
-# one thread, and was stopped.
-ECO2_LAYOUT := $(TOP_WORK)/round2
-ECO2_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/l1d_top/eco2
-eco-electrical-top:
-	rm -rf $(ECO2_LAYOUT)
-	mkdir -p $(ECO2_LAYOUT)
-	for ext in odb gds v sdc spef; do cp -p $(ECO2_RESULTS)/6_final.$$ext $(ECO2_LAYOUT)/final.$$ext || exit 1; done
-	signoff run signoff/l1d_top.toml -D layout=$(ECO2_LAYOUT) --only parasitics -j $(TOP_SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/top-eco2-parasitics
-	$(MAKE) eco-top ECO_REPAIR=electrical ECO_VARIANT=eco3 \
-	  ECO_INPUT=$(ECO2_RESULTS)/5_route.odb \
-	  ECO_SPEF_DIR=$(BUILD)/signoff/top-eco2-parasitics/parasitics
+# ir_scaled.sh fails on the layout's own verdict, which is not the round's
+eco-inputs-ir:
+	IR_WAY_ODB=$(WAY_WORK)/final.odb IR_WAY_NETLIST=$(WAY_WORK)/final.v IR_WAY_SPEF=$(WAY_WORK)/final.spef \
+	  IR_WAY_SDC=$(WAY_SDC) IR_WAY_VIEWS=$(WAY_WORK)/views \
+	  IR_TOP_ODB=$(ECO_FROM_LAYOUT)/final.odb IR_TOP_NETLIST=$(ECO_FROM_LAYOUT)/final.v IR_TOP_SPEF=$(ECO_FROM_LAYOUT)/final.spef \
+	  IR_TOP_SDC=$(TOP_SDC) IR_THREADS=$(ECO_INPUT_CORES) IR_OUT=$(ECO_FROM_IR) scripts/ir_scaled.sh || true
+	test -s $(ECO_FROM_IR)/grid/l1d_top.scaled.tsv && test -s $(ECO_FROM_IR)/grid/l1d_top.VDD.taps && test -s $(ECO_FROM_IR)/grid/l1d_top.VSS.taps
 
-.PHONY: eco-top eco-slew-top eco-electrical-top
+eco_round_args = ECO_SETUP_MARGIN=0.1 ECO_INPUT=$(TOP_WORK)/results/$(PLATFORM)/l1d_top/$(1)/5_route.odb \
+  ECO_SPEF_DIR=$(BUILD)/signoff/top-$(1)-parasitics/parasitics ECO_DIODE_FILE=$(BUILD)/antenna-$(1)/top_diodes.tsv
+
+# Repair round on the base flow's routed layout (ECO_REPAIR="slew closure",
+# variant eco3), which takes the channel's supply pin shapes off and runs
+# the antenna rounds after its routing too. The slew repair: setup repair
+# by resizing and by clock buffers in front of registers that resizing left
+# short, with a margin of 0.1 ns for the wires routed again, a buffer
+# beside the driver of each net whose load slew exceeds ECO_SLEW_LIMIT, and
+# a diode beside each partition or macro pin of each net whose gate fails
+# the strict deck. The closure repair (flow/l1d_top/eco_closure.tcl): macro
+# pins near their slew or load limit and drivers over the fanout limit, the
+# shift stagger's delay cells, the margins of the paths from the
+# partitions, which flat timing reads worse than the partition's views, and
+# of the partitions' input hold, and cell moves out of the places of the
+# top's highest static IR drop.
+ECO_ELEC_MARGIN ?= 0.1
+ECO_LOCKUP_CELL ?= sg13g2_dlygate4sd3_1
+ECO_LOCKUP_GROUP ?= 1
+ECO_LINE_CELLS ?= u_clocking.g_delay[28].u_cell.u_delay sg13g2_dlygate4sd3_1
+ECO_FLAT_MARGIN ?= 0.3
+ECO_WIRE_SLEW ?= 0.8
+ECO_WIRE_CELL ?= sg13g2_buf_8
+ECO_PARTITION_HOLD ?= 0.1
+ECO_PARTITION_SETUP ?= 0.5
+ECO_HOLD_CELL ?= sg13g2_dlygate4sd1_1
+ECO_PORT_SKEW_KEEP ?= 0.25
+ECO_IR_TARGET_MV ?= 10.5
+ECO_IR_ROUNDS ?= 6
+ECO_IR_WINDOW_UM ?= 40
+ECO_IR_SLACK ?= 0.3
+# Seven threads, so that it can run beside an eight-thread round
+ECO_CLOSURE_CORES := 7
+eco-closure-top:
+	if [ "$(ECO_INPUTS_READY)" != 1 ]; then $(MAKE) eco-inputs ECO_FROM=base || exit 1; fi
+	$(MAKE) eco-top ECO_REPAIR="slew closure" ECO_VARIANT=eco3 TOP_CORES=$(ECO_CLOSURE_CORES) \
+	  ECO_IR_POWERS=$(BUILD)/ir-scaled-base/grid/l1d_top.scaled.tsv \
+	  ECO_IR_TAPS_VDD=$(BUILD)/ir-scaled-base/grid/l1d_top.VDD.taps \
+	  ECO_IR_TAPS_VSS=$(BUILD)/ir-scaled-base/grid/l1d_top.VSS.taps \
+	  $(call eco_round_args,base)
+
+# Outside make top-final: the two rounds that made the top's previous final
+# layout, the antenna rounds alone (make eco-top) and then the slew repair
+# alone on their layout (variant eco2)
+eco-slew-top:
+	if [ "$(ECO_INPUTS_READY)" != 1 ]; then $(MAKE) eco-inputs ECO_FROM=eco || exit 1; fi
+	$(MAKE) eco-top ECO_REPAIR=slew ECO_VARIANT=eco2 $(call eco_round_args,eco)
+
+.PHONY: eco-top eco-slew-top eco-closure-top eco-inputs eco-inputs-parasitics eco-inputs-antenna eco-inputs-ir
 
 check-top: place-top
 	CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_DESIGN=l1d_top CHECK_WAY_ODB=$(WAY_WORK)/final.odb \
@@ -439,11 +476,10 @@ signoff-way-func: views-way
 signoff-way-shift: views-way
 	signoff run signoff/l1d_way.toml $(SHIFT_RUN) -j $(WAY_SIGNOFF_CORES) --record
 
-# The top's final layout: the flow to GDS, then the scripted ECO stage's two rounds
+# The top's final layout: the flow to GDS, then the ECO stage's repair round
 top-final: views-way
 	$(MAKE) final-top TOP_DEPS=
-	$(MAKE) eco-top
-	$(MAKE) eco-slew-top
+	$(MAKE) eco-closure-top
 
 # The top's runs read the partition's sign-off folder of the same workload
 # (its layout for DRC and its power), so each waits for that run.

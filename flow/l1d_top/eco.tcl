@@ -1,23 +1,13 @@
 # Timing ECO on the routed top
 #
-# Run by 'make eco-top' in the flow variant "eco", on a copy of the base
-# variant's routed database (5_route.odb and 5_route.sdc, before metal
-# fill). It reads the parasitics that sign-off extracted from the final
-# layout, one file a corner, when they exist (ECO_SPEF_SLOW, ECO_SPEF_TYP,
-# ECO_SPEF_FAST),
-# and the flow's own extraction of the routed database otherwise. Then, in
-# one mode of the flow SDC (ECO_MODE), it repairs setup and hold,
-# legalizes only the cells that the repair added or resized, takes the
-# wires off every net whose pins changed or moved, routes those nets again
-# globally and in detail, and places the filler cells again. The result is
-# the variant's 5_route.odb, from which the flow's finishing steps write the
-# final database, netlist, parasitics and GDS. Both with and without repair
-# (ECO_REPAIR) the stage runs the antenna rounds after detailed routing,
-# which the base flow leaves to it.
+# The stage works on a copy of the base variant's routed database, before
+# metal fill, with sign-off's parasitics when ECO_SPEF_* name them. The base
+# flow leaves the antenna rounds after detailed routing to this stage, so
+# they run with and without repair.
 
-# The flow SDC is read once, in the ECO's mode: its port delays with
-# reference pins cannot be replaced later in the same session, so a second
-# mode needs a round of its own.
+# The flow SDC is read once, in ECO_MODE. Port delays with reference pins
+# cannot be replaced later in the same session, so another mode needs a run
+# of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,11 +25,10 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Every corner that the flow loads takes sign-off's file: with the typical
-# corner left without parasitics, the stage read hold -0.231 ns at a tag
-# SRAM's data pin on run F's layout, where sign-off's worst hold at that
-# corner in func is +0.183 ns, and its hold repair added 37 buffers that
-# sign-off does not ask for.
+# Parasitics for every loaded corner
+# Every corner takes sign-off's file when there is one. A corner left
+# without parasitics reads hold far from sign-off's, and hold repair then
+# adds buffers that sign-off does not ask for.
 proc eco_read_parasitics { } {
   set files {}
   set corners [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast} }]
@@ -70,10 +59,9 @@ proc eco_report { label } {
     [expr { [sta::total_negative_slack_cmd max] * 1e9 }]]
 }
 
-# Cell places and masters before the repair
-# Cell places, masters and pin connections before the repair: a pin swap
-# changes only the connections, and its nets must be routed again (in a
-# round on run F's layout a swap left two nets' wires on each other's pins)
+# Cell places, masters and pin connections
+# A pin swap changes only the connections, and its nets must still be
+# routed again.
 proc eco_snapshot { } {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -91,22 +79,18 @@ proc eco_snapshot { } {
 source [file join [file dirname $::env(PDN_TCL)] channel_trim.tcl]
 l1d_trim_channel_tm2
 
-# Detailed routing with the flow's settings, for the nets that a round
-# below has changed
+# Detailed routing settings
 proc eco_drt_args { } {
   return [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
     -droute_end_iter $::env(ECO_DRT_END_ITERATION) -drc_report_iter_step 5]
 }
 
-# Guides that the global router marked as congested stop detailed routing
-# (DRT-0352). The stage routes with -allow_congestion, which leaves its own
-# guides unmarked, but the incremental route inside repair_antennas marks
-# the guides it writes when the global route holds an overflow: in the
-# second round on run E's layout (flow of commit fbc1238) the antenna
-# round's routing stopped so after the stage's routing had reached 0
-# violations. Each marked guide is written again unmarked, with its other
-# flags, and the count is logged.
+# Congestion marks off the guides
+# The incremental route inside repair_antennas marks its guides as
+# congested when the global route holds an overflow, and detailed routing
+# then stops (DRT-0352). Each marked guide is written again unmarked, with
+# its other flags.
 proc eco_clear_guide_congestion { } {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -139,9 +123,8 @@ proc eco_clear_guide_congestion { } {
   utl::info FLW 904 "ECO: congestion marks taken off the guides of $cleared nets"
 }
 
-# Antenna rounds on the routed wires (ECO_ANTENNA_ITERATIONS of them at
-# most): a diode beside each gate that the check names, and detailed
-# routing again. The fillers must be out.
+# Antenna rounds (ECO_ANTENNA_ITERATIONS at most)
+# The fillers must be out.
 proc eco_antenna_rounds { } {
   set rounds 0
   while { $rounds < $::env(ECO_ANTENNA_ITERATIONS) && [check_antennas] } {
@@ -155,14 +138,9 @@ proc eco_antenna_rounds { } {
   utl::info FLW 997 "ECO: $rounds antenna rounds"
 }
 
-# Nets that detailed routing left in violations are routed again
-# (ECO_REPAIR=slew, ECO_REROUTE_ROUNDS rounds at most): their wires are taken off, they are
-# routed globally and in detail again, and the other nets keep theirs. On
-# run E's layout (flow of commit fbc1238) the antenna rounds with 64 passes
-# each ended at 4 violations, Metal5 shorts of BIST and outer tag SRAM nets
-# against the inner south tag SRAM's topmost supply strap, which stood from
-# the 40th pass on. The nets come from the router's report, and a report
-# line that names no net is an error.
+# Nets in routing violations routed again
+# The nets come from the router's report. They are routed globally and in
+# detail again, and the other nets keep their wires.
 proc eco_drc_nets { report } {
   set nets {}
   set count 0
@@ -186,8 +164,7 @@ proc eco_drc_nets { report } {
 proc eco_reroute_violations { rounds } {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  # A stage in which no net was routed has no report yet: the router's
-  # passes over the whole top then write one
+  # With no report yet, a full detailed route writes one
   if { ![file exists $report] } {
     log_cmd detailed_route {*}[eco_drt_args]
   }
@@ -223,9 +200,9 @@ proc eco_reroute_violations { rounds } {
   utl::info FLW 905 "ECO: $count routing violations after the rounds of routing again"
 }
 
-# With ECO_REPAIR=0 the stage keeps every cell, takes off the channel's pin
-# shapes above and runs the antenna rounds that the base flow leaves to it
-# (SKIP_ANTENNA_REPAIR_POST_DRT in the flow's configuration).
+# Antenna rounds alone (ECO_REPAIR=0)
+# The base flow skips antenna repair after detailed routing
+# (SKIP_ANTENNA_REPAIR_POST_DRT), so this stage runs it even without repair.
 if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0" } {
   if { ![design_is_routed] } {
     utl::error FLW 991 "ECO: the input database has unrouted nets"
@@ -246,24 +223,20 @@ if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0" } {
 
 eco_read_parasitics
 
-# Fillers out, so that new and resized cells find room
+# Fillers out for new and resized cells
 remove_fillers
 
 set before [eco_snapshot]
 
-# Setup repair by resizing the worst path's cells one at a time
-# (ECO_REPAIR=slew). repair_timing, with sign-off's parasitics read and none
-# estimated, swapped one cell's pins on run F's layout and resized none,
-# which left the flag path at -0.020 ns. Here each data-path cell of the
-# top on the worst path (sorted by slack over every path group) is tried at
-# each larger drive strength of its kind, and a size is kept only where the
-# mode's worst setup slack, or at equal worst slack its total negative
-# slack, improves by a picosecond or more and the worst hold slack does not
-# fall below the hold margin; no net is added, so the timing stays on
-# sign-off's wires. The clock tree stays as built.
+# Setup repair by resizing (ECO_REPAIR=slew)
+# repair_timing on read parasitics can leave the worst path unsized, so
+# each data-path cell of the top on the worst path is tried at every larger
+# drive of its kind. A size stays only where the worst setup slack, or at
+# equal slack the TNS, improves by a picosecond or more and hold stays
+# above the hold margin. No net is added, so the timing stays on sign-off's
+# wires. The clock tree stays as built.
 proc eco_worst_path_cells { } {
-  # the path's driver cells by name, taken before any timing update, which
-  # frees the path objects
+  # Driver cells by name, since a timing update frees the path objects
   set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   set names {}
   if { [llength $ends] == 0 } {
@@ -342,7 +315,7 @@ proc eco_size_worst_path { margin hold_margin rounds } {
   utl::info FLW 918 "ECO: $kept cells resized on the worst paths"
 }
 
-# The one instance whose name starts with the given prefix, or an error:
+# Instance by name prefix
 # insert_buffer may append digits to the name it is given.
 proc eco_instance_by_prefix { prefix } {
   set found {}
@@ -357,23 +330,16 @@ proc eco_instance_by_prefix { prefix } {
   return [lindex $found 0]
 }
 
-# Useful skew at capture registers that sizing left short (ECO_REPAIR=slew)
-# On run F's layout the flag paths from u_way1 to u_pipeline.any_event,
-# rsp_data_replay and data_error stayed 0.020 ns short after resizing,
-# while those registers' data pins held at least 0.178 ns of hold at the
-# fast corner (sign-off's parasitics, func, capture and shift alike) and the
-# paths they launch had 1.76 ns of setup slack. Each register of the top
-# whose setup slack is under the margin, and which neither takes a path
-# from an input port nor launches one to an output port (sign-off holds
-# port registers within 2% of the period of the tree's mean), gets a buffer
-# in front of its clock pin: the first of ECO_SKEW_CELLS with which its data
-# pins reach the margin, keep ECO_SKEW_HOLD of hold slack, and the paths it
-# launches keep the margin. If none does, the buffer is taken out again.
-# The new clock net is a clock net, and the leaf net it leaves is routed
-# again with it (the nets' wires are taken off below).
-# Whether a register takes a path from an input port or launches one to an
-# output port: a walk of the timing graph's fan-in and fan-out (a path
-# search from every input port took over 20 minutes on the top).
+# Useful skew at capture registers (ECO_REPAIR=slew)
+# A register of the top whose setup slack is under the margin gets a buffer
+# ahead of its clock pin, the first of ECO_SKEW_CELLS with which its data
+# pins reach the margin, keep ECO_SKEW_HOLD of hold and leave the paths it
+# launches at the margin. If none does, the buffer is taken out again.
+# Registers on a port path are skipped, because sign-off holds port
+# registers close to the tree's mean. The new net is a clock net and is
+# routed again with the leaf net it leaves.
+# Port path test by a walk of the timing graph, since a path search from
+# every input port is far too slow on the top
 proc eco_on_port_path { data_pins outputs } {
   set ports [dict create]
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -388,6 +354,53 @@ proc eco_on_port_path { data_pins outputs } {
   return 0
 }
 
+# Paths that count
+# In the closure round only paths from a partition count, because flat
+# timing reads them worse than the partition views do.
+set ::eco_partition_only 0
+# Clock buffer name prefix, one a round
+set ::eco_skew_prefix eco_skew_buffer_
+proc eco_path_counts { pe } {
+  if { !$::eco_partition_only } {
+    return 1
+  }
+  if { ![regexp {^u_way[0-3](/|$)} [get_full_name [get_property $pe startpoint]]] } {
+    return 0
+  }
+  # A wire buffer's input net keeps the driver's whole extracted wire, so
+  # such a path reads slower than it is and gets no clock buffer.
+  foreach pin [[$pe path] pins] {
+    if { [string match eco_wire_buffer_*/* [get_full_name $pin]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Mean clock arrival of the top's registers on clk, outside the
+# partitions and the scan port flops, read once
+set ::eco_port_skew_keep 0
+proc eco_register_mean { } {
+  if { [info exists ::eco_clock_mean] } {
+    return $::eco_clock_mean
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if { [string match u_way* $name] || [string match u_scan_ports.* $name] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 859 "ECO: no register of the top on clk"
+  }
+  set ::eco_clock_mean [expr { $sum / $count }]
+  return $::eco_clock_mean
+}
+
 proc eco_skew_buffers { margin hold_keep cells } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -395,7 +408,7 @@ proc eco_skew_buffers { margin hold_keep cells } {
   foreach pe [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
                 -slack_max $margin] {
     set pin [[$pe vertex] pin]
-    if { [$pin is_top_level_port] } {
+    if { [$pin is_top_level_port] || ![eco_path_counts $pe] } {
       continue
     }
     lappend regs [get_full_name [get_cells -of_objects $pin]]
@@ -420,7 +433,8 @@ proc eco_skew_buffers { margin hold_keep cells } {
         lappend data_pins $pin
       }
     }
-    if { [eco_on_port_path $data_pins $outputs] } {
+    set port_path [eco_on_port_path $data_pins $outputs]
+    if { $port_path && $::eco_port_skew_keep <= 0 } {
       utl::info FLW 924 "ECO: $name is on a port path; no clock buffer"
       continue
     }
@@ -430,10 +444,10 @@ proc eco_skew_buffers { margin hold_keep cells } {
     }
     set net [get_nets -of_objects $clock_pin]
     lassign [$inst getLocation] x y
-    set prefix "eco_skew_buffer_$added"
+    set prefix "${::eco_skew_prefix}$added"
     insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins $clock_pin \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name $prefix -net_name "eco_skew_net_$added"
+      -buffer_name $prefix -net_name "${::eco_skew_prefix}net_$added"
     set buffer [eco_instance_by_prefix $prefix]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     set kept ""
@@ -449,9 +463,8 @@ proc eco_skew_buffers { margin hold_keep cells } {
         set setup [expr { min($setup, [get_property $pin slack_max]) }]
         set hold [expr { min($hold, [get_property $pin slack_min]) }]
       }
-      # the paths it launches, read at their endpoints (find_timing_paths
-      # -from an output pin returned none in this stage, so that this
-      # check read 1.0 whatever the paths)
+      # Launched paths, read at their endpoints because find_timing_paths
+      # from an output pin returns none here
       set launched 1.0
       set endpoints [get_fanout -from $outputs -endpoints_only -flat]
       if { [llength $endpoints] == 0 } {
@@ -463,22 +476,29 @@ proc eco_skew_buffers { margin hold_keep cells } {
           set launched [expr { min($launched, $slack) }]
         }
       }
+      # A register on a port path keeps its clock near the port registers'
+      # mean, which sign-off's port skew check bounds
+      set clock_ok 1
+      if { $port_path } {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set clock_ok [expr { $arrival <= [eco_register_mean] + $::eco_port_skew_keep }]
+        utl::info FLW 860 [format "ECO: %s on a port path behind %s: clock %.3f ns, mean %.3f ns" \
+          $name $master $arrival [eco_register_mean]]
+      }
       utl::info FLW 920 [format "ECO: %s behind %s: setup %.3f ns, hold %.3f ns, launched paths %.3f ns" \
         $name $master $setup $hold $launched]
-      if { $hold >= $hold_keep && $setup >= $margin && $launched >= $margin } {
+      if { $clock_ok && $hold >= $hold_keep && $setup >= $margin && $launched >= $margin } {
         set kept $master
         break
       }
-      if { $hold >= $hold_keep && $launched >= $margin && $setup >= 0.0 && $setup > $best_setup + 0.005 } {
+      if { $clock_ok && $hold >= $hold_keep && $launched >= $margin && $setup >= 0.0 && $setup > $best_setup + 0.005 } {
         set best $master
         set best_setup $setup
       }
     }
-    # Where no cell reaches the margin, the one that gives the most setup
-    # slack stays, if that slack is positive and the hold and launched
-    # paths keep theirs: on run E's layout the flag register
-    # u_sequencer.line_flags[3] went from -0.168 ns to +0.026 ns behind an
-    # sg13g2_dlygate4sd1_1 with 0.127 ns of hold, and no cell gave 0.1 ns.
+    # Where no cell reaches the margin, the one with the most setup slack
+    # stays, if that slack is positive and hold and the launched paths keep
+    # theirs.
     if { $kept eq "" && $best ne "" } {
       replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$best] 0]
       set kept $best
@@ -498,29 +518,16 @@ proc eco_skew_buffers { margin hold_keep cells } {
   utl::info FLW 922 "ECO: $added clock buffers for useful skew"
 }
 
-# Repair buffers on the short paths (ECO_REPAIR=slew, after resizing and
-# the clock buffers)
-# On run F's layout after the second round, sign-off read the flag path
-# from u_way1/rd_odd_nz to u_pipeline.any_event at -0.123 ns (and to
-# rsp_data_replay at -0.114 ns) through three buffers that the flow's
-# placement and repair had left on it: an sg13g2_buf_8 standing 50 um from
-# the sg13g2_a22oi_1 that drives it, so that the a22oi_1 drove 25 fF at a
-# slew of 0.374 ns (0.341 ns); an sg13g2_buf_4 (0.221 ns) and an
-# sg13g2_buf_1 (0.134 ns), each standing beside its loads, so that each
-# added a stage and kept no long wire off its driver. Two rules, each on
-# the worst path of every endpoint still under the margin:
-# - a buffer that alone loads a weaker driver of the top, more than
-#   ECO_PATH_MOVE_UM from it, is moved beside that driver, so that the
-#   buffer, not the weak cell, drives the long wire;
-# - a buffer whose loads all stand within ECO_PATH_MOVE_UM of it, driven
-#   by a cell of the top of drive strength 2 or more (a buffer of 4 or
-#   more), with no port on either net and at least ECO_PATH_HOLD ns of hold
-#   slack at its loads, is taken out, one by name.
-# The stage cannot read the new wires (sign-off's parasitics stay on the
-# old ones), so nothing here is judged by the stage's own timing: the
-# placement estimate of the same layout read +0.137 ns from the move and
-# +0.073 and +0.128 ns from the two removals (notes in the run record), and
-# sign-off judges the result.
+# Buffers on the short paths (ECO_REPAIR=slew)
+# Two rules act on the worst path of every endpoint under the margin. A
+# buffer that alone loads a weaker driver of the top more than
+# ECO_PATH_MOVE_UM away is moved beside that driver, so the buffer drives
+# the long wire. A buffer whose loads all stand within ECO_PATH_MOVE_UM,
+# driven by a cell of the top of drive 2 or more (a buffer of 4 or more),
+# with no port on either net and at least ECO_PATH_HOLD of hold at its
+# loads, is taken out.
+# The stage cannot read the new wires because sign-off's parasitics stay
+# on the old ones, so sign-off judges the result.
 proc eco_drive_strength { ref } {
   if { [regexp {_([0-9]+)$} $ref -> drive] } {
     return $drive
@@ -532,11 +539,13 @@ proc eco_path_buffers { margin move_um hold_keep } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr { $move_um * $dbu }]
-  # the worst path's buffers of each endpoint under the margin, by name,
-  # taken before any edit frees the path objects
+  # Buffers on the worst paths by name, before any edit frees the path objects
   set candidates {}
   foreach pe [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
                 -slack_max $margin] {
+    if { ![eco_path_counts $pe] } {
+      continue
+    }
     foreach pin [[$pe path] pins] {
       if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
         continue
@@ -580,7 +589,7 @@ proc eco_path_buffers { margin move_um hold_keep } {
     set ibox [[$inst findITerm A] getBBox]
     set input_length [expr { abs(([$dbox xMin] + [$dbox xMax]) / 2 - ([$ibox xMin] + [$ibox xMax]) / 2)
                              + abs(([$dbox yMin] + [$dbox yMax]) / 2 - ([$ibox yMin] + [$ibox yMax]) / 2) }]
-    # the buffer's loads, and how far the farthest stands from it
+    # Farthest load of the buffer
     set obox [[$inst findITerm X] getBBox]
     set ox [expr { ([$obox xMin] + [$obox xMax]) / 2 }]
     set oy [expr { ([$obox yMin] + [$obox yMax]) / 2 }]
@@ -624,17 +633,13 @@ proc eco_path_buffers { margin move_um hold_keep } {
   utl::info FLW 934 "ECO: on the paths under $margin ns, $moved buffers moved beside their drivers, $removed taken out"
 }
 
-# Slew repair by buffers alone (ECO_REPAIR=slew, after setup repair by
-# resizing alone and before the strict deck's diodes)
-# Each signal net with a load pin slower than ECO_SLEW_LIMIT at any loaded
-# corner, driven by a cell of the top, gets one buffer beside its driver,
-# which then drives every load (antenna diodes included) and the long wire.
-# No other cell changes. On run F's layout repair_design in this stage
-# took the antenna diodes for fanout, split four such nets with
-# sg13g2_buf_1 chosen against unannotated new nets (one drove 302 fF at
-# 1.91 ns after routing) and left the two slow nets as they were; sign-off
-# then read setup -0.769 ns. Here the new nets are few and short, and the
-# rest keep sign-off's parasitics.
+# Slew repair by buffers (ECO_REPAIR=slew)
+# A signal net driven by a cell of the top, with a load slower than
+# ECO_SLEW_LIMIT at any loaded corner, gets one buffer beside its driver
+# that drives every load and the long wire. repair_design is not used
+# because it counts antenna diodes as fanout and sizes against new nets
+# that have no parasitics. The new nets are few and short, and the rest
+# keep sign-off's parasitics.
 proc eco_slew_buffers { limit cell } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -701,13 +706,10 @@ proc eco_slew_buffers { limit cell } {
 
 # Diodes for the strict antenna deck (ECO_DIODE_FILE)
 # The kit's deck and the flow count a diode that only a higher metal joins
-# to a gate; the strict deck (scripts/antenna_strict.sh) does not. The file,
-# written by scripts/antenna_strict_nets.py from the strict deck's report on
-# the layout that this stage starts from, names each top-level load pin
-# whose gate fails (top_net, load_instance, load_pin, pin_x_um, pin_y_um,
-# ...). Each gets a diode at the pin's place, joined to the pin's net, so
-# that the router joins it on the lower layers next to the pin; the net is
-# routed again.
+# to a gate, and the strict deck does not. The file, written by
+# scripts/antenna_strict_nets.py from the strict deck's report, names each
+# failing top-level load pin. Each gets a diode at the pin, so the router
+# joins it on the lower layers, and the net is routed again.
 proc eco_strict_diodes { file } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -733,17 +735,25 @@ proc eco_strict_diodes { file } {
     lassign $fields net_name inst_name pin_name
     set net [$block findNet $net_name]
     set inst [$block findInst $inst_name]
-    if { $net eq "NULL" || $inst eq "NULL" } {
-      utl::error FLW 979 "ECO: $file names net $net_name or instance $inst_name, which the design lacks"
+    if { $inst eq "NULL" && [dict exists $::before $inst_name] } {
+      utl::info FLW 862 "ECO: $inst_name, named in $file, was taken out earlier in this session"
+      continue
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 979 "ECO: $file names instance $inst_name, which the design lacks"
     }
     set iterm [$inst findITerm $pin_name]
-    if { $iterm eq "NULL" || [$iterm getNet] ne $net } {
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       utl::error FLW 979 "ECO: $inst_name/$pin_name is not on net $net_name"
     }
-    # Every partition or macro input on the net gets a diode, since the
-    # net is routed again and its long wire may then reach another one (on
-    # run F's layout a diode beside u_way1's pin alone left u_way3's pin on
-    # the same net at a ratio of 299.7)
+    # An earlier repair of the same session may have put the pin behind a
+    # new buffer, whose net then takes the diode
+    if { [$iterm getNet] ne $net } {
+      utl::info FLW 863 "ECO: $inst_name/$pin_name moved from $net_name to [[$iterm getNet] getName]"
+      set net [$iterm getNet]
+    }
+    # Every partition or macro input on the net gets a diode, because the
+    # rerouted long wire may reach any of them.
     set loads [list $iterm]
     foreach load [$net getITerms] {
       if { [$load isInputSignal] && [[[$load getInst] getMaster] isBlock] } {
@@ -769,18 +779,12 @@ proc eco_strict_diodes { file } {
 }
 
 # Scan port flops' clock (ECO_REPAIR=slew, first)
-# clock.tcl puts a buffer and delay cells ahead of the 20 scan entry and
-# exit flops, sized from placement estimates. On run E's layout (flow of
-# commit fbc1238) sign-off read those flops 0.79 ns after the mean of the
-# port registers at the slow corner (limit 0.5 ns), with 204 ps of clock
-# slew at the typical corner (limit 150 ps) behind the buffers that drive
-# flops up to 300 um apart, while the leaf nets that feed the cells arrived
-# within 0.13 ns of that mean. For each group the stage estimates, on the
-# parasitics read above, the flops' mean arrival with the cells and with
-# none (the flops back on their leaf net, whose wire is estimated by the
-# buffer's), and keeps the one nearer the mean clock arrival of the top's
-# other registers (clock.tcl's reference). The delay cells alone are not
-# taken out, since the buffer's slew is the second miss.
+# clock.tcl puts a buffer and delay cells ahead of the scan entry and exit
+# flops, sized from placement estimates. For each group the stage estimates
+# the flops' mean arrival with the cells and without them (the flops back
+# on their leaf net) and keeps whichever is nearer the mean clock arrival of
+# the top's other registers. The delay cells never go out alone, because
+# the buffer's slew is a problem of its own.
 proc eco_scan_port_clock { } {
   set sum 0.0
   set count 0
@@ -808,7 +812,7 @@ proc eco_scan_port_clock { } {
     set buffer_a [get_pins -of_objects $buffer -filter "lib_pin_name == A"]
     set buffer_x [get_pins -of_objects $buffer -filter "lib_pin_name == X"]
     set out_net [get_nets -of_objects $buffer_x]
-    # the delay cells up the chain, to the leaf net
+    # Delay cells up to the leaf net
     set delays {}
     set leaf [get_nets -of_objects $buffer_a]
     while { 1 } {
@@ -878,23 +882,14 @@ proc eco_scan_port_clock { } {
   utl::info FLW 914 "ECO: scan port clock groups: $kept kept, $all_out with their cells taken out"
 }
 
-# Electrical repair (ECO_REPAIR=electrical, a round of its own on the second
-# round's layout)
-# On the second round's layout sign-off read four pins over their limits,
-# none of which the second round repairs: the slew at the outer south tag
-# SRAM's A_MEN (0.798 ns of 0.595 ns at slow, from an sg13g2_buf_1 across
-# the inner SRAM), the load on its A_DOUT[21] and A_DOUT[23] (85.09 and
-# 77.53 fF of 64 at slow) and a fanout of 9 at u_regs.inj_pos1[3]. The
-# violations come from the timer's own check on the parasitics read above,
-# at every loaded corner:
-# - an input pin of a macro (an SRAM) over its slew limit gets a buffer of
-#   its own beside it, which the long wire then drives;
-# - an output pin over its load limit gets a buffer beside it that drives
-#   every load of its net;
-# - a driver with more than ECO_FANOUT_LIMIT loads (antenna diodes not
-#   counted, as sign-off counts) keeps its nearest ECO_FANOUT_LIMIT - 1, and
-#   a buffer at the others' centre drives them.
-# A pin over a limit that none of these rules takes is named and left.
+# Electrical repair (ECO_REPAIR=electrical)
+# The timer's own slew and load checks, at every loaded corner, name the
+# pins. A macro input over its slew limit gets its own buffer beside it,
+# which then drives the long wire. An output over its load limit gets a
+# buffer beside it that drives every load. A driver with more than
+# ECO_FANOUT_LIMIT loads (antenna diodes not counted, as in sign-off) keeps
+# its nearest ECO_FANOUT_LIMIT - 1, and a buffer at the others' centre
+# drives them. Any other pin over a limit is named and left.
 proc eco_check_violators { } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -926,10 +921,14 @@ proc eco_pin_location { pin } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
-proc eco_electrical { cell fanout_limit } {
+proc eco_electrical { cell fanout_limit {margin ""} } {
   set added 0
   set left 0
-  lassign [eco_check_violators] slew_pins cap_pins
+  if { $margin eq "" } {
+    lassign [eco_check_violators] slew_pins cap_pins
+  } else {
+    lassign [eco_check_pins $margin] slew_pins cap_pins
+  }
   foreach name $slew_pins {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -1005,15 +1004,11 @@ proc eco_electrical { cell fanout_limit } {
   utl::info FLW 900 "ECO: $added buffers for slew, load and fanout, $left violations left"
 }
 
-# scan_out in shift, timed flat (ECO_REPAIR=electrical)
-# Flat timing of both levels reads each scan_out's output delay from a
-# u_way0 SRAM clock pin, the register nearest the mean of both levels' port
-# registers, which u_way0's tree puts 0.4 ns after the top's G0 flops that
-# launch scan_out: in shift, hold -0.146 ns at fast and -0.092 ns at slow on
-# the second round's layout. A delay cell ahead of each scan_out port's
-# output buffer holds the port later; its setup budget is 20 ns in shift
-# and 4.235 ns in the other modes, against a launch about 1 ns after the
-# clock at slow.
+# Delay ahead of scan_out (ECO_REPAIR=electrical)
+# Flat timing of both levels times scan_out from a u_way0 SRAM clock pin,
+# which the partition's tree puts later than the top flops that launch
+# scan_out, so hold in shift is short. A delay cell ahead of each scan_out
+# output buffer holds the port later, well within its setup budget.
 proc eco_scan_out_delay { cell } {
   set added 0
   set block [ord::get_db_block]
@@ -1040,21 +1035,18 @@ proc eco_scan_out_delay { cell } {
   utl::info FLW 898 "ECO: $added delay cells ahead of the scan_out buffers"
 }
 
-# Global-route capacity as in the flow's own routing: layers, reserves and
-# the region reserves over the spine's rows
+# Global-route layers and reserves as in the flow
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname $::env(FASTROUTE_TCL)] routing_regions.tcl]
 
 global_route -start_incremental
 
 # Port buffers
-# The flow's port buffers leave out the ports whose nets it holds.
-# Each switching port that reaches logic and has none gets one here,
-# placed at the nearest free row, and its nets are released for repair.
-# Ports whose nets reach only partition pins (the load/store and register
-# feedthrough ports on the west and east edges, where the partitions abut
-# the core's edge) have no row between port and partition and keep the
-# partitions' own port buffers; they stay listed as an open item.
+# The flow gives no port buffer to ports whose nets it holds. Each
+# switching port that reaches logic gets one here at the nearest row, and
+# its net is released for repair. Ports that reach only partition pins
+# (the west and east feedthroughs, where the partitions abut the core edge)
+# have no row in between and keep the partitions' own port buffers.
 proc eco_port_buffers { } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -1100,7 +1092,7 @@ proc eco_port_buffers { } {
     if { $tied } {
       continue
     }
-    # the point of the nearest row to the port
+    # Nearest row to the port
     set box [$bterm getBBox]
     set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -1119,14 +1111,13 @@ proc eco_port_buffers { } {
     set buffer [odb::dbInst_create $block $buf_master "eco_port_buffer_$added"]
     set inner [odb::dbNet_create $block "eco_port_net_$added"]
     if { [$bterm getIoType] eq "INPUT" } {
-      # the port's net keeps the port and feeds the buffer; the loads move
-      # to the buffer's output
+      # Loads move to the buffer's output
       foreach iterm $pins {
         $iterm disconnect
         $iterm connect $inner
       }
     } else {
-      # the port moves to the buffer's output; driver and loads stay
+      # Port moves to the buffer's output
       $bterm disconnect
       $bterm connect $inner
     }
@@ -1143,12 +1134,10 @@ if { ![info exists ::env(ECO_PORT_BUFFERS)] || $::env(ECO_PORT_BUFFERS) } {
 }
 
 # Shift stagger
-# On the routed top the shift stagger script read group 1's rising edge only
-# 2.940 ns after group 0's at the fast corner (3.0 ns needed), with groups 1
-# to 4 each about 3.0 to 3.1 ns apart. ECO_STAGGER_CELLS more delay cells
-# between group 0's tap and the rest of the line move groups 1 to 4 later
-# together, which widens only that gap and the wrap from group 4 to the next
-# period's group 0 (4.251 ns at the slow corner) shrinks by as much.
+# ECO_STAGGER_CELLS more delay cells between group 0's tap and the rest of
+# the line move groups 1 to 4 later together. Only the gap after group 0
+# widens, and the wrap from group 4 to the next period's group 0 shrinks by
+# as much.
 proc eco_stagger_delay { count } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -1158,7 +1147,7 @@ proc eco_stagger_delay { count } {
   }
   set pin [$first findITerm A]
   set location [$first getLocation]
-  # the line's cells are dont_touch, held from repair; released for the edit
+  # The line's cells are dont_touch, released for the edit
   $first setDoNotTouch 0
   for { set i 0 } { $i < $count } { incr i } {
     set net [$pin getNet]
@@ -1183,18 +1172,16 @@ if { $::env(ECO_STAGGER_CELLS) > 0 } {
   eco_stagger_delay $::env(ECO_STAGGER_CELLS)
 }
 
-# Slew and capacitance: sign-off reads its own extraction, and the tag
-# SRAMs' pins have a limit of 0.476 ns at the typical corner, which the
-# flow does not load; a pin of theirs that is slower than ECO_SRAM_SLEW at
-# the slow corner gets a buffer of its own beside it.
+# The tag SRAMs' pins have a slew limit at the typical corner, which the
+# flow does not load, so the plain repair (ECO_REPAIR=1) gives each pin
+# slower than ECO_SRAM_SLEW at the slow corner a buffer of its own.
 eco_report "mode $mode before the ECO"
-if { $::env(ECO_REPAIR) eq "slew" } {
-  # Setup repair by resizing alone, ahead of the buffers, while every net
-  # still carries sign-off's parasitics: no net is added, so the repair
-  # reads the wires that sign-off extracted. No pin swap: a swap moves
-  # wires between pins, whose parasitics then no longer match (on run F's
-  # layout the stage read a swap at +0.001 ns that sign-off read at
-  # -0.123 ns).
+# ECO_REPAIR names one repair, or "slew closure" for both in one session
+set repairs $::env(ECO_REPAIR)
+if { "slew" in $repairs } {
+  # Resizing first, while every net still carries sign-off's parasitics.
+  # No pin swap, because a swap moves wires between pins whose parasitics
+  # then no longer match.
   eco_scan_port_clock
   eco_report "mode $mode after the scan port clock"
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
@@ -1208,10 +1195,49 @@ if { $::env(ECO_REPAIR) eq "slew" } {
   if { [info exists ::env(ECO_DIODE_FILE)] && $::env(ECO_DIODE_FILE) ne "" } {
     eco_strict_diodes $::env(ECO_DIODE_FILE)
   }
-} elseif { $::env(ECO_REPAIR) eq "electrical" } {
+}
+if { "electrical" in $repairs } {
   eco_electrical $::env(ECO_SLEW_CELL) $::env(ECO_FANOUT_LIMIT)
   eco_scan_out_delay $::env(ECO_SCAN_OUT_CELL)
-} else {
+}
+if { "closure" in $repairs } {
+  source [file join [file dirname $::env(PDN_TCL)] eco_closure.tcl]
+  set ::eco_partition_only 1
+  set ::eco_skew_prefix eco3_skew_buffer_
+  set ::eco_port_skew_keep $::env(ECO_PORT_SKEW_KEEP)
+  eco_slew_drivers $::env(ECO_ELEC_MARGIN) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  eco_electrical $::env(ECO_SLEW_CELL) $::env(ECO_FANOUT_LIMIT) $::env(ECO_ELEC_MARGIN)
+  eco_lockup_clock_delay $::env(ECO_LOCKUP_CELL) $::env(ECO_LOCKUP_GROUP)
+  eco_line_delay $::env(ECO_LINE_CELLS)
+  eco_report "mode $mode after the electrical and stagger cells"
+  eco_wire_buffers $::env(ECO_FLAT_MARGIN) $::env(ECO_WIRE_SLEW) $::env(ECO_WIRE_CELL)
+  eco_report "mode $mode after the long-wire buffers"
+  eco_worst_paths 5
+  # No buffer moves here: a move after the new buffers' nets stops the
+  # incremental global route (GRT-0703)
+  eco_skew_buffers $::env(ECO_FLAT_MARGIN) $::env(ECO_SKEW_HOLD) $::env(ECO_SKEW_CELLS)
+  eco_report "mode $mode after the clock buffers"
+  eco_worst_paths 5
+  eco_partition_hold $::env(ECO_PARTITION_HOLD) $::env(ECO_PARTITION_SETUP) $::env(ECO_HOLD_CELL)
+  eco_report "mode $mode after the partition input delay cells"
+  if { $::env(ECO_IR_POWERS) eq "" } {
+    utl::warn FLW 864 "ECO: no power table given (ECO_IR_POWERS), so no cell moves for IR drop"
+  } else {
+    # A failed grid solve leaves the cells where they stand; make ir-scaled
+    # judges the layout either way
+    if { [catch { eco_ir_spread $::env(ECO_IR_POWERS) $::env(ECO_IR_TAPS_VDD) $::env(ECO_IR_TAPS_VSS) \
+                    $::env(ECO_IR_VOLTS) $::env(ECO_IR_TARGET_MV) $::env(ECO_IR_ROUNDS) $::env(ECO_IR_WINDOW_UM) \
+                    $::env(ECO_IR_SLACK) } ir_moved] } {
+      utl::warn FLW 858 "ECO: the IR moves stopped: $ir_moved"
+    } else {
+      utl::info FLW 889 "ECO: $ir_moved cells moved for IR drop"
+    }
+  }
+}
+if { [llength [lsearch -all -inline -not -regexp $repairs {^(slew|electrical|closure|1)$}]] > 0 } {
+  utl::error FLW 868 "ECO: unknown repair in ECO_REPAIR=$repairs"
+}
+if { $repairs eq "1" } {
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   proc eco_sram_pins { limit } {
     set block [ord::get_db_block]
@@ -1242,8 +1268,7 @@ if { $::env(ECO_REPAIR) eq "slew" } {
 }
 eco_report "mode $mode after repair, before routing"
 
-# Only new and resized cells move: the others are locked while the
-# legalizer runs
+# Legalize only new and resized cells
 set repaired [eco_snapshot]
 set locked {}
 foreach inst [$block getInsts] {
@@ -1269,13 +1294,11 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  # In the electrical round a cell that kept its place, master and
-  # orientation loses only the wires of the nets on its changed pins, old
-  # and new: a buffer at one pin of an SRAM or a partition otherwise took
-  # the wires off every net of that macro (744 nets in the round's first
-  # run, against 20 new cells). The other rounds keep the rule they were
-  # run with.
-  set by_pin [expr { $::env(ECO_REPAIR) eq "electrical" && [dict exists $before $name]
+  # In the electrical and closure rounds a cell that kept its place, master
+  # and orientation loses only the wires of the nets on its changed pins.
+  # Otherwise a buffer at one pin of a macro would take the wires off every
+  # net of that macro.
+  set by_pin [expr { ("electrical" in $repairs || "closure" in $repairs) && [dict exists $before $name]
                      && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $after $name] 0 2] }]
   if { $by_pin } {
     set old_pins [lindex [dict get $before $name] 3]
@@ -1329,8 +1352,8 @@ if { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) } {
 global_route -end_incremental -allow_congestion
 global_connect
 
-# Detailed routing of the changed nets, with the flow's settings; the
-# routed database is kept, so that a later step can start from it
+# Detailed routing of the changed nets
+# The routed database is written so that a later step can start from it.
 log_cmd detailed_route {*}[eco_drt_args]
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
 
@@ -1347,10 +1370,9 @@ if { ![design_is_routed] } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
-# Timing after the ECO with the flow's extraction. Sign-off's parasitics,
-# once read, stay on the nets that were routed again (on run F's layout the
-# closing report read setup +0.097 ns where sign-off read -0.769 ns), so
-# then the result is left to sign-off.
+# Timing after the ECO
+# Sign-off's parasitics, once read, stay on the rerouted nets, so the
+# result is then judged by sign-off.
 if { [info exists ::eco_signoff_parasitics] } {
   utl::warn FLW 999 "ECO: sign-off's parasitics stay on the rerouted nets; judge the result with sign-off"
 } else {
