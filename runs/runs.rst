@@ -59,6 +59,8 @@ l1d_top     f0a8c3e  det. rt.   not read  not read    not read          0       
 l1d_top     fbc1238  glob. rt.  -0.008    not read    +0.081 (flow)     0         none    not read      hangs-and-scan
 l1d_top     fbc1238  det. rt.   not read  not read    not read          0         42      not read      hangs-and-scan
 l1d_top     43409d0  final      +0.056    0           +0.042 (fast)     0         0       478,987 um2   hangs-and-scan
+l1d_top     9039e9e  glob. rt.  -0.008    not read    +0.081 (flow)     0         none    not read      top-closure
+l1d_top     9039e9e  det. rt.   not read  not read    not read          0         42      not read      top-closure
 ==========  =======  =========  ========  ==========  ================  ========  ======  ============  ======================
 
 From commit e3cdd6e on, partition figures are sign-off's (extracted

@@ -23,10 +23,18 @@ f67a6cc on the layout rebuilt from committed files (views equal to the
 committed ones; setup +0.084 ns, hold +0.077 ns, DRC 0, IR 0.034%, mutants
 24 of 30 and 17 of 20 by its own bench; `runs/hangs-and-scan.rst`).
 
-The top's final layout is run E's routed database (flow of commit fbc1238,
-with the stages up to the clock tree from run D, flow of commit f0a8c3e)
-after the ECO stage's two rounds (`make eco-top` and `make eco-slew-top`,
-flow of commit 43409d0). Global routing ended with no overflow and detailed
+The top's final layout, the last one that finished, is run E's routed
+database (flow of commit fbc1238, with the stages up to the clock tree from
+run D, flow of commit f0a8c3e) after the ECO stage's two rounds (`make
+eco-top` and `make eco-slew-top`, flow of commit 43409d0), with the sources
+of commit 715d9fd. `make top-final` now builds the top differently: the
+flow to GDS and then one repair round, `make eco-closure-top` (commit
+50809c2), which takes on the misses below (slew, load and fanout, the
+stagger, flat timing and the top's IR share). On a rebuild from committed
+files the base flow repeated run E's routing pass for pass; the repair
+round's first run had not finished routing when this was written
+(`runs/top-closure.rst`), so none of its figures stand here yet.
+For the final layout, global routing ended with no overflow and detailed
 routing at 42 violations; the first round's antenna rounds, with up to 64
 passes each, took it to 6, and the second round (the scan port flops back
 on their leaf nets, one clock cell on the flag path, 25 diodes for the
@@ -67,7 +75,8 @@ flops), and the shift stagger (2.900 ns between G0 and G1 and 2.954 ns
 between G2 and G3 at the fast corner, against 3 ns; the slow corner
 passes). **Release 1.0 is not declared**: it waits for those, for a clean
 `make signoff` from a clean checkout that ends (none has for the present
-RTL), and for the release bars. The runs are in `runs/hangs-and-scan.rst`.
+RTL), and for the release bars. The runs are in `runs/hangs-and-scan.rst`
+and `runs/top-closure.rst`.
 
 ## RTL freeze
 
@@ -130,7 +139,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make layout-checks-way`, `make layout-checks-top` | hold-buffer area, utilization and channels, TM2.bR on the GDS, clock-pin slew |
 | `make reset-xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make antenna-strict-way`, `make antenna-strict-top` | antennas on the GDS with the kit's KLayout deck made strict at run time, so that a driver joined only by a higher metal does not count (nets across the partitions' edges, which the sign-off command's check does not see) |
-| `make eco-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. Detailed routing in the stage runs up to 64 passes. The first round (`ECO_REPAIR=0`) keeps every cell, takes off the partition channel's supply pin shapes and runs up to three antenna rounds, which the base flow leaves to it. The second round (`make eco-slew-top`, `ECO_REPAIR=slew`) reads sign-off's parasitics of the first round's layout for every corner and the strict antenna deck's findings on its GDS, then takes the scan port flops' clock cells out where the flops come nearer the mean clock without them, resizes the worst path's cells, puts clock buffers in front of capture registers off the port paths (useful skew, the best cell where none reaches the margin), moves a buffer that alone loads a weaker driver more than 20 um away beside that driver and takes out a buffer whose loads all stand within 20 um (on the worst paths still under 0.1 ns), a buffer beside the driver of each net whose load slew exceeds 2.0 ns and a diode beside each partition or macro pin of each net that the strict deck names, and routes the changed nets again, then the nets of any violation left; sign-off judges the result. `make top-final` runs both. `make eco-electrical-top` (`ECO_REPAIR=electrical`: a buffer for each pin over its slew or load limit and each driver over the fanout limit, and a delay cell ahead of each `scan_out` buffer) is not part of `make top-final`: neither of its two runs on the second round's layout routed to the end. `ECO_REPAIR=1` (repair_design and timing repair, with optional port and SRAM-pin buffers) made run F's layout worse and is not used; `ECO_DRY_RUN=1` stops before routing |
+| `make eco-top`, `make eco-closure-top`, `make eco-slew-top` | the ECO stage on the routed top, each round a flow variant of its own, then the flow's finishing steps and GDS into `build/l1d_top/final.*`. Detailed routing in the stage runs up to 64 passes, then up to three antenna rounds and three rounds that route the nets of any violation left again. `make eco-closure-top` (in `make top-final`) is one round on the base flow's routed top with sign-off's extraction, the strict antenna deck and the scaled power table of the base layout (`make eco-inputs ECO_FROM=base`): the slew repair (scan port flops back on their leaf nets where that is nearer the mean clock, resizing and clock cells on the worst paths, buffers on load slews over 2 ns, diodes for the strict deck) and the closure repair of `flow/l1d_top/eco_closure.tcl` (macro pins within 10% of their slew or load limit, drivers over the fanout limit, the stagger's delay cells, paths from the partitions kept 0.3 ns clear and partition inputs 0.1 ns clear in hold, cell moves out of the top's IR hot spots). `make eco-top` followed by `make eco-slew-top` are the two rounds that made the previous final layout (antenna rounds alone, then the slew repair), outside `make top-final`. `ECO_REPAIR=electrical` and `ECO_REPAIR=1` stay in `eco.tcl` unused; `ECO_DRY_RUN=1` stops before routing |
 | `make check-way`, `make check-top`, `make check-placed-way` | floorplan and scan targets of a placed level; unconstrained endpoints, constraints that match nothing, macro legality, open supply pins |
 | `make model` | the Murphi models of the bus protocol and the pipeline |
 | `make pictures`, `make pictures-final` | layout pictures of the placed levels; of the final layouts without fillers, so that macros, cell density and straps show |
@@ -160,4 +169,4 @@ The signoff command has shown no fault of its own so far, so there is no
 - `doc/integration.rst`: how the chip places, feeds and tests the block.
 - `doc/results.rst`: timing and IR results per level, mode and corner.
 - `doc/models.rst`: what the Murphi models cover and found.
-- `runs/`: run records (`runs/runs.rst` is the table; `runs/closure.rst` has this round of closure and the last sign-off runs of both levels, `runs/top-eco.rst` the ECO stage, `runs/hangs-and-scan.rst` the sequencer mends, the scan entry stages and the top layout of the present RTL), figures recorded by `signoff run --record` in `runs/signoff.csv`, and the layout pictures.
+- `runs/`: run records (`runs/runs.rst` is the table; `runs/closure.rst` has this round of closure and the last sign-off runs of both levels, `runs/top-eco.rst` the ECO stage, `runs/hangs-and-scan.rst` the sequencer mends, the scan entry stages and the top layout of the present RTL, `runs/top-closure.rst` the rebuild from committed files and the repair round), figures recorded by `signoff run --record` in `runs/signoff.csv`, and the layout pictures.
