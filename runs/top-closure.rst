@@ -221,3 +221,34 @@ history that they told is kept here, by script.
 
 - The kit's deck, the flow's check and sign-off's antenna check passed the partition, but the strict copy of the kit's deck (scripts/antenna_strict.sh) read a ratio of 230.8 on Metal4 to TopMetal2 at two gates of the odd check SRAM's A_ADDR[6], inside the macro about 40 um from its pin, against 220 allowed.
 - Placed before global routing (a trial), the diodes led the flow's routing and repair to a result whose slow clock-to-rd_odd_nz arc was 0.19 ns longer.
+
+Routing of the repair round
+---------------------------
+
+The round's detailed routing (seven threads, from 05:20) went down slowly,
+about three minutes a pass. Beside it, the two rounds of the previous final
+layout ran again on the rebuilt base (``make eco-top``, then ``make
+eco-slew-top``, eight threads) as the fallback. Violations after each pass
+at 06:40:
+
+=============================  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+pass                           0       1      2      3    4    5    6    7    8    9    10   11   12   13   14   15   16   17
+=============================  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+repair round (eco3)            10,763  1,831  1,650  657  570  509  501  415  378  263  240  214  199  196  179  168  100  295
+slew round again (eco2)        2,699   636    582    285  248  239  236  235  207  207  198  163  158  142  109  105  91   203
+=============================  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+After pass 5 of the repair round, 420 violations stood, all shorts (192 on
+Metal4, 169 on Metal5), 175 of them over the inner south tag SRAM (x 1,400
+to 1,500 um, y 200 to 300 um) and about 100 over the north tag SRAMs (x
+1,200 to 1,400 um, y 1,500 to 1,700 um), mostly against the SRAMs' supply
+straps. The nets in most of them are the new buffers' nets that cross the
+inner SRAM (``eco_elec_net_1`` to ``_3``, the outer SRAM's outputs) or
+reach the north SRAMs (``eco_elec_net_7`` and ``_9``, two of the fanout
+buffers), the slew buffer's net and a few of their neighbours
+(``net12093``, ``net12805``, ``net12091``). The buffers beside the outer
+SRAM's pins move the crossing from the SRAM's own net to theirs, so the
+crossing has to be routed again over the inner SRAM, where only the gaps
+between the straps are free; that is where the electrical round of commit
+69bab95 stalled too. The antenna rounds follow the routing, so the round
+was still some way from a finished layout when this section was written.
