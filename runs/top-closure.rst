@@ -250,5 +250,22 @@ buffers), the slew buffer's net and a few of their neighbours
 SRAM's pins move the crossing from the SRAM's own net to theirs, so the
 crossing has to be routed again over the inner SRAM, where only the gaps
 between the straps are free; that is where the electrical round of commit
-69bab95 stalled too. The antenna rounds follow the routing, so the round
-was still some way from a finished layout when this section was written.
+69bab95 stalled too. The antenna rounds follow the routing.
+
+Both routings went on. The repair round reached 0 violations after pass 48
+of its first routing (07:00). Its antenna check then found 20 nets over the
+ratio and put in 28 diodes; the routing after them went from 1,188
+violations after pass 0 to 11 after pass 64 (07:50), and the stage went on
+to its next antenna round and the rounds that route the nets of the
+violations left again. It had not written its routed database when the
+session's last run record was written, so the round has no finished
+layout, no sign-off run and no own-check figures yet; ``make
+eco-closure-top`` is to be run to its end, and then the top's sign-off in
+both workloads and the own checks.
+
+The fallback's second round (``make eco-slew-top``) repeated the previous
+final layout's second round: 0 violations after pass 53, as recorded for
+it, and then its antenna rounds to 0 (2,699 after its first pass; the
+stage ended with exit status 0). Its final files are in
+``build/l1d_top/final.*`` of this machine; they were not signed again, so
+the recorded sign-off of that layout stands.

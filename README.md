@@ -32,8 +32,9 @@ flow to GDS and then one repair round, `make eco-closure-top` (commit
 50809c2), which takes on the misses below (slew, load and fanout, the
 stagger, flat timing and the top's IR share). On a rebuild from committed
 files the base flow repeated run E's routing pass for pass; the repair
-round's first run had not finished routing when this was written
-(`runs/top-closure.rst`), so none of its figures stand here yet.
+round's first run reached 0 routing violations before its antenna rounds
+but had not finished them when this was written (`runs/top-closure.rst`),
+so none of its figures stand here yet.
 For the final layout, global routing ended with no overflow and detailed
 routing at 42 violations; the first round's antenna rounds, with up to 64
 passes each, took it to 6, and the second round (the scan port flops back
